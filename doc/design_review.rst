@@ -1,0 +1,165 @@
+=============
+Design review
+=============
+
+The plan of Hermon-CCP was reviewed before design work began, by reviewers who
+had only the requirements and the plan. Each finding was worked through a
+concrete case, and the plan was changed before the RTL was written. Rows R1 to
+R12 come from that review. Rows S1 to S3 come from a second review of the
+reset and crossing changes. Bench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - Each dependent operand of the solver went through the matrix bank,
+       which returns a result 7 cycles after its instruction is issued. The 203
+       multiplications then needed about 1,421 cycles, nearly twice the
+       720-cycle limit.
+     - serious
+     - The subtract register is forwarded to both multiplier operands and to
+       the subtract input, and the pivot, its reciprocal, the Newton-Raphson
+       value and the last substitution result stay in registers. The program is
+       listed with a forward distance of 3 cycles, a bank distance of 7 cycles
+       and at most one bank read and one bank write a cycle.
+     - The model check (model/solver_program.py), which fails on an operand
+       read before it is ready. +test=workload reports solver_cycles.
+   * - R2
+     - Latency was counted from the start of S3 rather than from the last
+       matrix write. With 8x8 blocks back to back, the second block's sums
+       waited behind the first block's solve and its coefficients came 994
+       cycles after its last write (1,138 for 4x4 and 934 for 16x16 at 21
+       lanes). A hand-over after the program added more.
+     - serious
+     - The lanes hold the sums, and the write-out starts only when S3 is idle
+       and a coefficient set is reserved. S3 starts in the cycle after the last
+       write, and the hand-over counts inside the 720 cycles.
+     - +test=small, +test=sizes and +test=backpressure measure solver_cycles on
+       every block.
+   * - R3
+     - A chroma word held one Cb/Cr pair, so each chroma beat needed three
+       writes to a single-port bank. S1 grew to 636 cycles or more for a 16x16
+       block, and the sample stream stalled.
+     - serious
+     - A chroma word holds three pairs, and a luma beat carries three new
+       columns of a row pair with no overlap, so S1 takes one cycle for each of
+       the 484 beats.
+     - +test=workload with a source that never idles. sample_ready stays high
+       in steady state and block_cycles stays at or below 800.
+   * - R4
+     - A stage that was done and gated off when the reset came saw no clock
+       edge, kept its done flag and fed stale data into the first block after
+       the reset.
+     - serious
+     - The enable of each stage clock gate includes the domain reset, and the
+       minimum reset length counts the gate's latch phase and one gated edge.
+     - +test=resets asserts the core reset while S2 waits for a bank and from
+       random start states, then checks the next block. The four-state
+       simulation checks the control outputs after reset.
+   * - R5
+     - The handshake flags came from synchronously reset registers, so they
+       stayed high at the first edge of a reset and a beat entered logic that
+       was being reset.
+     - serious
+     - Each flag is ANDed with the inverted internal reset, and the reset
+       synchronizer flip-flops are kept out of the scan chains. Row S1 later
+       moved the reset assertion onto the clock as well.
+     - +test=handshake asserts each reset in every cycle of a transfer on all
+       three streams. The four-state simulation covers the flags after reset.
+   * - R6
+     - The core copied the ring's shadow at the next block boundary. During a
+       pred_ready stall of 6,000 cycles a second update could change the shadow
+       while it was being sampled, and a block ran with a torn lambda.
+     - serious
+     - The core copies the shadow two cycles after the synchronized update
+       toggle changes, a guard of 8 ring cycles keeps the shadow static, and a
+       block takes the staged lambda when it is loaded.
+     - +test=ring_update sends two updates at the least spacing during a long
+       stall and sweeps the release over the core cycles around the second.
+   * - R7
+     - After a reset of one side alone, whether the core used the programmed
+       lambda or its default depended on whether an odd or even number of
+       updates had gone before.
+     - serious
+     - After a core reset the core requests a copy and holds desc_ready low
+       until it arrives. After a ring reset the ring announces its reset
+       values. Status crosses with a toggle, an acknowledge and a hold-off.
+     - +test=core_reset and +test=ring_reset after odd and even numbers of
+       updates. +test=edges resets each side in every cycle of a crossing.
+   * - R8
+     - The kit's simulation models merge a write into the old word, and the
+       register file's model has single-port pins, so in-place solver writes
+       read back wrong and no netlist with a register file can be simulated.
+     - serious
+     - The wrappers hold the project's models with the LEF's pin names, a
+       replacing write, unknown data after a disabled read and the old word for
+       a read and write of one address. The write mask is tied high, and the
+       GDS merge allows the register file to be empty.
+     - +test=workload and +test=sizes on the RTL and on the netlists, which
+       depend on the solver's in-place writes.
+   * - R9
+     - The stack cut named only M8, M9, V7 and V8. V9, Pad, their vias, via
+       rules and tracks and the KLayout connections above M7 survived, and a
+       layer check built from that list would pass a design with V9 or Pad
+       shapes.
+     - serious
+     - The cut removes V7, M8, V8, M9, V9 and Pad and every object that names
+       them. The layer check fails on any shape on V7 or above in the routed
+       GDS and DEF.
+     - The layer check (scripts/check_layers.py), seen to fail once on a GDS
+       with a V7 shape.
+   * - R10
+     - Sizing the lanes by cell count could add 7 lanes, about 5,000 cells,
+       while the interval only falls from about 734 to 720 cycles because S3
+       then sets it.
+     - serious, no change
+     - The lane count is the sizing parameter that the requirements name,
+       within 14 to 21, and is set at trial synthesis. The added lanes do the
+       function's work at two cycles a position, and no count between 14 and
+       21 is used.
+     - The trial-synthesis run record, with the cells a lane and the S2 and S3
+       lengths from +test=workload.
+   * - R11
+     - A 10 um channel between the register files had to hold about 128 capture
+       registers and 780 hold buffers in 168 um2 of rows, 62% full against 35%
+       for the block.
+     - minor
+     - The register files face each other across a 15 um channel.
+     - The floorplan check (scripts/check_floorplan.py) of channel widths, and
+       the placement density in the channel after hold repair.
+   * - R12
+     - The six-macro row, 130.3 um with its channels, filled its band with no
+       room for halos, and the cell area was underestimated.
+     - minor
+     - The outline is computed from trial synthesis, near 290 x 72 um, and
+       the regions are sized in um with halos.
+     - The floorplan check (scripts/check_floorplan.py) of halos, keep-outs,
+       pin sides, orientation and starting utilization.
+   * - S1
+     - A reset that asserted asynchronously dropped the handshake flags at an
+       arbitrary time, possibly inside a neighbour's capture window.
+     - serious
+     - Reset assertion is synchronized as well as release, so each flag falls
+       at a clock edge.
+     - +test=handshake and the port timing in sign-off.
+   * - S2
+     - A short second core reset could return an edge-based configuration
+       request to its old value before the ring saw it, and desc_ready then
+       stayed low for good.
+     - serious
+     - The core holds a level request, NEED, from the reset until its copy
+       arrives, and the ring answers while it sees the level.
+     - +test=core_reset.
+   * - S3
+     - Output back-pressure could hold S3's start after the write-out had
+       ended, and its latency was then no longer fixed.
+     - serious
+     - The write-out starts only when a coefficient set is free, and that set
+       is reserved for the block.
+     - +test=small with a long pred_ready stall.

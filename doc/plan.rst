@@ -1,0 +1,671 @@
+========================
+Hermon-CCP specification
+========================
+
+Hermon-CCP is the convolutional cross-component chroma predictor of one video
+decoder pipe. For each 10-bit 4:2:0 chroma block of 4, 8 or 16 samples a side,
+it fits a seven-tap filter to the reconstructed neighbours by least squares and
+applies that filter to the collocated luma. The block is closed as one flat
+level on ASAP7 with the metal stack cut at M7, at 850 MHz, with about 50,000
+standard cells and eight SRAM macros.
+
+You drive the block with three streams on clk_core. A 32-bit descriptor link
+gives the size of each block and the neighbours that are available. A 64-bit
+sample stream carries the reconstructed luma and the chroma template of each
+block. A 20-bit prediction stream returns one Cb/Cr pair for each block
+position. A configuration ring on its own clock, clk_ring, sets the
+regularization term and reads back status. The ports, the stream formats, the
+ring and the reset behaviour are specified in Hermon-CCP interface. This
+document gives the function to the bit, and the structure, clocking, floorplan,
+power grid and timing that implement it.
+
+
+Function
+========
+
+All values below are integers. The solver uses these functions.
+
+::
+
+   wrap64(v)         v wrapped to 64-bit two's complement
+   sat32(v)          v clamped to [-2^31, 2^31 - 1]
+   rshr(v, s)        floor((v + 2^(s-1)) / 2^s), s >= 1  (round half up)
+   clamp(v, lo, hi)  v clamped to [lo, hi]
+
+A product in the solver has two signed 32-bit operands and is exact in 64
+bits. Because the 64-bit accumulator wraps, the order of the terms in a sum
+does not change its result, and each sum is rounded once.
+
+Downsampling
+------------
+
+Y(row, column) is a reconstructed luma sample, with row and column relative to
+the top left luma sample of the block. The 4:2:0 filter forms the downsampled
+luma Ld for x = -7 to W and y = -7 to H, where W and H are the block's chroma
+width and height.
+
+::
+
+   Ld(x, y) = ( 2*Y(2y,   2x) + Y(2y,   2x-1) + Y(2y,   2x+1)
+              + 2*Y(2y+1, 2x) + Y(2y+1, 2x-1) + Y(2y+1, 2x+1) + 4 ) >> 3
+
+Ld is 10-bit unsigned. The region covers luma rows -14 to 2H+1 and luma
+columns -15 to 2W+1, which is what the sample stream carries.
+
+Regressor
+---------
+
+At a position (x, y) the regressor r has seven 10-bit unsigned entries.
+
+======  ======  ==================================
+index   name    value
+======  ======  ==================================
+0       C       Ld(x, y)
+1       N       Ld(x, y-1)
+2       S       Ld(x, y+1)
+3       W       Ld(x-1, y)
+4       E       Ld(x+1, y)
+5       P       (C*C + 512) >> 10, at most 1022
+6       B       512
+======  ======  ==================================
+
+Sums
+----
+
+The template is six chroma rows above the block, for y = -6 to -1 and
+x = -6 to W-1, followed by six chroma columns left of it, for y = 0 to H-1 and
+x = -6 to -1. It has N_T = 6(W+6) + 6H positions, which is 84, 132 and 228 for
+4x4, 8x8 and 16x16. The above part is included when the descriptor's
+above_avail bit is 1 and the left part when left_avail is 1. An excluded
+position adds 0. Over the included positions t, S2 forms the symmetric
+autocorrelation matrix and the two cross-correlation vectors.
+
+::
+
+   A[i][j] = sum_t r_i * r_j         0 <= i <= j <= 6   (28 entries)
+   bcb[i]  = sum_t r_i * Cb_t        0 <= i <= 6
+   bcr[i]  = sum_t r_i * Cr_t        0 <= i <= 6
+
+Cb_t and Cr_t are the chroma samples of position t. A product is below 2^20
+and a block has at most 228 positions. A sum is therefore below 2^28, and each
+accumulator is 28 bits wide. The 42 sums have one index s, which the lanes and
+the matrix bank both use. The matrix bank holds sum s at
+address s, zero-extended to 64 bits.
+
+========  ==============================================
+s         sum
+========  ==============================================
+0 to 6    A[0][0] to A[0][6]
+7 to 12   A[1][1] to A[1][6]
+13 to 17  A[2][2] to A[2][6]
+18 to 21  A[3][3] to A[3][6]
+22 to 24  A[4][4] to A[4][6]
+25, 26    A[5][5] and A[5][6]
+27        A[6][6]
+28 to 34  bcb[0] to bcb[6]
+35 to 41  bcr[0] to bcr[6]
+========  ==============================================
+
+For i <= j, A[i][j] has the index s = 7i - i(i-1)/2 + (j - i).
+
+Regularization
+--------------
+
+lambda is the 24-bit unsigned value from the configuration ring. The solver
+works on the full symmetric matrix with lambda added to the diagonal.
+
+::
+
+   Ah[i][j] = A[min(i,j)][max(i,j)] + (lambda if i == j else 0)
+
+Reciprocals
+-----------
+
+A reciprocal of D, for D from 1 to 2^31 - 1, is a pair (y, p) with
+1/D = y * 2^-(30+p). The seed comes from a 64-entry table indexed by the six
+bits after the leading one, and two Newton-Raphson steps refine it.
+
+::
+
+   p    = floor(log2(D))                          0 to 30
+   m    = D << (30 - p)                           Q1.30, in [2^30, 2^31)
+   k    = (m >> 24) & 63
+   y    = SEED[k]
+   SEED[k] = floor((2^38 / (129 + 2k) + 1) / 2)   round(2^37 / (129 + 2k)), Q1.30
+
+   repeat twice:
+     t  = wrap64((1 << 61) - m * y)               Q2.60, 2 - m*y
+     u  = sat32(rshr(t, 30))                      Q2.30
+     y  = sat32(rshr(y * u, 30))                  Q1.30
+
+   recip_mul(v, (y, p)) = sat32(rshr(v * y, 14 + p))   v/D in Q16 for v in Q0
+
+The seed is the reciprocal of the midpoint of the mantissa interval that k
+selects. Each reciprocal takes four multiplications.
+
+LDL decomposition
+-----------------
+
+The solver decomposes Ah = L D L^T row by row, for i = 0 to 6. E holds the
+unscaled off-diagonal terms in Q0, L the scaled ones in Q16.
+
+::
+
+   for j = 0 .. i-1:
+     acc     = wrap64((Ah[i][j] << 16) - sum_{m<j} E[i][m] * L[j][m])
+     E[i][j] = sat32(rshr(acc, 16))                   Q0
+     L[i][j] = recip_mul(E[i][j], R[j])               Q16
+   acc  = wrap64((Ah[i][i] << 16) - sum_{m<i} E[i][m] * L[i][m])
+   D[i] = sat32(rshr(acc, 16))
+   if D[i] <= 0:  fail = 1,  D[i] = 1
+   R[i] = recip(D[i])
+
+Substitution
+------------
+
+The solver runs the same three steps for b = bcb and then for b = bcr.
+
+::
+
+   forward, i = 0 .. 6:
+     z[i] = sat32(rshr(wrap64((b[i] << 16) - sum_{k<i} L[i][k] * z[k]), 16))   Q0
+   diagonal scaling, i = 0 .. 6:
+     w[i] = recip_mul(z[i], R[i])                                              Q16
+   back, i = 6 .. 0:
+     x[i] = sat32(rshr(wrap64((w[i] << 16) - sum_{k>i} L[k][i] * x[k]), 16))   Q16
+
+The solver performs 203 multiplications for a block, which are 77 for E, D
+and L, 28 for the seven reciprocals and 98 for the two substitutions.
+
+Coefficients
+------------
+
+The coefficients are in Q10. The six sample taps are clamped to 16 bits and the
+bias tap to 20 bits.
+
+::
+
+   c[i] = clamp(rshr(x[i], 6), -2^15, 2^15 - 1)     i = 0 .. 5
+   c[6] = clamp(rshr(x[6], 6), -2^19, 2^19 - 1)
+   saturated = 1 if any clamp acted, for either vector
+
+The default set has c[0] to c[5] equal to 0 and c[6] equal to 1024, which
+predicts 512. Both components use it when the block has no available
+neighbours (above_avail and left_avail both 0) or when fail is 1. A block on
+the default set does not count as saturated. A failed pivot on a block with
+neighbours counts as a solver fallback, and a saturated block that is not on
+the default set counts as a coefficient saturation. The status counters are
+listed in Hermon-CCP interface, Status.
+
+Filter
+------
+
+For each block position in raster order (y = 0 to H-1, x = 0 to W-1), the
+filter rebuilds the regressor r from Ld and computes each component with its
+own coefficients.
+
+::
+
+   v    = sum_{i<6} c[i] * r[i] + (c[6] << 9) + 512
+   pred = clip(v >> 10, 0, 1023)                     arithmetic shift
+
+The bias term is c[6] times B = 512, which is a shift. The prediction port
+carries Cr in bits 19:10 and Cb in bits 9:0.
+
+
+Block pipeline
+==============
+
+Blocks move through four stages, and each stage holds one block. Four blocks
+are therefore in flight. The table gives the work and the cycles of a 16x16
+block.
+
+==============  ========================  =========================================  ==========================
+stage           unit                      work                                       cycles at 16x16
+==============  ========================  =========================================  ==========================
+S1 load         ccp_unpack                unpack beats, downsample luma, write one   484 (408 luma and 76
+                                          luma bank and one chroma bank              chroma beats)
+S2 accumulate   ccp_regress, ccp_accum    build the regressor at 228 template        684 + fill at 14 lanes,
+                                          positions, accumulate 42 sums, write       456 + fill at 21 lanes,
+                                          them to a matrix bank                      then 42 for the write-out
+S3 solve        ccp_solver                regularize, decompose, solve both          {P}, fixed, at most 720
+                                          vectors, hand 14 coefficients to S4
+S4 filter       ccp_filter                rebuild the regressor at each block        256 + fill
+                                          position, filter, round, clip, emit
+==============  ========================  =========================================  ==========================
+
+Fill is the few cycles that a stage's pipeline takes to fill and drain. Each
+of the LANES lanes has one multiplier and holds 42/LANES sums. A position takes
+three cycles at 14 lanes and two at 21. The lane count is set once at trial
+synthesis, to whichever of 14 and 21 brings the placed cell count nearest
+50,000. A value in between would leave multipliers idle. At 13 lanes a
+position would take four cycles, and S2 alone
+(912 cycles plus fill and write-out) would exceed the 800-cycle interval.
+
+The write-out and S3 share one loop. The lanes cannot take a new block until
+they have written out the last one, and the write-out of block n waits for S3
+to finish block n-1. S3 therefore repeats every P + 42 cycles at most, and S2
+every 684 + fill + 42 cycles at 14 lanes. With P at most 720 the interval is at
+most 762 cycles, against the target of 800. At 850 MHz, 800 cycles a block give
+1.06 million 16x16 blocks a second. 8K video at 30 frames a second has
+3840 x 2160 chroma samples a frame, which is 32,400 blocks a frame or 972,000
+blocks a second. The target leaves 9% of margin. S1 needs 484 cycles and S4
+about 270 cycles at 16x16, and neither limits the rate. Smaller blocks take
+fewer cycles in S1, S2 and S4, but S3 does not shrink, and the interval of a
+small block is also set by P + 42.
+
+Scheduling rules
+----------------
+
+Block numbers count from 0 after a core reset. Each stage starts a block only
+when its input is complete and the memory that it writes is free.
+
+1. S1 starts block n when a descriptor is waiting, the core holds a copy of the
+   configuration (NEED is 0), luma bank n mod 4 is free (S4 has finished
+   block n-4) and chroma bank n mod 2 is free (S2 has finished reading block
+   n-2).
+2. S2 starts block n when S1 has finished block n and the lanes are free (the
+   write-out of block n-1 has ended). It accumulates, then holds the 42 sums.
+3. The write-out of block n takes 42 cycles, one sum a cycle, to matrix bank
+   n mod 2. It starts only when S3 is idle (block n-1 handed over) and
+   coefficient set n mod 2 is free (S4 has finished block n-2). That set is
+   then reserved for block n.
+4. S3 starts block n in the cycle after the last write and runs its program
+   without a stall.
+5. S4 starts block n when S3 has handed over block n and S4 has finished block
+   n-1. S4 has a four-entry output FIFO that absorbs pred_ready stalls, and it
+   stops while the FIFO is full.
+
+Because the write-out of block n begins only once S3 is idle and a coefficient
+set is reserved, nothing can hold S3 after it starts, for any mix of block
+sizes and any back-pressure. Without the reservation, a long pred_ready stall
+would keep S4 on block n-2 and its coefficient set in use. S3 would then finish
+block n with nowhere to put the coefficients, and its latency would grow with
+the stall. The reservation moves that wait ahead of the write-out, where it
+costs throughput but not latency (Design review, S3).
+
+
+Solver
+======
+
+The solver has one pipelined 32 x 32 multiplier with a 64-bit subtract, a
+64-entry seed table, a fixed program in ccp_solver_seq and a few registers. The
+multiplier takes two stages and the subtract one. The current pivot, its
+reciprocal, the Newton-Raphson value and the last substitution result stay in
+solver registers. Everything else lives in the block's matrix bank, where the
+sums are overwritten in place.
+
+Distances
+---------
+
+A result can reach a dependent instruction in two ways. The subtract register
+is forwarded into both multiplier operands and into the subtract input, which
+gives a forward distance of 3 cycles. A result that goes through the matrix
+bank is ready 7 cycles after its instruction is issued. The table follows an
+instruction issued in cycle j.
+
+=======  ========================================  ==========================================
+cycle    forwarded result                          result through the bank
+=======  ========================================  ==========================================
+j        first multiplier stage                    first multiplier stage
+j+1      second multiplier stage                   second multiplier stage
+j+2      subtract into the subtract register       subtract into the subtract register
+j+3      dependent instruction is issued           write presented, word written at the end
+j+4                                                read of the same address presented
+j+5                                                read word captured beside the macro pins
+j+6                                                capture register moved to the operand
+                                                   register
+j+7                                                dependent instruction is issued
+=======  ========================================  ==========================================
+
+A run of products into one sum is issued one a cycle, since the subtract register
+feeds its own input. The bank read for an instruction issued in cycle j is
+presented in cycle j-3. A serial program that waited 7 cycles on each
+dependency would take about 1,421 cycles for 203 multiplications, which is why
+the dependent chain is kept in registers.
+
+Program rules
+-------------
+
+The program is a fixed list of instructions. All blocks run the same list,
+whatever their size, availability bits or pivots, and its length is fixed. The
+list obeys three rules.
+
+* No instruction is issued before its operands are ready, by the forward distance
+  for a forwarded value and the bank distance for a value in the matrix bank.
+* No cycle has more than one bank read and one bank write.
+* The length P counts from the clock edge that writes the last sum to the edge
+  at which the filter loads the coefficient set, and P is at most 720 cycles.
+  The solver raises coef_valid in cycle start + P - 1, where start is the cycle
+  after the last matrix write.
+
+The reference model walks the listed program, tracks when each value becomes
+ready and fails when an operand is read early or a cycle has a second bank
+read or write. A fallback and the default set change only the values that the
+last instructions hand over, not the timing.
+
+Program listing
+---------------
+
+The listing is generated by model/solver_program.py into build/solver/. It
+gives each instruction with its issue cycle, operands, bank addresses and
+readiness, and it prints the length. The program takes {P} cycles.
+
+
+Memories and bank rotation
+==========================
+
+========================  ===================  ==============  ========================================  ================
+instances                 macro                size            contents                                  rotation
+========================  ===================  ==============  ========================================  ================
+u_luma0 to u_luma3        fakeram_256x64       16.72 x 42 um   downsampled luma, six samples a word,     block mod 4
+                          single port                          at most 96 words
+u_chroma0, u_chroma1      fakeram_256x64       16.72 x 42 um   Cb/Cr template pairs, three a word,       block mod 2
+                          single port                          at most 76 words
+u_matrix0, u_matrix1      fakeregfile_64x64    8.36 x 28 um    the 42 sums, then the solver's working    block mod 2
+                          1 read, 1 write                      values
+========================  ===================  ==============  ========================================  ================
+
+A luma bank holds row y + 7 of Ld in WPR words, with WPR equal to 2, 3 and 4
+for W equal to 4, 8 and 16. Sample x is at word (y+7) * WPR + (x+7) / 6, in
+slot s = (x+7) mod 6, bits 10s+9 to 10s. Unused slots and bits 63 to 60 are 0.
+A 16x16 block fills 24 rows of 4 words, which is 96 words. Chroma word j is
+chroma beat j with its header bits cleared. S1 writes both banks, S2 reads the
+template rows and the chroma bank, and S4 reads the block rows of the luma
+bank. S2 writes the sums to the matrix bank, and S3 reads and rewrites it.
+
+A bank is busy from the start of its first writer to the end of its last
+reader, and the scheduling rules hold each stage until its bank is free. No
+memory has two users in one cycle. Four luma banks are needed because the luma
+of one block is read by S2 and later by S4 while S1 loads the next blocks.
+
+The kit's simulation models of both macros are not used, since they merge a
+write into the old word and the register file's model has single-port pins.
+The wrappers ccp_sram_256x64 and ccp_rf_64x64 hold the project's models with
+the LEF's pin names. A write replaces the word. An SRAM cycle that writes
+returns the old word on its read port. A register file read and write of one
+address in one cycle returns the old word, and a read presented in the next
+cycle returns the new one. The read data of a cycle without a read is
+unknown, and no logic uses the capture register after such a cycle.
+ccp_rf_64x64 ties its write mask high. The memory enables are forced off while
+scan_en is 1.
+
+Each macro's outputs are captured by registers beside its pins and moved to
+the consuming unit in the next cycle. The read access is 218 ps in the macro's
+typical view, which is its only view. Figures that rest on the macros'
+timing or power are therefore estimates.
+
+
+Clocks, resets and modes
+========================
+
+===========  ================================  ====================================
+clock        frequency                         drives
+===========  ================================  ====================================
+clk_core     850 MHz (1176 ps)                 everything but the ring
+clk_ring     100 MHz, asynchronous to          the configuration ring
+             clk_core
+===========  ================================  ====================================
+
+Both clocks enter at the west edge. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps, with 5% OCV. Each stage has a clock gate (the kit's
+ICGx1_ASAP7_75t_R behind ccp_clock_gate), and the remaining registers and the
+macros hang on the free-running tree. The gate's enable is the stage enable OR
+the domain's internal reset. A register behind a gate therefore sees edges
+while the reset is asserted. scan_en drives the gates' test enables.
+
+Resets
+------
+
+Each domain has an active-low reset pin, rst_core_n and rst_ring_n, and one
+reset synchronizer (ccp_reset_sync) of two plain flip-flops on the domain's
+clock. Both assertion and release pass through the two flip-flops. The
+internal reset (core_reset or ring_reset) is a register output and no pin has
+an asynchronous path to any flag or register. All other registers reset
+synchronously. The handshake flags sample_ready, desc_ready and pred_valid are
+each their register ANDed with the inverted internal reset. They fall at the
+clock edge at which the internal reset rises.
+
+The minimum length of a reset follows from the steps that it must complete.
+
+1. The first synchronizer flip-flop takes the low pin at the first edge.
+2. The second flip-flop raises the internal reset at the second edge, and the
+   handshake flags fall.
+3. In the low phase after that edge, the latch of each stage clock gate takes
+   its enable, which the reset forces to 1.
+4. At the next edge all registers, gated or not, take their reset values.
+
+That is four cycles. The minimum is twice that, 8 cycles of the domain's clock
+with the clock running. The margin covers a pin that falls just after an edge
+and a first flip-flop that resolves a cycle late. The pipelines, FIFOs and
+handshakes inside a domain clear at the single edge of step 4. The crossings
+between the domains do not depend on the reset length, since they recover
+through the level request, the announce and the hold-off described under
+Configuration ring. The effect of each reset alone is specified in Hermon-CCP
+interface, Resets.
+
+Modes
+-----
+
+The modes are func and shift. In shift, scan_en is 1, both clocks run at
+100 MHz, the gates' test enables pass the clock and the memory enables are
+off. The flow's SDC leaves scan_en free so that shift paths are timed and
+repaired too. The sign-off modes fix it by case analysis.
+
+
+Configuration ring
+==================
+
+The ring is a 48-bit shift register on clk_ring with a 24-bit shadow register
+that holds lambda. The core keeps a staging copy of lambda, and each block
+takes the staged value when it is loaded and carries it through all four
+stages. No block mixes two configurations. Status goes back from the core
+to the ring by a second crossing. The port-level rules are given in
+Hermon-CCP interface, Configuration ring. This section explains how the
+crossings work and why each part exists.
+
+Configuration from ring to core
+-------------------------------
+
+The ring flips an update toggle, UPD, on every taken update. UPD crosses to
+clk_core through a two-flop synchronizer. When the synchronized value differs
+from its previous value, the core copies the shadow into its staging register
+two cycles later. The copy is therefore made a fixed time after the ring edge,
+whatever the traffic. An earlier plan made the copy at the next block boundary,
+which back-pressure can delay without limit. A second update during a long
+pred_ready stall could then change the shadow while it was sampled (Design
+review, R6).
+
+Each change of UPD starts a guard of 8 ring cycles, during which the shadow is
+static and a further update is ignored. The core completes its copy within 6
+core cycles of the ring edge (up to two cycles to synchronize, one to detect,
+two to copy and one for a late-resolving first stage). Keeping those six core
+periods within one ring period sets the clock ratio that Hermon-CCP interface,
+Ports, requires. At 850 MHz and 100 MHz the copy takes at most 7.1 ns of the
+80 ns guard.
+
+A toggle alone cannot survive a reset of one side, since after a one-sided
+reset the outcome would depend on the parity of past updates (Design review,
+R7). Two rules remove that dependence.
+
+* Level request. From a core reset until its first copy, the core holds a
+  request level, NEED, which crosses to clk_ring through a synchronizer. While
+  the ring sees NEED high and the guard has expired, it answers by flipping UPD
+  with the shadow unchanged, and the guard then runs again. desc_ready stays
+  low while NEED is 1. A level is used rather than a request toggle because a
+  short second core reset could return a toggle to its old value before the
+  ring saw the change, and the ring would then never answer (Design review,
+  S2).
+* Announce. After a ring reset, the ring flips UPD once without a request, and
+  the core copies the shadow's reset value.
+
+After a core reset the synchronizer of UPD restarts from 0 while UPD may be 1.
+The core's edge detector therefore follows the synchronized value for the first
+4 cycles without detecting a change, and the answer to NEED provides the copy.
+
+Status from core to ring
+------------------------
+
+The core loads a hold register, HOLD, with the live status and flips a status
+toggle, STG. STG crosses to clk_ring. When the ring sees it change, the ring
+copies HOLD into its status register two ring cycles later and returns the
+synchronized value as an acknowledge, ACK. The core loads HOLD again only when
+STG equals the synchronized ACK, so HOLD is static while the ring copies it.
+
+The core also waits until it has been out of reset for 64 core cycles before
+it loads HOLD. A core reset clears STG and the ACK synchronizer while a copy
+may be in flight on the ring side. Without the hold-off, the core could see a
+false match at once and rewrite HOLD while the ring was copying it. The
+transfer in flight needs up to three ring cycles to synchronize STG, two to
+copy and three core cycles to return ACK, which is about 55 ns. The hold-off is
+75 ns at 850 MHz and 107 ns at 600 MHz, the slowest core clock that the
+crossing allows at a 100 MHz ring clock.
+
+
+Floorplan
+=========
+
+The outline is a 4:1 rectangle with its long edges north and south, placed in
+a slot between the reconstruction buffer to the north and chroma
+reconstruction to the south. The sample stream enters on the north edge, the
+predictions leave on the south edge, and the descriptors, ring, clocks, resets
+and scan use the west edge.
+
+Outline
+-------
+
+The six 256x64 macros take 6 x 16.72 x 42 = 4,213 um2 and the two 64x64 macros
+2 x 8.36 x 28 = 468 um2, together 4,681 um2. About 5,000 scan flip-flops at
+0.36 um2 each (SDFHx1) take 1,800 um2, and the standard cells are expected to
+take 5,500 to 6,500 um2. At the starting utilization of 52%, cells and macros
+together need 19,600 to 21,500 um2 of core. The core sits 2.16 um (eight rows)
+inside the die on each side, and the die is 4:1, which gives a die of about
+291 x 73 um at the low end of the cell estimate and 304 x 76 um at the high
+end. The outline is computed from trial synthesis at 52% starting
+utilization, with flip-flops counted at the size of their scan version, and is
+about 290 x 72 um. The final outline is {DIE}.
+
+Regions
+-------
+
+The regions follow the data flow from west to east.
+
+===========  ========  ================================================  ==========================================
+region       length    contents                                          reason
+===========  ========  ================================================  ==========================================
+control      15 um     descriptor FIFO, scheduler, ring, reset           beside the west pins
+                       synchronizers
+load         30 um     unpacker, under the 66 sample pins of the north   the stream enters here and fans out to six
+                       edge                                              banks
+template     142 um    six 256x64 macros along the north edge,           the builder and the filter read every luma
+                       regressor builder, bank muxes and filter below    bank in rotation
+                       them, the 22 prediction pins on the south edge
+lanes        60 um     accumulator lanes in two rows                     the regressor broadcast stays short
+solver       36 um     two 64x64 macros on the north edge, solver below  the matrix traffic stays local
+===========  ========  ================================================  ==========================================
+
+The control, load and template regions are fixed from the west core edge, and
+the solver region sits at the east core edge. The lanes take the rest, about
+60 um of a core about 286 um long.
+
+Macro row
+---------
+
+The macros' pins are on their west edge, on M4. The six 256x64 macros stand in
+three facing pairs, with the west macro of each pair mirrored (MY) and the east
+one unrotated (R0), so the pins of a pair face each other across a 10 um
+channel. A pair is 2 x 16.72 + 10 = 43.4 um wide, and with a 2 um halo on each
+side it takes 47.4 um. The row takes 142 um. The macros are 42 um tall and
+stand against the north core edge. In a core about 68 um high, that leaves
+about 24 um of rows below their halo for the logic of the template region.
+
+The two 64x64 macros face each other across a 15 um channel, which with halos
+takes 2 x 8.36 + 15 + 4 = 35.7 um. The channel holds the capture registers of
+both macros and the hold buffers on their inputs, about 104 um2 of cells. Its
+placeable area between the halos is 11 x 28 = 308 um2, which is about 34% full,
+close to the block's average. A 10 um channel would have had 168 um2 and been
+62% full.
+
+Pins
+----
+
+The 66 sample pins spread over about 30 um of the north edge, about 0.45 um
+apart. The 22 prediction pins sit on the south edge below the filter. The west
+edge carries 75 pins on its 72 um. The coefficients move from the solver to the
+filter once a block, through registers at both ends. The long east-west
+distance between them is not timing-critical.
+
+
+Power grid and metal stack
+==========================
+
+The product drops M8 and M9. Signal routing and the grid share M1 to M7. A
+script builds a copy of the ASAP7 platform under build/ with V7, M8, V8, M9,
+V9 and Pad removed, together with every via, via rule, track, RC setting and
+KLayout layer or connection that names one of them. The flow and the sign-off
+read that copy, and the kit's rule decks still apply since only layers are
+removed. The layer check (scripts/check_layers.py) reads the routed GDS and
+DEF and fails on any shape on V7 or above.
+
+The grid has M1 and M2 rails along the cell rows, M5 straps north to south
+every 5.4 um, M6 strap pairs east to west every 10.8 um and M7 strap pairs
+north to south every 10.8 um, with the supply pins on M7. The macros connect
+to the M5 straps through their M4 supply pins. The wide M6 pitch leaves most
+M6 tracks to the long east-west buses. The M7 straps may block at most 25% of
+the M7 tracks. With a 64 nm pitch, a 290 um outline has about 4,530 tracks,
+and the straps may take about 1,130 of them. A pair of 0.544 um straps blocks
+about 21 of the 169 tracks in each 10.8 um pitch, which is about 13%.
+
+The block is fed at the north and south ends of its M7 straps, where the
+neighbours' grid continues them. Static IR drop is held to 3% of the supply on
+each rail, which is 18.9 mV at the slow corner's 0.63 V. The analysis takes
+3 mW for each 256x64 macro and 1.5 mW for each 64x64 macro, 21 mW in all, and
+the standard cells' power from the activity of the sustained workload run. The
+macro powers are estimates given by the requirements. The register file's
+Liberty gives about 4.6 mW at 850 MHz, but the IR figure rests on the
+requirements' estimate.
+
+
+Timing budgets
+==============
+
+The clk_core period is 1176 ps, and 1141 ps remain after the 35 ps setup
+uncertainty. Each port is registered at the boundary, and its budget is what
+the external delay leaves for one wire and one register.
+
+=========================  ================  =====================================
+path                       external delay    left for the block
+=========================  ================  =====================================
+sample inputs              470 ps            671 ps to the capture register
+descriptor inputs          640 ps            501 ps to the capture register
+prediction outputs         530 ps            611 ps from the launching register
+macro read                 218 ps + 10%      about 900 ps of wire, setup and derate
+                                             to the capture register
+ring ports                 4 ns of 10 ns     about 6 ns
+scan ports, shift mode     4 ns of 10 ns     about 6 ns
+=========================  ================  =====================================
+
+The macro read is taken as 240 ps, 10% above its typical-only value. The
+capture register beside the pins has about 800 ps left for wire once its setup
+time and the 5% derate are taken. Crossings between the clocks and the reset
+inputs are held to a maximum delay of 1176 ps. Hold is checked at the fast
+corner as well, with 8 ps of uncertainty. LVT cells are unrestricted, and SLVT
+cells make up at most 28% of the cells.
+
+The pipelines are cut to fit the period. The lane multiplier and its adder
+take one stage each, and the regressor broadcast to the lanes has a register
+stage of its own. The solver's multiplier takes two stages and its subtract
+one. The filter takes three stages.
+
+
+Scan
+====
+
+The design has full scan with 16 chains, from scan_in[15:0] to scan_out[15:0].
+Chains 0 to 14 are on clk_core and chain 15 is on clk_ring. Each chain has one
+clock. A chain holds at most 500 flip-flops and shifts at 100 MHz. The kit's
+scan flip-flop has only a QN output, so each flip-flop inverts the bit that it
+passes on, and a pattern leaves a chain inverted when the number of flip-flops
+behind it is odd. The four reset synchronizer flip-flops are outside the
+chains, and the internal resets therefore follow their pins during shift. The
+flow stitches the chains, and scan_out is tied to 0 in the RTL.
