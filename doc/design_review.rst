@@ -23,11 +23,12 @@ reset and crossing changes. Bench runs are named by their plusarg.
        multiplications then needed about 1,421 cycles, nearly twice the
        720-cycle limit.
      - serious
-     - The subtract register is forwarded to both multiplier operands and to
-       the subtract input, and the pivot, its reciprocal, the Newton-Raphson
-       value and the last substitution result stay in registers. The program is
-       listed with a forward distance of 3 cycles, a bank distance of 7 cycles
-       and at most one bank read and one bank write a cycle.
+     - The result register is forwarded to both multiplier operands, and a
+       16-entry register file holds the values in use, so only long-lived
+       values go through the bank. The solver needed a fourth pipeline stage
+       at the slow corner, so the program is listed with a forward distance of
+       4 cycles, a bank distance of 8 cycles and at most one bank read and one
+       bank write a cycle. It takes 304 cycles.
      - The model check (model/solver_program.py), which fails on an operand
        read before it is ready. +test=workload reports solver_cycles.
    * - R2

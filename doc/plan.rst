@@ -228,7 +228,7 @@ S1 load         ccp_unpack                unpack beats, downsample luma, write o
 S2 accumulate   ccp_regress, ccp_accum    build the regressor at 228 template        684 + fill at 14 lanes,
                                           positions, accumulate 42 sums, write       456 + fill at 21 lanes,
                                           them to a matrix bank                      then 42 for the write-out
-S3 solve        ccp_solver                regularize, decompose, solve both          {P}, fixed, at most 720
+S3 solve        ccp_solver                regularize, decompose, solve both          304, fixed, at most 720
                                           vectors, hand 14 coefficients to S4
 S4 filter       ccp_filter                rebuild the regressor at each block        256 + fill
                                           position, filter, round, clip, emit
@@ -288,41 +288,48 @@ costs throughput but not latency (Design review, S3).
 Solver
 ======
 
-The solver has one pipelined 32 x 32 multiplier with a 64-bit subtract, a
-64-entry seed table, a fixed program in ccp_solver_seq and a few registers. The
-multiplier takes two stages and the subtract one. The current pivot, its
-reciprocal, the Newton-Raphson value and the last substitution result stay in
-solver registers. Everything else lives in the block's matrix bank, where the
-sums are overwritten in place.
+The solver has one pipelined 32 x 32 multiplier, a 64-bit accumulate stage, a
+shift and saturate stage, a 64-entry seed table, a fixed program in
+ccp_solver_prog and a register file of 16 entries of 32 bits. Values that live
+long are kept in the block's matrix bank, over sums that have been consumed.
 
-Distances
----------
+Pipeline and distances
+----------------------
 
-A result can reach a dependent instruction in two ways. The subtract register
-is forwarded into both multiplier operands and into the subtract input, which
-gives a forward distance of 3 cycles. A result that goes through the matrix
-bank is ready 7 cycles after its instruction is issued. The table follows an
-instruction issued in cycle j.
+The multiplier recodes its operand into radix-4 Booth digits and reduces the
+partial products in carry-save adders over two stages. The third stage adds
+the product to the running sum, or to the start value on the first term of a
+sum, and the fourth shifts the sum right by 14 + q and saturates it into the
+result register. The start value holds the rounding constant, so the last
+stage only truncates. A single stage for the 64-bit add and the shift measured
+about 1.3 ns at the slow corner, which is why they are apart. The table follows
+an instruction issued in cycle c.
 
 =======  ========================================  ==========================================
 cycle    forwarded result                          result through the bank
 =======  ========================================  ==========================================
-j        first multiplier stage                    first multiplier stage
-j+1      second multiplier stage                   second multiplier stage
-j+2      subtract into the subtract register       subtract into the subtract register
-j+3      dependent instruction is issued           write presented, word written at the end
-j+4                                                read of the same address presented
-j+5                                                read word captured beside the macro pins
-j+6                                                capture register moved to the operand
+c        first multiplier stage                    first multiplier stage
+c+1      second multiplier stage                   second multiplier stage
+c+2      accumulate                                accumulate
+c+3      shift and saturate into the result        shift and saturate into the result
+         register                                  register
+c+4      dependent instruction is issued with      write presented, word written at the end
+         the result register forwarded
+c+5                                                read of the same address presented
+c+6                                                read word captured beside the macro pins
+c+7                                                capture register loaded into the operand
                                                    register
-j+7                                                dependent instruction is issued
+c+8                                                dependent instruction is issued
 =======  ========================================  ==========================================
 
-A run of products into one sum is issued one a cycle, since the subtract register
-feeds its own input. The bank read for an instruction issued in cycle j is
-presented in cycle j-3. A serial program that waited 7 cycles on each
-dependency would take about 1,421 cycles for 203 multiplications, which is why
-the dependent chain is kept in registers.
+The forward distance is therefore 4 cycles and the bank distance 8. An operand
+register can also load the result register at distance 5, and the register
+file at distance 6 or more. The mantissa of a new pivot is ready at distance 6
+and its seed estimate at distance 7. A run of products into one sum is issued
+one a cycle, since the accumulate stage feeds its own input. A serial program
+that waited for the bank on each of the 203 dependent multiplications would
+take about 1,600 cycles, which is why the dependent chain is kept in the
+result and register paths.
 
 Program rules
 -------------
@@ -331,25 +338,30 @@ The program is a fixed list of instructions. All blocks run the same list,
 whatever their size, availability bits or pivots, and its length is fixed. The
 list obeys three rules.
 
-* No instruction is issued before its operands are ready, by the forward distance
-  for a forwarded value and the bank distance for a value in the matrix bank.
-* No cycle has more than one bank read and one bank write.
+* No instruction is issued before its operands are ready, by the distances
+  above for the source that it uses.
+* No cycle has more than one bank read and one bank write, and no more than 16
+  register file entries are live.
 * The length P counts from the clock edge that writes the last sum to the edge
   at which the filter loads the coefficient set, and P is at most 720 cycles.
   The solver raises coef_valid in cycle start + P - 1, where start is the cycle
   after the last matrix write.
 
-The reference model walks the listed program, tracks when each value becomes
-ready and fails when an operand is read early or a cycle has a second bank
-read or write. A fallback and the default set change only the values that the
-last instructions hand over, not the timing.
+Besides the 203 multiplications, 61 instructions bring values into the
+accumulator through the multiplier (each sum, lambda and each scaled value
+times 65536). The program is bound by its issue slots rather than by the
+dependent chain.
 
 Program listing
 ---------------
 
-The listing is generated by model/solver_program.py into build/solver/. It
-gives each instruction with its issue cycle, operands, bank addresses and
-readiness, and it prints the length. The program takes {P} cycles.
+model/solver_program.py schedules the program, writes its listing with every
+instruction, operand source and distance into build/solver/program.lst,
+encodes it into the generated ROM rtl/ccp_solver_prog.sv, and walks the
+encoded words cycle by cycle against the reference model. It fails when an
+operand is read early, when a cycle has a second bank read or write, when the
+ROM differs from the schedule or when the length exceeds 720. The program
+takes 304 cycles.
 
 
 Memories and bank rotation
