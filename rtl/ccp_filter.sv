@@ -225,9 +225,14 @@ module ccp_filter (
   end
 
   // Fill the incoming row from the capture register
+  // A case per word, since Yosys read the indexed part-select write wrongly
   always_ff @(posedge clk) begin
     if (landing_valid[1]) begin
-      row_next[60 * landing_word[1] +: 60] <= luma_rdata[59:0];
+      case (landing_word[1])
+        2'd0: row_next[59:0] <= luma_rdata[59:0];
+        2'd1: row_next[119:60] <= luma_rdata[59:0];
+        default: row_next[179:120] <= luma_rdata[59:0];
+      endcase
     end
   end
 
