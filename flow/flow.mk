@@ -1,0 +1,112 @@
+# Hermon-CCP implementation targets
+
+PD_REPOSITORY := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PD_KIT = $(FLOW_HOME)/platforms/asap7
+PD_PLATFORM = $(PD_REPOSITORY)/build/platform/asap7_m7
+PD_PLATFORM_STAMPS = $(PD_REPOSITORY)/build/platform/stamps
+
+# ORFS work area; a trial run can give its own, with RTL_FILES
+PD_WORK ?= $(PD_REPOSITORY)/build/flow
+PD_STAMPS = $(PD_WORK)/stamps
+PD_RESULTS = $(PD_WORK)/results/asap7/hermon_ccp/base
+PD_RTL = $(abspath $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard $(PD_REPOSITORY)/rtl/*.sv))))
+
+# The platform's config.mk sets DONT_USE_CELLS with '=', so only the command line can add to it.
+# DFFHQx4 has no scan twin.
+PD_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PD_REPOSITORY)/flow/config.mk WORK_HOME=$(PD_WORK) \
+  RTL_FILES="$(PD_RTL)" DONT_USE_CELLS="$(PD_DONT_USE)"
+
+# Stage inputs, by content
+PD_PLATFORM_INPUTS = $(PD_REPOSITORY)/flow/platform/make_platform.py \
+  $(wildcard $(PD_KIT)/*.mk $(PD_KIT)/*.tcl $(PD_KIT)/*.rules $(PD_KIT)/lef/*.lef \
+  $(PD_KIT)/KLayout/* $(PD_KIT)/openRoad/*.tcl $(PD_KIT)/openRoad/pdn/*)
+PD_SYNTH_INPUTS = $(PD_RTL) $(PD_REPOSITORY)/flow/config.mk $(PD_REPOSITORY)/flow/derate.tcl \
+  $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
+PD_FLOORPLAN_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk regions.tcl outline.tcl \
+  scan_replace.tcl pins.tcl macros.tcl pdn.tcl)
+PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk scan_stitch.tcl place_report.tcl)
+
+.PHONY: platform synth floorplan place cts route final check_floorplan pd_force
+
+platform: $(PD_PLATFORM_STAMPS)/platform.done
+synth: $(PD_STAMPS)/synth.done
+floorplan: $(PD_STAMPS)/floorplan.done
+place: $(PD_STAMPS)/place.done
+cts: $(PD_STAMPS)/cts.done
+route: $(PD_STAMPS)/route.done
+final: $(PD_STAMPS)/final.done
+
+# Write the hash of a stage's inputs, touching the file only when the hash changes
+# $(1): hash file, $(2): input files, $(3): settings
+define pd_hash
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) /dev/null | sed 's|$(PD_REPOSITORY)/||'; echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+$(PD_PLATFORM_STAMPS)/platform.hash: pd_force
+	$(call pd_hash,$@,$(PD_PLATFORM_INPUTS),$(PD_KIT))
+
+$(PD_STAMPS)/synth.hash: pd_force $(PD_PLATFORM_STAMPS)/platform.done
+	$(call pd_hash,$@,$(PD_SYNTH_INPUTS) $(PD_PLATFORM_STAMPS)/platform.done,$(PD_DONT_USE))
+
+$(PD_STAMPS)/floorplan.hash: pd_force $(PD_STAMPS)/synth.done
+	$(call pd_hash,$@,$(PD_FLOORPLAN_INPUTS) $(PD_STAMPS)/synth.done,)
+
+$(PD_STAMPS)/place.hash: pd_force $(PD_STAMPS)/floorplan.done
+	$(call pd_hash,$@,$(PD_PLACE_INPUTS) $(PD_STAMPS)/floorplan.done,)
+
+PD_CTS_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk post_cts.tcl) $(PD_REPOSITORY)/constraints/flow.sdc
+PD_ROUTE_INPUTS = $(PD_REPOSITORY)/flow/config.mk
+PD_FINAL_INPUTS = $(PD_REPOSITORY)/flow/config.mk
+
+$(PD_STAMPS)/cts.hash: pd_force $(PD_STAMPS)/place.done
+	$(call pd_hash,$@,$(PD_CTS_INPUTS) $(PD_STAMPS)/place.done,)
+
+$(PD_STAMPS)/route.hash: pd_force $(PD_STAMPS)/cts.done
+	$(call pd_hash,$@,$(PD_ROUTE_INPUTS) $(PD_STAMPS)/cts.done,)
+
+$(PD_STAMPS)/final.hash: pd_force $(PD_STAMPS)/route.done
+	$(call pd_hash,$@,$(PD_FINAL_INPUTS) $(PD_STAMPS)/route.done,)
+
+# Rerun a stage whose inputs changed or whose result is gone
+$(PD_PLATFORM_STAMPS)/platform.done: $(PD_PLATFORM_STAMPS)/platform.hash $(if $(wildcard $(PD_PLATFORM)/CUT.txt),,pd_force)
+	python3 $(PD_REPOSITORY)/flow/platform/make_platform.py --kit $(PD_KIT) --out $(PD_PLATFORM) \
+	  --derate $(PD_REPOSITORY)/flow/derate.tcl
+	cp $< $@
+
+$(PD_STAMPS)/synth.done: $(PD_STAMPS)/synth.hash $(PD_PLATFORM_STAMPS)/platform.done $(if $(wildcard $(PD_RESULTS)/1_synth.odb),,pd_force)
+	@test -n "$(PD_RTL)" || { echo "flow: no RTL in rtl/*.sv"; exit 1; }
+	$(PD_ORFS) clean_synth
+	$(PD_ORFS) synth
+	cp $< $@
+
+$(PD_STAMPS)/floorplan.done: $(PD_STAMPS)/floorplan.hash $(PD_STAMPS)/synth.done $(if $(wildcard $(PD_RESULTS)/2_floorplan.odb),,pd_force)
+	$(PD_ORFS) do-floorplan
+	cp $< $@
+
+$(PD_STAMPS)/place.done: $(PD_STAMPS)/place.hash $(PD_STAMPS)/floorplan.done $(if $(wildcard $(PD_RESULTS)/3_place.odb),,pd_force)
+	$(PD_ORFS) do-place
+	$(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+	cp $< $@
+
+$(PD_STAMPS)/cts.done: $(PD_STAMPS)/cts.hash $(PD_STAMPS)/place.done $(if $(wildcard $(PD_RESULTS)/4_cts.odb),,pd_force)
+	$(PD_ORFS) do-cts
+	cp $< $@
+
+$(PD_STAMPS)/route.done: $(PD_STAMPS)/route.hash $(PD_STAMPS)/cts.done $(if $(wildcard $(PD_RESULTS)/5_route.odb),,pd_force)
+	$(PD_ORFS) do-route
+	cp $< $@
+
+$(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/route.done $(if $(wildcard $(PD_RESULTS)/6_final.gds),,pd_force)
+	$(PD_ORFS) do-finish
+	cp $< $@
+
+# Hold the placed design and the flow settings to the floorplan and scan targets
+check_floorplan: $(PD_STAMPS)/place.done
+	CHECK_RESULTS=$(PD_RESULTS) CHECK_CONFIG=$(PD_REPOSITORY)/flow/config.mk \
+	  openroad -no_init -no_splash -exit $(PD_REPOSITORY)/scripts/check_floorplan.tcl

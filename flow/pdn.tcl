@@ -1,0 +1,36 @@
+# Power grid on M1 to M7
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid, with the supply pins on the M7 straps
+# M7 straps run north to south and reach the north and south edges, where the neighbours' grid
+# continues them. A pair every 10.8 um keeps them to about 12% of the M7 tracks, and the M6 pairs
+# at the same pitch leave most M6 tracks to the east-west buses.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7 -extend_to_boundary
+
+# Connect the layers
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen places M6-M7 cuts 34 nm apart, and the kit's rule deck wants 45 nm (V6.S.1-2-3).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Join the macros' M4 supply pins to the M5 straps that cross them
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,0 +1,163 @@
+# Scan chains stitched by location
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set chain_limit 500
+set chain_clocks {clk_core 15 clk_ring 1}
+
+# Group the scan flip-flops by clock
+set clock_of [dict create]
+dict for {clock count} $chain_clocks {
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set clock_of $inst $clock
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $clock_of $inst]} {
+    error "scan_stitch: [$inst getName] is on neither clock"
+  }
+}
+
+# Find the flip-flops that take a crossing: a register of the other clock starts their D cone
+# These include the synchronizers' first stages, which must not end a chain.
+set crossing_receivers [dict create]
+dict for {inst clock} $clock_of {
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0 && [dict size $seen] < 400} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[dict exists $clock_of $driver]} {
+        if {[dict get $clock_of $driver] ne $clock} {
+          dict set crossing_receivers $inst 1
+        }
+      } elseif {![regexp {^(DFF|SDF|ICG|DHL|DLL|fake)} [[$driver getMaster] getName]]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Connect an output port to a new driver and remove the tie cells left without a load
+proc move_output_port {bterm net} {
+  set old [$bterm getNet]
+  $bterm connect $net
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } else {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {$loads > 0} {
+      break
+    }
+    odb::dbNet_destroy $old
+    set old NULL
+    foreach inst $drivers {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      puts "scan_stitch: removed [$inst getName] ([[$inst getMaster] getName]) that drove [$bterm getName]"
+      odb::dbInst_destroy $inst
+      if {[llength $inputs] == 1} {
+        set old [lindex $inputs 0]
+      }
+    }
+  }
+}
+
+# Stitch each clock's flip-flops into chains of equal length
+# The flip-flops are cut into slices from west to east, one slice a chain. Each chain runs east
+# along the lower half of its slice and back west along the upper half, so both of its ends lie at
+# the west side of the slice, nearest the scan ports.
+if {[info exists ::env(RESULTS_DIR)]} {
+  set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+} else {
+  set record [open scan_chains.txt w]
+}
+set chain 0
+dict for {clock count} $chain_clocks {
+  set flops {}
+  dict for {inst inst_clock} $clock_of {
+    if {$inst_clock eq $clock} {
+      set location [$inst getLocation]
+      lappend flops [list $inst [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]]
+    }
+  }
+  set length [expr {int(ceil([llength $flops] / double($count)))}]
+  if {$length > $chain_limit} {
+    error "scan_stitch: $clock has [llength $flops] scan flip-flops, more than $count chains of $chain_limit"
+  }
+  set flops [lsort -real -index 1 $flops]
+  for {set slice 0} {$slice < $count} {incr slice} {
+    set members [lrange $flops [expr {$slice * $length}] [expr {($slice + 1) * $length - 1}]]
+    if {[llength $members] == 0} {
+      error "scan_stitch: chain $chain on $clock has no flip-flops"
+    }
+
+    # Order the slice as a loop that starts and ends on its west side
+    set by_height [lsort -real -index 2 $members]
+    set half [expr {[llength $by_height] / 2}]
+    set lower [lsort -real -index 1 [lrange $by_height 0 [expr {$half - 1}]]]
+    set upper [lsort -real -decreasing -index 1 [lrange $by_height $half end]]
+    set order {}
+    foreach member [concat $lower $upper] {
+      lappend order [lindex $member 0]
+    }
+
+    # Keep the crossing receivers, synchronizer first stages among them, off the end of the chain
+    set last [expr {[llength $order] - 1}]
+    for {set index $last} {$index >= 0 && [dict exists $crossing_receivers [lindex $order $index]]} {incr index -1} {}
+    if {$index < 0} {
+      error "scan_stitch: chain $chain holds only crossing receivers"
+    }
+    if {$index != $last} {
+      set moved [lindex $order $index]
+      set order [concat [lreplace $order $index $index] [list $moved]]
+    }
+
+    # Connect scan_in, each QN to the next SI, and the last QN to scan_out
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    move_output_port [$block findBTerm "scan_out\[$chain\]"] $previous
+
+    puts "scan_stitch: chain $chain on $clock, [llength $order] flip-flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    puts $record "chain $chain $clock [llength $order]"
+    foreach inst $order {
+      puts $record "  [$inst getName]"
+    }
+    incr chain
+  }
+}
+close $record
+puts "scan_stitch: $chain chains, [dict size $crossing_receivers] crossing receivers kept off the chain ends"
