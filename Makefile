@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/hermon_ccp.toml
 THREADS ?= 8
 
-.PHONY: help test ci model cases unit bench function early-check signoff own-checks clean
+.PHONY: help test model cases unit bench fourstate function early-check clean
 
 help:
 	@echo "make test       CI checks: model, unit benches, signoff function group, flow to global placement, early sign-off"
@@ -21,7 +21,7 @@ help:
 # Model and vectors
 model:
 	$(PYTHON) -m pytest -q model/test_model.py
-	$(PYTHON) model/solver_program.py --out $(BUILD)/solver
+	$(PYTHON) model/solver_program.py --cases tests/cases --out $(BUILD)/solver
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -39,11 +39,20 @@ bench:
 
 # Sign-off function group
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# Four-state reset simulation of the RTL
+fourstate:
+	bash scripts/fourstate.sh rtl
 
 include flow/flow.mk
 
-test: model unit function place early-check
+# Constraints and taps on the placed database, and the floorplan check
+early-check: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PD_RESULTS)/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+	$(MAKE) --no-print-directory check_floorplan
+
+test: model unit bench fourstate function early-check
 
 clean:
 	rm -rf $(BUILD)/*

@@ -38,4 +38,5 @@ iverilog -g2012 -o "$OUT/fourstate.vvp" -s fourstate_tb \
 
 echo "fourstate: simulating"
 timeout 1800 vvp -n "$OUT/fourstate.vvp" | tee "$OUT/run.log"
-tail -1 "$OUT/run.log" | grep -q "^FOURSTATE PASS" || { echo "fourstate: FAIL"; exit 1; }
+if grep -q "^FOURSTATE FAIL" "$OUT/run.log" || ! grep -q "^FOURSTATE PASS" "$OUT/run.log"; then echo "fourstate: FAIL"; exit 1; fi
+echo "fourstate: PASS"

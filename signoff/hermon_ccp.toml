@@ -47,3 +47,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+# Faults that the project's own checks must catch
+[[fault]]
+patch = "tests/faults/fourstate_count_unreset.patch"
+command = "bash scripts/fourstate.sh rtl"
+says = "FOURSTATE FAIL"
