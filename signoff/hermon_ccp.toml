@@ -53,3 +53,19 @@ reason = "scan chains are swapped in and stitched by the flow after synthesis; t
 patch = "tests/faults/fourstate_count_unreset.patch"
 command = "bash scripts/fourstate.sh rtl"
 says = "FOURSTATE FAIL"
+
+# Crossings between clk_core and clk_ring, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.upd_q", "u_ring.need_q", "u_ring.stg_q", "u_ring.ack_q"]
+reason = "toggles and the request level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow_q", "u_ring.hold_q"]
+reason = "words held static for at least 8 ring cycles (shadow) or until acknowledged (status), copied two cycles after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "asynchronous reset pins, each into its domain's two-flop synchronizer, which synchronizes assertion and release"
