@@ -4,7 +4,7 @@ Integration notes
 
 Hermon-CCP is delivered as one flat hard block for a decoder pipe of the
 camera and video SoC. It is routed on ASAP7 with signal routing and the power
-grid on M1 to M7, in an outline of {DIE} with its long edges north and south.
+grid on M1 to M7, in an outline of 320.76 x 80.19 um (run trial14) with its long edges north and south.
 It contains about 50,000 standard cells, six fakeram_256x64 macros and two
 fakeregfile_64x64 macros. The ports and registers are specified in
 Hermon-CCP interface, and the design in Hermon-CCP specification.
@@ -14,7 +14,8 @@ What you receive
 ================
 
 The Makefile builds the hand-off views from a clean checkout with the
-installed tools (make {HANDOFF_TARGET}).
+installed tools (make views). The views come from the routed database, which
+no run has signed off yet.
 
 ======================  ===================================================================
 view                    contents
@@ -112,7 +113,8 @@ Scan
 
 The design has 16 scan chains, from scan_in[i] to scan_out[i]. Chains 0 to 14
 are on clk_core and chain 15 is on clk_ring. No chain has more than 500 flip-flops,
-and the lengths are {CHAIN_LENGTHS}. To shift, set scan_en to 1 and run both
+and the lengths are 451 flip-flops for chains 0 to 13, 440 for chain 14 and
+134 for chain 15 (run trial14). To shift, set scan_en to 1 and run both
 clocks at 100 MHz, with both reset pins held high. The memories are disabled
 while scan_en is 1. The kit's scan flip-flop has only a QN output, so a chain
 inverts a bit once for each flip-flop that it passes, and your pattern tool
@@ -128,7 +130,7 @@ The supply pins are the M7 straps, which run north to south across the whole
 outline. Feed them at their north and south ends, where your grid continues
 them. The block's static IR drop is held to 3% of the supply on each rail,
 measured from those ends, with 3 mW for each 256x64 macro and 1.5 mW for each
-64x64 macro. The measured drop is {IR_VDD} on VDD and {IR_VSS} on VSS, and the
-block's power in the sustained workload is {POWER}. The drop in your grid up to
+64x64 macro. The drop and the block's power in the sustained workload have not been
+measured yet. The drop in your grid up to
 the strap ends adds to the block's drop, and your grid must hold its share
 within the chip's total budget.

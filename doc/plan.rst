@@ -555,7 +555,8 @@ inside the die on each side, and the die is 4:1, which gives a die of about
 291 x 73 um at the low end of the cell estimate and 304 x 76 um at the high
 end. The outline is computed from trial synthesis at 52% starting
 utilization, with flip-flops counted at the size of their scan version, and is
-about 290 x 72 um. The final outline is {DIE}.
+about 290 x 72 um. Run trial14 computed a core of 316.44 x 75.87 um and a die of
+320.76 x 80.19 um from the synthesized area.
 
 Regions
 -------

@@ -110,3 +110,20 @@ $(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/route.done $(if $(
 check_floorplan: $(PD_STAMPS)/place.done
 	CHECK_RESULTS=$(PD_RESULTS) CHECK_CONFIG=$(PD_REPOSITORY)/flow/config.mk \
 	  openroad -no_init -no_splash -exit $(PD_REPOSITORY)/scripts/check_floorplan.tcl
+
+# Hand-off views from the routed database
+# Each Liberty view is written in a session of its own corner, since with both corners loaded the
+# fast view takes the slow clock-to-output.
+PD_VIEWS = $(PD_REPOSITORY)/build/views
+
+.PHONY: views
+views: $(PD_STAMPS)/final.done
+	mkdir -p $(PD_VIEWS)
+	for corner in slow fast; do \
+	  $(PD_ORFS) CORNERS=$$corner do-generate_abstract && \
+	  cp $(PD_RESULTS)/hermon_ccp.lib $(PD_VIEWS)/hermon_ccp_$$corner.lib || exit 1; \
+	done
+	cp $(PD_RESULTS)/hermon_ccp.lef $(PD_RESULTS)/6_final.gds $(PD_RESULTS)/6_final.v $(PD_VIEWS)/
+	cp $(wildcard $(PD_RESULTS)/6_final.spef) $(PD_REPOSITORY)/constraints/func.sdc $(PD_REPOSITORY)/constraints/shift.sdc $(PD_VIEWS)/
+	cp -r $(PD_PLATFORM)/CUT.txt $(PD_VIEWS)/stack_cut.txt
+	@echo "views: $(PD_VIEWS)"
