@@ -17,6 +17,7 @@ module hermon_ccp_tb;
   localparam real PRE_EDGE = 0.02;
   localparam logic [23:0] RESET_LAMBDA = 24'h001000;
   localparam logic [23:0] HIGH_LAMBDA = 24'h400000;
+  localparam logic [19:0] DEFAULT_PRED = {10'd512, 10'd512};
   localparam real FOREVER = 1.0e18;
 
   // Ports

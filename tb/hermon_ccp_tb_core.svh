@@ -50,6 +50,7 @@ int          queue_empty_cycles;
 
 // Copy request after a core reset
 bit answer_open;
+real answer_earliest;
 bit answer_late;
 bit watch_sample_rise;
 int first_desc_access;
@@ -159,6 +160,7 @@ task automatic initialize_bench();
   desc_blocked_in_reset = 0;
   queue_empty_cycles = 0;
   answer_open = 0;
+  answer_earliest = -FOREVER;
   answer_late = 0;
   watch_sample_rise = 0;
   first_desc_access = 0;
@@ -299,6 +301,17 @@ function automatic void core_reset_entered();
   model_saturations = 0;
   model_desc_errors = 0;
 
+  // Bound the ring's answer by its request synchronizer and by the guard of the last update
+  if (!answer_open) begin
+    answer_earliest = -FOREVER;
+    if (ring_checks_on && !ring_in_reset && !announce_due && rst_ring_n
+        && $realtime > answer_end + 4.0 * RING_PERIOD) begin
+      answer_earliest = $realtime + 2.0 * RING_PERIOD;
+      if (last_update_time + 8.0 * RING_PERIOD > answer_earliest)
+        answer_earliest = last_update_time + 8.0 * RING_PERIOD;
+    end
+  end
+
   // The ring cannot see the request sooner than one clk_ring period later
   answer_open = 1;
   answer_late = 0;
@@ -372,6 +385,14 @@ function automatic void start_block(input int entry);
   block_failed = 0;
   if (beat_ptr <= entry)
     fail($sformatf("prediction of plan entry %0d before all its beats were accepted", entry));
+  plan_first_pred[entry] = cycle;
+
+  // A block on the default set predicts the same pair whatever lambda it took
+  if (plan_default[entry]) begin
+    option_ok[0] = 1;
+    option_ok[1] = 0;
+    return;
+  end
   for (int k = 0; k < 2; k++)
     option_ok[k] = option_slot[k] >= 0
                    && lambda_possible(slot_lambda[option_slot[k]][block], plan_port_time[entry], plan_beat_time[entry]);
@@ -404,7 +425,7 @@ function automatic void commit_pred();
   for (int k = 0; k < 2; k++) begin
     expected[k] = 20'h0;
     if (option_slot[k] >= 0)
-      expected[k] = option_pred(option_slot[k], block, pred_index);
+      expected[k] = plan_default[entry] ? DEFAULT_PRED : option_pred(option_slot[k], block, pred_index);
     if (option_ok[k]) begin
       if (pred_data !== expected[k])
         option_ok[k] = 0;
@@ -439,7 +460,7 @@ function automatic void complete_block(input int entry);
   plan_match[entry] = matched;
   if (plan_alt[entry] >= 0)
     option_used[matched == plan_slot[entry] ? 0 : 1]++;
-  flags = slot_flags[matched][plan_block[entry]];
+  flags = entry_flags(entry, matched);
   done_time[done_count % PLAN_DEPTH] = $realtime;
   done_count++;
   if (flags[3] && model_stream_errors < 255)
@@ -517,12 +538,17 @@ task automatic monitor_core();
   // First flag rises after a core reset
   if (core_checks_on && !core_in_reset) begin
     if (answer_open && desc_ready) begin
+      if ($realtime < answer_earliest)
+        fail($sformatf("desc_ready rose %0.1f ns before the ring could answer the copy request",
+                       answer_earliest - $realtime));
       answer_open = 0;
       answer_end = $realtime;
       void'(copy_window(answer_low, $realtime));
       if (desc_valid)
         first_desc_access++;
-      note("desc_ready up after the core reset");
+      note(answer_earliest > 0.0 ? $sformatf("desc_ready up after the core reset, %0.1f ns after the earliest answer",
+                                             $realtime - answer_earliest)
+                                 : "desc_ready up after the core reset");
     end
     if (watch_sample_rise && sample_ready) begin
       watch_sample_rise = 0;
@@ -570,6 +596,7 @@ function automatic void check_status(input logic [47:0] status, input real captu
   int low;
   int high;
   int flagged [4];
+  logic [3:0] flags;
   real reset_end;
   solver = status[9:0];
   done = status[17:10];
@@ -618,9 +645,11 @@ function automatic void check_status(input logic [47:0] status, input real captu
   end
   else begin
     flagged = '{0, 0, 0, 0};
-    for (int e = pred_ptr; e < desc_ptr; e++)
+    for (int e = pred_ptr; e < desc_ptr; e++) begin
+      flags = entry_flags(e, plan_slot[e]);
       for (int f = 0; f < 4; f++)
-        flagged[f] += slot_flags[plan_slot[e]][plan_block[e]][f];
+        flagged[f] += flags[f];
+    end
     if (status[25:18] > model_stream_errors + flagged[3]
         || status[33:26] > model_fallbacks + flagged[0]
         || status[41:34] > model_saturations + flagged[1]

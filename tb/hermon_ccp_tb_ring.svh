@@ -114,6 +114,8 @@ task automatic monitor_ring();
     ring_checks_on = 1;
     ring_reset_time = $realtime;
     shadow_change($realtime, {1'b0, RESET_LAMBDA});
+    if (answer_earliest > $realtime)
+      answer_earliest = $realtime;
     note("ring reset in effect");
 
     // The update toggle returns to its reset value, which the core may see as a change
@@ -168,6 +170,8 @@ task automatic take_update();
   value = &sr_known[23:0] ? {1'b0, sr_model[23:0]} : {1'b1, 24'h0};
   shadow_change($realtime, value);
   void'(copy_window($realtime - 0.05, $realtime + 6.0 * core_period + 0.05));
+  if (answer_open && answer_earliest > $realtime)
+    answer_earliest = $realtime;
   sr_known = 48'h0;
   guard_until = ring_edge + 8;
   announce_due = 0;

@@ -12,7 +12,7 @@ function automatic real watchdog_for(input string name);
     "resets":       return 500.0e3;
     "handshake":    return 300.0e3;
     "ring_update":  return 400.0e3;
-    "edges":        return 100.0e3;
+    "edges":        return 700.0e3;
     "malformed":    return 100.0e3;
     default:        return 10.0e3;
   endcase
@@ -202,6 +202,7 @@ endtask
 // 6: core reset alone
 task automatic test_core_reset();
   logic [47:0] status;
+  logic [47:0] seen;
   int first;
   int offsets [6];
   load_case(0, "random");
@@ -256,6 +257,19 @@ task automatic test_core_reset();
   plan_cfg(1, 2, 2);
   wait_idle(30000, "configuration blocks after short resets");
   ring_read_status(ring_lambda, status);
+
+  // Reset the core right after a taken update, once after each value of the update toggle.
+  // The guard of that update holds off the ring's answer, so desc_ready stays low through it.
+  for (int parity = 0; parity < 2; parity++) begin
+    if (parity == 1)
+      write_lambda(ring_lambda);
+    ring_shift_word({24'h0, ring_lambda}, seen);
+    ring_pulse_update();
+    pulse_core_reset(8, random_phase());
+    wait_answer(2000);
+  end
+  plan_cfg(1, 2, 2);
+  wait_idle(30000, "configuration blocks after resets behind an update");
 
   // Some transfer must have met the first cycle of a flag
   note($sformatf("%0d core resets; first-cycle transfers: %0d descriptors, %0d beats",
@@ -585,15 +599,47 @@ task automatic test_ring_update();
   ring_read_status(ring_lambda, status);
 endtask
 
-// 11: flat template, failed pivot, no neighbours and saturation
+// 11: flat template, failed and zero pivots, no neighbours, saturation and a one-edge core reset
 task automatic test_edges();
   logic [47:0] status;
+  int first;
+  longint lead;
   load_case(0, "edges");
   load_case(1, "edges_l0");
+  load_case(2, "small");
   traffic_eager();
   plan_blocks(0, 0, slot_blocks[0]);
   wait_idle(30000, "edges");
   ring_read_status(ring_lambda, status);
+
+  // Time the saturating block (edges block 2) from its last beat to its first prediction
+  first = plan_len;
+  plan_add(0, 2);
+  wait_idle(30000, "saturating block");
+  lead = plan_first_pred[first] - plan_last_beat[first];
+  note($sformatf("saturating block: first prediction %0d cycles after its last beat", lead));
+
+  // Cut its solve with a core reset one clk_core edge long, swept over the cycles before its
+  // predictions; that reset is shorter than the specified minimum but still reaches every
+  // register, so the next solved block (edges block 3) must count no saturation
+  for (longint ahead = 4; ahead < 84; ahead++) begin
+    first = plan_len;
+    plan_add(0, 2);
+    wait_beats(first + 1, 0, 20000);
+    sample_enable = 0;
+    desc_enable = 0;
+    while (cycle < plan_last_beat[first] + lead - ahead)
+      @(posedge clk_core);
+    pulse_core_reset(1, random_phase());
+    repeat (4) @(posedge clk_core);
+    if (pred_ptr != first || pred_index != 0)
+      fail("bench: the one-edge reset missed the saturating block");
+    plan_len = first;
+    plan_add(0, 3);
+    traffic_eager();
+    wait_idle(30000, "ordinary block after a one-edge core reset");
+    ring_read_status(ring_lambda, status);
+  end
 
   // Lambda 0 makes the flat block's pivot fail
   write_lambda(24'h0);
@@ -607,6 +653,13 @@ task automatic test_edges();
   ring_read_status(ring_lambda, status);
   plan_blocks(1, 0, slot_blocks[1]);
   wait_idle(30000, "edges with lambda 0 after a core reset");
+  ring_read_status(ring_lambda, status);
+
+  // A pivot of exactly 0 fails like a negative one. With lambda 0x11 the last pivot of
+  // small block 9 is 0 and the others positive, so it falls back to the default set.
+  write_lambda(24'h000011);
+  plan_add_default(2, 9, 4'b0101);
+  wait_idle(30000, "block with a zero pivot");
   ring_read_status(ring_lambda, status);
 endtask
 

@@ -30,6 +30,9 @@ real         plan_beat_time  [PLAN_DEPTH];
 longint      plan_first_beat [PLAN_DEPTH];
 longint      plan_last_beat  [PLAN_DEPTH];
 int          plan_match      [PLAN_DEPTH];
+longint      plan_first_pred [PLAN_DEPTH];
+bit          plan_default    [PLAN_DEPTH];
+logic [3:0]  plan_flags      [PLAN_DEPTH];
 
 // Decode a size code
 function automatic int size_of(input logic [1:0] code);
@@ -169,7 +172,17 @@ function automatic void plan_add(input int slot, input int block, input int alt 
   plan_first_beat[plan_len] = 0;
   plan_last_beat[plan_len] = 0;
   plan_match[plan_len] = -1;
+  plan_first_pred[plan_len] = 0;
+  plan_default[plan_len] = 0;
+  plan_flags[plan_len] = 4'h0;
   plan_len++;
+endfunction
+
+// Append a block that must come out on the default set, with the flags that the specification gives
+function automatic void plan_add_default(input int slot, input int block, input logic [3:0] flags);
+  plan_add(slot, block);
+  plan_default[plan_len - 1] = 1;
+  plan_flags[plan_len - 1] = flags;
 endfunction
 
 // Append a run of blocks of one slot
@@ -186,4 +199,9 @@ endfunction
 // Prediction of one option of a plan entry
 function automatic logic [19:0] option_pred(input int slot, input int block, input int index);
   return slot_preds[slot][slot_pred_base[slot][block] + index];
+endfunction
+
+// Flags of a plan entry under the vector set that it matched
+function automatic logic [3:0] entry_flags(input int entry, input int slot);
+  return plan_default[entry] ? plan_flags[entry] : slot_flags[slot][plan_block[entry]];
 endfunction
