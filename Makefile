@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/hermon_ccp.toml
 THREADS ?= 8
 
-.PHONY: help test model cases unit bench fourstate function early-check clean
+.PHONY: help test model cases unit bench fourstate function early-check own-checks signoff clean
 
 help:
 	@echo "make test       CI checks: model, unit benches, signoff function group, flow to global placement, early sign-off"
@@ -53,6 +53,19 @@ early-check: place
 	$(MAKE) --no-print-directory check_floorplan
 
 test: model unit bench fourstate function early-check
+
+# The project's own checks on the routed design
+own-checks: final
+	bash scripts/scan_flush.sh $(PD_RESULTS)/6_final.v $(PD_RESULTS)/scan_chains.txt
+	bash scripts/fourstate.sh $(PD_RESULTS)/6_final.v
+	python3 scripts/check_layers.py $(PD_RESULTS)/6_final.gds $(PD_RESULTS)/6_final.def
+	CHECK_ODB=$(PD_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
+	$(MAKE) --no-print-directory check_floorplan
+
+# Full rebuild and sign-off
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/hermon_ccp
+	$(MAKE) --no-print-directory own-checks
 
 clean:
 	rm -rf $(BUILD)/*
