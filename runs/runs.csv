@@ -1,2 +1,5 @@
 run,commit,stage,lanes,cells,die_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 trial14,9dde8c4,global route after placement,14,53613,320.76 x 80.19,51.5,14.5,0.0,-8.4,0,n/a,12364,first full-size run; setup with global-route parasitics; hold before repair
+trial14-cts1,9dde8c4,clock tree and repair,14,,320.76 x 80.19,,-261.3,,,,n/a,,setup misses only on scan_en fan-out; flow SDC false path added
+trial14-cts2,325c324,global route with repair (stopped),14,,320.76 x 80.19,,3.5,0.0,-99.4,0,n/a,,post-route-estimate repair stalled at -0.7 ps hold; run stopped
+flow,cda66c8,clock tree and repair,14,53641,320.76 x 80.19,51.5,1.1,0.0,-119.1,0,n/a,,hold misses on scan-input pins (TNS -11.9 ns)
