@@ -90,3 +90,26 @@ The locked limits give a planned size of 100,000 cells, while the requirements
 plan about 50,000 placed cells. The size check only bounds the synthesized
 netlist at 1.5 times the planned size, so the difference changes no verdict
 here; the lane count was chosen against the requirements' 50,000.
+
+## Known weaknesses
+
+* A ring update that arrives within 8 ring cycles of an earlier update, an
+  answer to the core's copy request or the announce after a ring reset is
+  ignored, and nothing reports it. After a core reset the ring answers at
+  once, so an update in that window is lost. Reprogram the ring after any
+  core reset; the proper fix is to defer such an update rather than drop it.
+* pred_ready is not captured straight into a register: it pops the filter's
+  output queue and counts finished blocks in the same cycle. It meets its
+  530 ps budget at placement, with the least slack of any path (+35 ps).
+* The solver's and the filter's datapath registers (operands, partial
+  products, coefficient sets) are not reset; control, flags and every
+  handshake are.
+* The scan chains are stitched by location across clock-gate branches, and
+  after the clock tree hold repair leaves scan-input pins short by up to
+  119 ps at the fast corner (run flow, before routing).
+* The SRAMs' clock pins are left on the clock-tree builder's macro tree rather
+  than hung on the register tree as the plan asks.
+* No ECO stage on the routed database has been written yet.
+* One bench step applies a one-edge core reset, shorter than the specified
+  minimum of 8 cycles, to expose a mutant; it checks more than the
+  specification promises.
