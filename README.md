@@ -4,50 +4,56 @@ Hermon-CCP is the convolutional cross-component chroma predictor of one video
 decoder pipe. For each 10-bit 4:2:0 chroma block of up to 16x16 it fits a
 seven-tap filter to the reconstructed neighbours by least squares, with a
 fixed-point LDL solver, and applies it to the collocated luma. It is one flat
-block on ASAP7 with the metal stack cut at M7, at 850 MHz, with about 54,000
-placed cells and eight SRAM macros.
+block on ASAP7 with the metal stack cut at M7, at 850 MHz, with about 60,000
+standard cells after routing and eight SRAM macros.
 
-![Placed layout, run trial14](doc/layout.png)
+![Routed layout, run flow](doc/layout.png)
 
-The picture is the placed database of run trial14 (runs/trial14.rst): the six
+The picture is the routed database of run flow (runs/flow_routed.rst): the six
 template SRAMs and the two matrix register files along the north edge, the
-grid's M5, M6 and M7 straps, and the cells below and beside the macros.
+M7 supply straps running north to south, and the cells below and beside the
+macros.
 
 ## Targets and results
 
-Figures come from the runs named, on commit 9dde8c4 (RTL, bench) unless the
-row says otherwise. Not signed off: the design has not been routed and the
-full `signoff run` has not been made.
+Bench figures come from commit 8451651, placement figures from run trial14
+(commit 9dde8c4) and routed figures from run flow (RTL of fa887b8, flow of
+cda66c8). The design is not signed off: the routed design misses setup by
+61 ps and hold by 73 ps, and the full `signoff run` has not been made.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | block throughput, 16x16 | at most 800 cycles a block | 745 cycles | bench +test=workload (`FIGURE block_cycles`) |
 | solver latency | at most 720 cycles | 304 cycles | bench +test=workload (`FIGURE solver_cycles`) |
 | lane count | 14 to 21, placed count nearest 50,000 | 14 lanes, 53,613 placed cells | trial14 |
-| outline | 4:1, long edges north and south | 320.76 x 80.19 um die, core 316.44 x 75.87 um | trial14 |
-| starting utilization | 52% | 51.5% (51.9% with taps) | trial14 |
-| clk_core setup, SS, placed | 1176 ps, 35 ps uncertainty, 5% OCV | WNS +14.5 ps with global-route parasitics | trial14 |
-| routing congestion, placed | no overflow | 0 overflow (M2 34%) | trial14 |
+| outline | 4:1, long edges north and south | 320.76 x 80.19 um die, core 316.44 x 75.87 um | trial14, flow |
+| starting utilization | 52% | 52.1% at the floorplan, 51.5% placed | trial14, flow |
+| clk_core setup, SS, 5% OCV | slack at least 0 | -60.7 ps on 3 endpoints (placed: +14.5 ps) | flow (sign-off timing) |
+| hold, SS, TT and FF | slack at least 0 | -73.1 ps at FF, 431 endpoints | flow (sign-off timing) |
+| clock-pin slew, port skew | 60 ps, 5% of the period | 92 ps on 2 pins; 70.4 ps on one port register | flow (sign-off timing) |
+| routing | no overflow, no violation | 0 overflow, 0 detailed-route violations | flow |
+| signal layers | M1 to M7, nothing on V7 or above | PASS on the routed DEF and GDS | flow, scripts/check_layers.py |
 | grid straps on M7 | at most 25% of M7 tracks | 11.8% | trial14, scripts/check_floorplan.tcl |
-| scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 451 | trial14 |
-| signal layers | M1 to M7, nothing on V7 or above | M2 to M7 in the flow; routed layer check not run yet | open |
+| SLVT share | at most 28% of cells | 7.6% | flow, scripts/check_vt_share.tcl |
+| scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 451; shift simulation PASS | trial14 |
 | static IR drop | 3% a rail | not measured | open |
-| SLVT share | at most 28% of cells | not measured | open |
-| hold, FF | no violation | not met yet (repair in progress) | open |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; early check passes | CI |
+| DRC, LVS | no error beyond a stock block's | not run | open |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; early check passes; timing fails on slack and clocks | CI, flow |
 
 ## Status
 
 Closed: the specification, the bit-exact reference model and its vectors, the
 RTL of every unit at full size, the self-checking testbench (twelve runs, all
-passing), coverage over 90% of lines and branches, the mutant check, the
-M7 stack cut, the constraints by mode, and the flow through placement on the
+passing), coverage over 90% of lines and branches, the mutant check, the M7
+stack cut, the constraints by mode, and the flow through placement on the
 designed floorplan, which passes the early sign-off and the floorplan check.
+The design has been routed without violations.
 
-Open: clock tree, routing and GDS with a full `make signoff` run; the
-hand-off views; the scan shift simulation and the routed layer, IR and SLVT
-checks; and the items in signoff/pending. The design is one flat level, so
-flat timing across a hierarchy does not apply.
+Open: setup and hold closure on the routed database (signoff/pending), the
+rest of the sign-off on it (gate-level simulation, equivalence, crossings,
+layout, power, IR, DRC, LVS), the hand-off views, a full `make signoff` from a
+clean checkout, and RTL freeze. The design is one flat level, so flat timing
+across a hierarchy does not apply.
 
 ## Using the repository
 
