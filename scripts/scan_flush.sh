@@ -43,7 +43,7 @@ for flavour in R L SL; do
 done
 
 # Give the physical-only cells empty models
-grep -o -E "^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*" "$NETLIST" | sort -u | sed -e 's/^ *//' -e 's/.*/module &(); endmodule/' > "$OUT/physical_cells.v"
+grep -o -E "^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*" "$NETLIST" | sort -u | sed -e 's/^ *//' -e 's/.*/module &(); endmodule/' > "$OUT/physical_cells.v" || true
 
 echo "scan_flush: compiling"
 iverilog -g2012 -o "$OUT/scan_flush.vvp" -s scan_flush_tb \
