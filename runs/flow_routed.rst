@@ -66,7 +66,13 @@ Own checks on the routed design
 
    check_vt_share: PASS SLVT 7.6% of 59539 cells (limit 28%)
    check_layers: PASS, nothing on V7 M8 V8 M9 V9 Pad (6_final.def, 6_final.gds)
+   scan_flush: lengths 451 451 451 451 451 451 451 451 451 451 451 451 451 451 440 134
+   SCAN PASS: 7800 bits checked over 16 chains (6_final.v)
 
-Not run on the routed design: the rest of the sign-off (gate-level simulation,
+The layer check was seen to fail on a GDS with one V7 shape and on a DEF with
+an M8 track, both made for the purpose under build/.
+
+Not run on the routed design: the four-state simulation of the final netlist,
+the rest of the sign-off (gate-level simulation,
 equivalence, crossings, structure, layout, power, IR, DRC, LVS, goals,
 faults), the hand-off views, and the full ``make signoff``.

@@ -35,7 +35,7 @@ cda66c8). The design is not signed off: the routed design misses setup by
 | signal layers | M1 to M7, nothing on V7 or above | PASS on the routed DEF and GDS | flow, scripts/check_layers.py |
 | grid straps on M7 | at most 25% of M7 tracks | 11.8% | trial14, scripts/check_floorplan.tcl |
 | SLVT share | at most 28% of cells | 7.6% | flow, scripts/check_vt_share.tcl |
-| scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 451; shift simulation PASS | trial14 |
+| scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 451; shift simulation PASS on the routed netlist | flow |
 | static IR drop | 3% a rail | not measured | open |
 | DRC, LVS | no error beyond a stock block's | not run | open |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; early check passes; timing fails on slack and clocks | CI, flow |
