@@ -89,44 +89,121 @@ proc move_output_port {bterm net} {
   }
 }
 
+# The clock branch of a flip-flop: the clock gate that drives its clock pin, or the clock port
+# Hold along a chain is met easily between flip-flops of one branch, whose clock arrivals the tree
+# builder balances, and needs repair between branches, so each chain keeps to as few branches as
+# it can.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return "?"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set bterm [lindex [$net getBTerms] 0]
+      if {$bterm ne ""} {
+        return [$bterm getName]
+      }
+      return "?"
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return "?"
+}
+
+# Order a set of flip-flops as a loop that runs east along its lower half and back west along its
+# upper half, so that it starts and ends on its west side
+proc loop_order {members} {
+  set by_height [lsort -real -index 2 $members]
+  set half [expr {[llength $by_height] / 2}]
+  set lower [lsort -real -index 1 [lrange $by_height 0 [expr {$half - 1}]]]
+  set upper [lsort -real -decreasing -index 1 [lrange $by_height $half end]]
+  return [concat $lower $upper]
+}
+
 # Stitch each clock's flip-flops into chains of equal length
-# The flip-flops are cut into slices from west to east, one slice a chain. Each chain runs east
-# along the lower half of its slice and back west along the upper half, so both of its ends lie at
-# the west side of the slice, nearest the scan ports.
+# The flip-flops of one clock are taken branch by branch, the branches from west to east by their
+# mean position. Each branch is cut into slices from west to east of about one chain's length, and
+# each slice is ordered as a loop. The whole order is then cut into chains of equal length, so that
+# a chain crosses from one branch to another at most a few times, and the clock's chains together
+# cross only where one branch ends and the next begins.
 if {[info exists ::env(RESULTS_DIR)]} {
   set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 } else {
   set record [open scan_chains.txt w]
 }
 set chain 0
+set branch_crossings 0
 dict for {clock count} $chain_clocks {
-  set flops {}
+  set branches [dict create]
   dict for {inst inst_clock} $clock_of {
     if {$inst_clock eq $clock} {
       set location [$inst getLocation]
-      lappend flops [list $inst [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]]
+      dict lappend branches [clock_branch $inst] \
+        [list $inst [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]]
     }
   }
-  set length [expr {int(ceil([llength $flops] / double($count)))}]
-  if {$length > $chain_limit} {
-    error "scan_stitch: $clock has [llength $flops] scan flip-flops, more than $count chains of $chain_limit"
+  set total 0
+  set branch_order {}
+  dict for {branch members} $branches {
+    if {$branch eq "?"} {
+      error "scan_stitch: [llength $members] flip-flops on $clock whose clock branch is not found"
+    }
+    set sum 0.0
+    foreach member $members {
+      set sum [expr {$sum + [lindex $member 1]}]
+    }
+    lappend branch_order [list $branch [expr {$sum / [llength $members]}]]
+    incr total [llength $members]
   }
-  set flops [lsort -real -index 1 $flops]
-  for {set slice 0} {$slice < $count} {incr slice} {
-    set members [lrange $flops [expr {$slice * $length}] [expr {($slice + 1) * $length - 1}]]
+  set length [expr {int(ceil($total / double($count)))}]
+  if {$length > $chain_limit} {
+    error "scan_stitch: $clock has $total scan flip-flops, more than $count chains of $chain_limit"
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 1 $branch_order] {
+    set branch [lindex $entry 0]
+    set members [lsort -real -index 1 [dict get $branches $branch]]
+    set slices [expr {max(1, int(round([llength $members] / double($length))))}]
+    set size [expr {int(ceil([llength $members] / double($slices)))}]
+    for {set slice 0} {$slice < $slices} {incr slice} {
+      foreach member [loop_order [lrange $members [expr {$slice * $size}] [expr {($slice + 1) * $size - 1}]]] {
+        lappend ordered [list [lindex $member 0] $branch]
+      }
+    }
+    puts "scan_stitch: $clock branch $branch, [llength $members] flip-flops in $slices slices"
+  }
+  for {set piece 0} {$piece < $count} {incr piece} {
+    set members [lrange $ordered [expr {$piece * $length}] [expr {($piece + 1) * $length - 1}]]
     if {[llength $members] == 0} {
       error "scan_stitch: chain $chain on $clock has no flip-flops"
     }
-
-    # Order the slice as a loop that starts and ends on its west side
-    set by_height [lsort -real -index 2 $members]
-    set half [expr {[llength $by_height] / 2}]
-    set lower [lsort -real -index 1 [lrange $by_height 0 [expr {$half - 1}]]]
-    set upper [lsort -real -decreasing -index 1 [lrange $by_height $half end]]
     set order {}
-    foreach member [concat $lower $upper] {
+    set previous_branch ""
+    set crossings 0
+    foreach member $members {
       lappend order [lindex $member 0]
+      if {$previous_branch ne "" && [lindex $member 1] ne $previous_branch} {
+        incr crossings
+      }
+      set previous_branch [lindex $member 1]
     }
+    incr branch_crossings $crossings
 
     # Keep the crossing receivers, synchronizer first stages among them, off the end of the chain
     set last [expr {[llength $order] - 1}]
@@ -151,7 +228,7 @@ dict for {clock count} $chain_clocks {
     }
     move_output_port [$block findBTerm "scan_out\[$chain\]"] $previous
 
-    puts "scan_stitch: chain $chain on $clock, [llength $order] flip-flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    puts "scan_stitch: chain $chain on $clock, [llength $order] flip-flops, $crossings branch crossings, [[lindex $order 0] getName] to [[lindex $order end] getName]"
     puts $record "chain $chain $clock [llength $order]"
     foreach inst $order {
       puts $record "  [$inst getName]"
@@ -160,4 +237,4 @@ dict for {clock count} $chain_clocks {
   }
 }
 close $record
-puts "scan_stitch: $chain chains, [dict size $crossing_receivers] crossing receivers kept off the chain ends"
+puts "scan_stitch: $chain chains, $branch_crossings crossings between clock branches, [dict size $crossing_receivers] crossing receivers kept off the chain ends"
