@@ -62,6 +62,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPOSITORY)/flow/scan_stitch.tcl
 
 # Clock tree: repair after the port budgets are counted from the tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_REPOSITORY)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_REPOSITORY)/flow/post_cts.tcl
 
 # Routing and finishing

@@ -1,4 +1,99 @@
-# Port budgets and repair after the clock tree
+# Macro clock pins, port budgets and repair after the clock tree
+
+# Hang each macro's clock pins on the register tree
+# Each macro gets a clock buffer of its own beside its clock pins, driven by the net that feeds the
+# register-tree leaf buffer nearest to those pins. Its arrival then follows a leaf's: one buffer
+# after the same level of the tree. Hung on the leaf's own net instead, the macros arrived about
+# 60 ps after the registers, since the leaf then also drives the long wire to the macro; hung on
+# the level above without a buffer, the long wire slowed the other leaves too (experiments on the
+# placed database of run 'flow').
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# The root of a clock net: the port or clock gate that its buffers lead back to
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set bterm [lindex [$net getBTerms] 0]
+      return [expr {$bterm eq "" ? "" : [$bterm getName]}]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [clock_root [[$inst findITerm Y] getNet]] eq "clk_core"} {
+    lappend leaves $inst
+  }
+}
+if {[llength $leaves] == 0} {
+  error "post_cts: no leaf buffer of the clk_core register tree"
+}
+set macro_pins [dict create]
+foreach pin $::macro_clock_pins {
+  lassign $pin inst_name mterm_name net_name
+  if {$net_name ne "clk_core"} {
+    error "post_cts: $inst_name/$mterm_name was on $net_name, not on clk_core"
+  }
+  dict lappend macro_pins $inst_name $mterm_name
+}
+set clock_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set hung 0
+dict for {inst_name mterm_names} $macro_pins {
+  set inst [$block findInst $inst_name]
+  set x 0.0
+  set y 0.0
+  foreach mterm_name $mterm_names {
+    set box [[$inst findITerm $mterm_name] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $mterm_names]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $mterm_names]}]
+  }
+  set nearest ""
+  set distance 1e30
+  foreach leaf $leaves {
+    set location [$leaf getLocation]
+    set d [expr {abs([lindex $location 0] / $dbu - $x) + abs([lindex $location 1] / $dbu - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $leaf
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+
+  # The buffer stands 4 um outside the macro edge that the pins lie on. It is made with odb, since
+  # insert_buffer refuses to run on the parasitics that the tree step has estimated (EST-0104).
+  set body [$inst getBBox]
+  if {$x - [$body xMin] / $dbu < [$body xMax] / $dbu - $x} {
+    set buffer_x [expr {[$body xMin] / $dbu - 4.0}]
+  } else {
+    set buffer_x [expr {[$body xMax] / $dbu + 4.0}]
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_macro_$hung]
+  $buffer setLocation [expr {int($buffer_x * $dbu)}] [expr {int($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_macro_$hung]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach mterm_name $mterm_names {
+    [$inst findITerm $mterm_name] connect $net
+  }
+  puts "post_cts: $inst_name ($mterm_names) on clkbuf_macro_$hung, fed beside [$nearest getName], [format %.1f $distance] um away"
+  incr hung
+}
+global_connect
+detailed_placement
 
 # Count the port budgets from the built tree
 # The SDC's at_mean_arrival reads the tree's register arrivals only once the tree exists, so the
@@ -6,8 +101,53 @@
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/flow.sdc
 
-# Repair setup and hold at both corners
+# Clock arrivals by branch, before repair (reports/4_clock_branches.txt)
+# The latest arrival at the slow corner and the earliest at the fast corner of each register and
+# macro clock pin, grouped by the port or clock gate that its branch starts from.
 estimate_parasitics -placement
+set arrivals [dict create]
+set roots [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin_name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$master getType] eq "BLOCK" && [regexp {clk$} $pin_name]} {
+      set group macros
+    } elseif {[regexp {^(SDFH|DFFH)} [$master getName]] && $pin_name eq "CLK"} {
+      if {![dict exists $roots $net]} {
+        dict set roots $net [clock_root $net]
+      }
+      set group [dict get $roots $net]
+    } else {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$pin_name]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      error "post_cts: no clock arrival at [$inst getName]/$pin_name"
+    }
+    dict lappend arrivals $group [list $late $early]
+  }
+}
+set branch_report [open $::env(REPORTS_DIR)/4_clock_branches.txt w]
+puts $branch_report "# Clock arrivals after the tree (ps, placement parasitics): slow corner latest, fast corner earliest"
+dict for {group list} $arrivals {
+  set late [lsort -real [lmap item $list {lindex $item 0}]]
+  set early [lsort -real [lmap item $list {lindex $item 1}]]
+  set line [format "%-16s pins %5d  slow %6.1f to %6.1f, mean %6.1f  fast %6.1f to %6.1f, mean %6.1f" $group \
+    [llength $list] [lindex $late 0] [lindex $late end] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+    [lindex $early 0] [lindex $early end] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+  puts "post_cts: $line"
+  puts $branch_report $line
+}
+close $branch_report
+
+# Repair setup and hold at both corners
 repair_timing_helper
 
 # Legalize what repair moved
