@@ -1,0 +1,156 @@
+# Timing ECO on the routed database
+# Reads 5_3_fillcell.odb (routed and filled), repairs hold, and setup where it fails, against the
+# parasitics extracted from the routed wires, and routes again only the nets that the repair
+# changed. Writes 5_route.odb, which the finishing stage reads, and reports/5_4_eco.txt.
+# The input is never overwritten, so the stage can run again on the same database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+proc note {text} {
+  puts "eco: $text"
+  puts $::report $text
+}
+
+# Parasitics of the routed wires, read for each corner
+# With both corners loaded, a SPEF read once annotates only one of them.
+proc extract_for_corners {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc timing_summary {label} {
+  foreach corner [sta::scenes] {
+    set setup [sta::worst_slack -max -scene $corner]
+    set hold [sta::worst_slack -min -scene $corner]
+    set tns [sta::total_negative_slack -max -scene $corner]
+    note [format "%-8s %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" \
+      $label $corner $setup $tns $hold]
+  }
+}
+
+extract_for_corners 5_4_eco_before
+timing_summary before
+
+# The state before the repair: each instance's master and place, and each net's pins
+# Fill cells are taken out first; they are placed again after routing.
+remove_fillers
+set block [ord::get_db_block]
+proc instance_state {inst} {
+  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [instance_state $inst]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_state $net]
+  }
+}
+
+# Repair, with the unchanged cells held in place
+global_route -start_incremental
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [instance_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net whose pins changed or whose cells moved
+set touched [dict create]
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} {
+    incr new_cells
+  } elseif {[dict get $before_insts $name] ne [instance_state $inst]} {
+    incr changed_cells
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_state $net]} {
+    dict set touched $name 1
+  }
+}
+set removed_cells [expr {[dict size $before_insts] + $new_cells - [llength [$block getInsts]]}]
+set unwired 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+note "new cells $new_cells, resized or moved $changed_cells, removed $removed_cells"
+note "nets touched [dict size $touched], wires taken off $unwired"
+global_route -end_incremental
+
+# Route the touched nets with the flow's detailed-route settings
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$additional_args -verbose 1
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets after the ECO"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+extract_for_corners 5_4_eco_after
+timing_summary after
+close $report
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
