@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/hermon_ccp.toml
 THREADS ?= 8
 
-.PHONY: help test model cases unit bench fourstate function early-check own-checks signoff clean
+.PHONY: help test model cases unit bench fourstate function early-check own-checks power-sources signoff clean
 
 help:
 	@echo "make test       CI checks: model, unit benches, signoff function group, flow to global placement, early sign-off"
@@ -62,10 +62,18 @@ own-checks: final
 	CHECK_ODB=$(PD_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 	$(MAKE) --no-print-directory check_floorplan
 
+# Feed points of the static drop analysis, written from the routed database's M7 straps
+# The committed signoff/power_sources.toml must equal what the routed database gives.
+power-sources: final
+	POWER_ODB=$(PD_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl > $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml || { \
+	  echo "power-sources: FAIL, signoff/power_sources.toml differs from $(BUILD)/power_sources.toml"; exit 1; }
+	@echo "power-sources: PASS, signoff/power_sources.toml matches the routed straps"
+
 # Full rebuild and sign-off
-signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/hermon_ccp
-	$(MAKE) --no-print-directory own-checks
+signoff: final views power-sources
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/hermon_ccp --record || rc=$$?; \
+	$(MAKE) --no-print-directory own-checks || rc=1; exit $$rc
 
 clean:
 	rm -rf $(BUILD)/*

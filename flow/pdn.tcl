@@ -8,14 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid, with the supply pins on the M7 straps
 # M7 straps run north to south and reach the north and south edges, where the neighbours' grid
-# continues them. A pair every 10.8 um keeps them to about 12% of the M7 tracks, and the M6 pairs
-# at the same pitch leave most M6 tracks to the east-west buses.
+# continues them and feeds the block. The kit's layers are thin (M7 0.40 ohm a square, at most
+# 0.544 um wide), so the straps stand as close as the plan's M7 budget allows: a pair every 5.4 um
+# takes about 24% of the M7 tracks (limit 25%). M6 pairs at the same pitch carry the current across
+# to M5, whose straps are 0.216 um wide. In the routed run 'flow', with pairs every 10.8 um and M5 at
+# 0.12 um, the static drop was 10.4% (limit 3%), most of it along the easternmost M7 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.7 -extend_to_boundary
 
 # Connect the layers
 add_pdn_connect -grid core -layers {M1 M2}

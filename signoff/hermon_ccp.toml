@@ -1,6 +1,6 @@
 # Hermon-CCP sign-off configuration
 
-include = "signoff/hermon_ccp.limits.toml"
+include = ["signoff/hermon_ccp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -48,6 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
 
+# Descriptor bits that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["desc_data[6]", "desc_data[7]", "desc_data[8]", "desc_data[9]", "desc_data[10]", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[16]", "desc_data[17]", "desc_data[18]", "desc_data[19]", "desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]", "desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]"]
+reason = "the descriptor's tag (bits 13:6) is carried with the block and reported at no port, and bits 31:14 are reserved and ignored (interface specification, Descriptor)"
+
 # Faults that the project's own checks must catch
 [[fault]]
 patch = "tests/faults/fourstate_count_unreset.patch"
@@ -57,8 +63,8 @@ says = "FOURSTATE FAIL"
 # Crossings between clk_core and clk_ring, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.upd_q", "u_ring.need_q", "u_ring.stg_q", "u_ring.ack_q"]
-reason = "toggles and the request level, each into a two-flop synchronizer"
+from = ["u_ring.upd_q", "u_ring.need", "u_ring.stg_q", "u_ring.ack_q"]
+reason = "toggles and the request level, each into a two-flop synchronizer (the request register need_q takes the name of the output that it drives, u_ring.need, in the netlist)"
 
 [[crossing]]
 scheme = "qualified"
