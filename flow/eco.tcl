@@ -1,9 +1,7 @@
 # Timing ECO on the routed database
-# Reads 5_3_fillcell.odb (routed and filled), repairs hold, and setup where it fails, against the
-# parasitics extracted from the routed wires, and routes again only the nets that the repair
-# changed. Writes 5_route.odb, which the finishing stage reads, and reports/5_4_eco.txt.
-# The input is never overwritten, so the stage can run again on the same database.
 
+# Load the routed, filled database
+# 5_3_fillcell.odb is read and never written, so the stage can run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -14,7 +12,7 @@ proc note {text} {
   puts $::report $text
 }
 
-# Parasitics of the routed wires, read for each corner
+# Extract the routed wires for each corner
 # With both corners loaded, a SPEF read once annotates only one of them.
 proc extract_for_corners {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -38,8 +36,8 @@ proc timing_summary {label} {
 extract_for_corners 5_4_eco_before
 timing_summary before
 
-# The state before the repair: each instance's master and place, and each net's pins
-# Fill cells are taken out first; they are placed again after routing.
+# Record each instance's master and place, and each net's pins
+# Fill cells are taken out first and placed again after routing.
 remove_fillers
 set block [ord::get_db_block]
 proc instance_state {inst} {
@@ -66,7 +64,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair, with the unchanged cells held in place
+# Repair with the unchanged cells locked
 global_route -start_incremental
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -88,7 +86,7 @@ foreach inst $locked {
 }
 check_placement
 
-# Take the wires off every net whose pins changed or whose cells moved
+# Unroute every net whose pins changed or whose cells moved
 set touched [dict create]
 set new_cells 0
 set changed_cells 0
@@ -130,7 +128,7 @@ note "new cells $new_cells, resized or moved $changed_cells, removed $removed_ce
 note "nets touched [dict size $touched], wires taken off $unwired"
 global_route -end_incremental
 
-# Route the touched nets with the flow's detailed-route settings
+# Route the touched nets with the flow's settings
 set additional_args ""
 append_env_var additional_args dbProcessNode -db_process_node 1
 append_env_var additional_args OR_SEED -or_seed 1
@@ -145,7 +143,7 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets after the ECO"
 }
 
-# Fill and supplies
+# Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -1,16 +1,13 @@
-# Macro clock pins, port budgets and repair after the clock tree
+# Clock tree completion and repair
 
 # Hang each macro's clock pins on the register tree
-# Each macro gets a clock buffer of its own beside its clock pins, driven by the net that feeds the
-# register-tree leaf buffer nearest to those pins. Its arrival then follows a leaf's: one buffer
-# after the same level of the tree. Hung on the leaf's own net instead, the macros arrived about
-# 60 ps after the registers, since the leaf then also drives the long wire to the macro; hung on
-# the level above without a buffer, the long wire slowed the other leaves too (experiments on the
-# placed database of run 'flow').
+# Each macro gets a buffer of its own beside its pins, fed from the net ahead of the nearest
+# register-tree leaf, so it arrives like a leaf. Hung on a leaf's own net, the macros came 60 ps
+# after the registers; hung one level up without a buffer, the long wire slowed that level's leaves.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# The root of a clock net: the port or clock gate that its buffers lead back to
+# Find the port or clock gate behind a clock net
 proc clock_root {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver ""
@@ -71,8 +68,8 @@ dict for {inst_name mterm_names} $macro_pins {
   }
   set feed [[$nearest findITerm A] getNet]
 
-  # The buffer stands 4 um outside the macro edge that the pins lie on. It is made with odb, since
-  # insert_buffer refuses to run on the parasitics that the tree step has estimated (EST-0104).
+  # Place the buffer 4 um outside the macro edge with the pins
+  # It is made with odb, since insert_buffer stops on the tree step's parasitics (EST-0104).
   set body [$inst getBBox]
   if {$x - [$body xMin] / $dbu < [$body xMax] / $dbu - $x} {
     set buffer_x [expr {[$body xMin] / $dbu - 4.0}]
@@ -96,14 +93,12 @@ global_connect
 detailed_placement
 
 # Count the port budgets from the built tree
-# The SDC's at_mean_arrival reads the tree's register arrivals only once the tree exists, so the
-# constraints are read again here before timing repair (the flow's own repair after the tree is off).
+# at_mean_arrival reads register arrivals only once the tree exists, so the SDC is read again.
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/flow.sdc
 
-# Clock arrivals by branch, before repair (reports/4_clock_branches.txt)
-# The latest arrival at the slow corner and the earliest at the fast corner of each register and
-# macro clock pin, grouped by the port or clock gate that its branch starts from.
+# Report clock arrivals by branch
+# Latest at the slow corner and earliest at the fast corner, in reports/4_clock_branches.txt.
 estimate_parasitics -placement
 set arrivals [dict create]
 set roots [dict create]

@@ -1,16 +1,12 @@
 # Clock tree preparation
 
-# Estimate clock wires as routed
-# The platform estimates clock wires at about 51 ohm/um, while the tree is routed on M4 and M5, where
-# M5 has about 19. Balanced with the higher figure, the tree's delay buffers over-compensated long
-# branches: in the routed run 'flow' the gated branches arrived up to 120 ps before the free
-# registers at the fast corner.
+# Estimate clock wires on M5
+# The platform's clock wire estimate (about 51 ohm/um) is far above M5's 19, and a tree balanced on it
+# put the gated branches 120 ps ahead of the free registers once routed (run 'flow').
 set_wire_rc -clock -layer M5
 
-# Take the macros' clock pins off clk_core while the tree is built
-# The tree builder puts macros on a tree of their own and balances it against the registers with
-# delay buffers; the plan hangs the macros on the register tree instead. The pins are joined again
-# in flow/post_cts.tcl.
+# Take the macro clock pins off clk_core
+# The tree builder gives macros a tree of their own. post_cts.tcl hangs them on the register tree.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {

@@ -1,9 +1,9 @@
-# Feed points for the static drop analysis: the north and south ends of every M7 supply strap
-# The plan feeds the block from its neighbours' grid, which continues the M7 straps across the
-# north and south die edges. This writes one feed point 0.1 um inside each end of each strap, as the
-# [power] sources of the sign-off configuration.
-# Usage: POWER_ODB=6_final.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl > FILE
+# Power feed points
 
+# Read the routed database
+# Usage: POWER_ODB=6_final.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl > FILE
+# The plan feeds the block at the north and south ends of its M7 straps, which the neighbours' grid
+# continues. Each point stands 0.1 um inside a strap's end.
 if {![info exists ::env(POWER_ODB)] || ![file exists $::env(POWER_ODB)]} {
   puts stderr "power_sources: FAIL, no database in POWER_ODB"
   exit 1
