@@ -55,12 +55,16 @@ early-check: place
 test: model unit bench fourstate function early-check
 
 # The project's own checks on the routed design
+# Every check runs, and the target fails if any of them fails.
 own-checks: final
-	bash scripts/scan_flush.sh $(PD_RESULTS)/6_final.v $(PD_RESULTS)/scan_chains.txt
-	bash scripts/fourstate.sh $(PD_RESULTS)/6_final.v
-	python3 scripts/check_layers.py $(PD_RESULTS)/6_final.gds $(PD_RESULTS)/6_final.def
-	CHECK_ODB=$(PD_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
-	$(MAKE) --no-print-directory check_floorplan
+	rc=0; \
+	bash scripts/scan_flush.sh $(PD_RESULTS)/6_final.v $(PD_RESULTS)/scan_chains.txt || rc=1; \
+	bash scripts/fourstate.sh $(PD_RESULTS)/6_final.v || rc=1; \
+	python3 scripts/check_layers.py $(PD_RESULTS)/6_final.gds $(PD_RESULTS)/6_final.def || rc=1; \
+	CHECK_ODB=$(PD_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl || rc=1; \
+	$(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/scripts/final_figures.tcl RUN_LOG_NAME_STEM=6_figures || rc=1; \
+	$(MAKE) --no-print-directory check_floorplan || rc=1; \
+	if [ $$rc -ne 0 ]; then echo "own-checks: FAIL"; else echo "own-checks: PASS"; fi; exit $$rc
 
 # Feed points of the static drop analysis, written from the routed database's M7 straps
 # The committed signoff/power_sources.toml must equal what the routed database gives.
