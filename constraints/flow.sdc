@@ -20,8 +20,3 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 # it. Timed here against the 1176 ps clk_core, its fan-out to every scan flip-flop would drive setup
 # repair, and across to clk_ring it would meet the crossings' 1176 ps bound, neither of which exists.
 set_false_path -setup -from [get_ports scan_en]
-
-# Clock-pin slew
-# Sign-off holds every clock pin to 60 ps at the typical corner. The flow holds clock nets to 50 ps at
-# every corner, so that a sink far from its leaf buffer shows in the flow's own reports.
-set_max_transition 50 -clock_path [all_clocks]

@@ -86,7 +86,7 @@ foreach inst $locked {
 }
 check_placement
 
-# Unroute every net whose pins changed or whose cells moved
+# Count the nets that the repair touched
 set touched [dict create]
 set new_cells 0
 set changed_cells 0
@@ -116,16 +116,19 @@ foreach net [$block getNets] {
   }
 }
 set removed_cells [expr {[dict size $before_insts] + $new_cells - [llength [$block getInsts]]}]
+note "new cells $new_cells, resized or moved $changed_cells, removed $removed_cells, nets touched [dict size $touched]"
+
+# Unroute every signal net
+# The detailed router routes again from the new guides. Left in place, the old wires of the
+# untouched nets met the new routes as 1.7 million violations in each pass.
 set unwired 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unwired
   }
 }
-note "new cells $new_cells, resized or moved $changed_cells, removed $removed_cells"
-note "nets touched [dict size $touched], wires taken off $unwired"
+note "wires taken off $unwired nets"
 global_route -end_incremental
 
 # Route the touched nets with the flow's settings
