@@ -426,6 +426,20 @@ macros hang on the free-running tree. The gate's enable is the stage enable OR
 the domain's internal reset. A register behind a gate therefore sees edges
 while the reset is asserted. scan_en drives the gates' test enables.
 
+Clock trees
+-----------
+
+The tree builder runs on the placed design with the macros' clock pins taken
+off clk_core and with clock wires estimated on M5 (about 19 ohm/um) rather
+than at the platform's 51 ohm/um, which made the builder over-compensate the
+long branches. Each macro then gets a clock buffer of its own beside its pins,
+fed from the net ahead of the nearest register-tree leaf, so that it arrives
+like a leaf. clk_ring has a tree of its own. The flow reports the arrival of
+each branch after the tree (reports/4_clock_branches.txt). On the placed
+database of run flow the four gated branches and the free registers had mean
+arrivals within 26 ps of one another at the slow corner, and the macros came
+18 ps after them.
+
 Resets
 ------
 
@@ -620,14 +634,22 @@ read that copy, and the kit's rule decks still apply since only layers are
 removed. The layer check (scripts/check_layers.py) reads the routed GDS and
 DEF and fails on any shape on V7 or above.
 
-The grid has M1 and M2 rails along the cell rows, M5 straps north to south
-every 5.4 um, M6 strap pairs east to west every 10.8 um and M7 strap pairs
-north to south every 10.8 um, with the supply pins on M7. The macros connect
-to the M5 straps through their M4 supply pins. The wide M6 pitch leaves most
-M6 tracks to the long east-west buses. The M7 straps may block at most 25% of
-the M7 tracks. With a 64 nm pitch, a 290 um outline has about 4,530 tracks,
-and the straps may take about 1,130 of them. A pair of 0.544 um straps blocks
-about 21 of the 169 tracks in each 10.8 um pitch, which is about 13%.
+The grid has M1 and M2 rails along the cell rows, M5 strap pairs (0.216 um)
+north to south, M6 strap pairs (0.288 um) east to west and M7 strap pairs
+(0.544 um, the widest that the kit allows on M7) north to south, each every
+5.4 um, with the supply pins on M7. The macros connect to the M5 straps
+through their M4 supply pins. The M7 straps may block at most 25% of the M7
+tracks. A pair blocks about 21 of the 84 tracks in each 5.4 um pitch, and the
+floorplan check counts 1,170 of 5,012 tracks (23.3%). M6 keeps 87% of its
+tracks for the east-west buses.
+
+The pitch follows from the drop. The kit's layers are thin (M7 0.40 ohm a
+square, M5 0.46, vias 8 to 17 ohm a cut), and the eight macros draw about
+45 mW of the block's 61 mW in the sign-off's power figure, which adds the
+requirements' estimates to the macros' Liberty power. With pairs every
+10.8 um and 0.12 um M5 straps, run flow dropped 10.4%, worst under and
+beside the macros along the north edge. Halving the pitch brought the worst
+drop of a grid-only model to 0.62 of its old value.
 
 The block is fed at the north and south ends of its M7 straps, where the
 neighbours' grid continues them. Static IR drop is held to 3% of the supply on
@@ -682,3 +704,12 @@ passes on, and a pattern leaves a chain inverted when the number of flip-flops
 behind it is odd. The four reset synchronizer flip-flops are outside the
 chains, and the internal resets therefore follow their pins during shift. The
 flow stitches the chains, and scan_out is tied to 0 in the RTL.
+
+The flow swaps the flip-flops for SDFHx1 after the floorplan and stitches the
+chains after global placement. A chain takes the flip-flops of one clock
+branch (a stage clock gate, or the free-running tree) after another, each
+branch cut into slices from west to east and each slice ordered as a loop that
+starts and ends at its west side. The 15 clk_core chains then cross between
+branches at 4 links in all, the only scan-input paths whose hold depends on
+the skew between branches. A chain never ends on a crossing receiver, such as
+a synchronizer's first stage.
