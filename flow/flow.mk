@@ -114,6 +114,7 @@ $(PD_STAMPS)/eco.done: $(PD_STAMPS)/eco.hash $(PD_STAMPS)/route.done
 
 $(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/eco.done $(if $(wildcard $(PD_RESULTS)/6_final.gds),,pd_force)
 	$(PD_ORFS) do-finish
+	$(PD_ORFS) do-gds
 	cp $< $@
 
 # Hold the placed design and the flow settings to the floorplan and scan targets
@@ -131,7 +132,7 @@ views: $(PD_STAMPS)/final.done
 	mkdir -p $(PD_VIEWS)
 	for corner in slow fast; do \
 	  $(PD_ORFS) CORNERS=$$corner do-generate_abstract && \
-	  cp $(PD_RESULTS)/hermon_ccp.lib $(PD_VIEWS)/hermon_ccp_$$corner.lib || exit 1; \
+	  cp $(PD_RESULTS)/hermon_ccp_$$corner.lib $(PD_VIEWS)/ || exit 1; \
 	done
 	cp $(PD_RESULTS)/hermon_ccp.lef $(PD_RESULTS)/6_final.gds $(PD_RESULTS)/6_final.v $(PD_VIEWS)/
 	cp $(wildcard $(PD_RESULTS)/6_final.spef) $(PD_REPOSITORY)/constraints/func.sdc $(PD_REPOSITORY)/constraints/shift.sdc $(PD_VIEWS)/
