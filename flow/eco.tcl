@@ -151,7 +151,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Write the database before the extraction
+# extract_parasitics drops the router's patches, which then miss from the DEF and the GDS.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 extract_for_corners 5_4_eco_after
 timing_summary after
 close $report
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
