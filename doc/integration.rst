@@ -130,7 +130,9 @@ The supply pins are the M7 straps, which run north to south across the whole
 outline. Feed them at their north and south ends, where your grid continues
 them. The block's static IR drop is held to 3% of the supply on each rail,
 measured from those ends, with 3 mW for each 256x64 macro and 1.5 mW for each
-64x64 macro. The drop and the block's power in the sustained workload have not been
-measured yet. The drop in your grid up to
+64x64 macro. In run full1 the block drew 60.4 mW in the sustained workload,
+44.9 mW of it in the macros, and dropped 3.70% on VSS and 3.59% on VDD, over
+the 3% limit at the east register file only. The straps stand in pairs every
+5.4 um. The drop in your grid up to
 the strap ends adds to the block's drop, and your grid must hold its share
 within the chip's total budget.

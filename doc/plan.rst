@@ -548,6 +548,15 @@ copy and three core cycles to return ACK, which is about 55 ns. The hold-off is
 crossing allows at a 100 MHz ring clock.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit fa887b8. At freeze the block has LANES = 14, a
+die of 320.76 x 80.19 um, a core of 316.44 x 75.87 um and a starting
+utilization of 52.2% (run full1). Later RTL changes need a reason from a
+report, a review or a failing test, written in the commit.
+
+
 Floorplan
 =========
 
@@ -649,7 +658,9 @@ square, M5 0.46, vias 8 to 17 ohm a cut), and the eight macros draw about
 requirements' estimates to the macros' Liberty power. With pairs every
 10.8 um and 0.12 um M5 straps, run flow dropped 10.4%, worst under and
 beside the macros along the north edge. Halving the pitch brought the worst
-drop of a grid-only model to 0.62 of its old value.
+drop of a grid-only model to 0.62 of its old value, and run full1 measured
+3.70% on VSS and 3.59% on VDD. Only the pins of the east register file, which
+stands against the east core edge beyond the last strap pair, exceed 3%.
 
 The block is fed at the north and south ends of its M7 straps, where the
 neighbours' grid continues them. Static IR drop is held to 3% of the supply on
@@ -686,6 +697,14 @@ time and the 5% derate are taken. Crossings between the clocks and the reset
 inputs are held to a maximum delay of 1176 ps. Hold is checked at the fast
 corner as well, with 8 ps of uncertainty. LVT cells are unrestricted, and SLVT
 cells make up at most 28% of the cells.
+
+The flow repairs setup and hold at both corners after the clock tree, with
+the port budgets counted from the built tree. A timing ECO on the routed
+database then extracts the parasitics for each corner, adds hold buffers with
+10 ps of margin (and repairs setup where it fails), and routes the design
+again. In run full1 the routed design had +44.4 ps of setup and +0.3 ps of
+hold before the ECO and +46.6 ps and +6.6 ps after it, and sign-off measured
++55.5 ps and +6.1 ps.
 
 The pipelines are cut to fit the period. The lane multiplier and its adder
 take one stage each, and the regressor broadcast to the lanes has a register
