@@ -31,6 +31,7 @@ export SYNTH_ARGS = -noabc
 
 # Arrays of registers and the solver program ROM are built from cells
 export SYNTH_MEMORY_MAX_BITS = 32768
+export SYNTH_CANONICALIZE_TCL = $(FLOW_REPOSITORY)/flow/synth_names.tcl
 
 # Repair at the slow and fast corners; both take the macros' only (typical) views
 export CORNERS = slow fast

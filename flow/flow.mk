@@ -24,7 +24,7 @@ PD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 PD_PLATFORM_INPUTS = $(PD_REPOSITORY)/flow/platform/make_platform.py \
   $(wildcard $(PD_KIT)/*.mk $(PD_KIT)/*.tcl $(PD_KIT)/*.rules $(PD_KIT)/lef/*.lef \
   $(PD_KIT)/KLayout/* $(PD_KIT)/openRoad/*.tcl $(PD_KIT)/openRoad/pdn/*)
-PD_SYNTH_INPUTS = $(PD_RTL) $(PD_REPOSITORY)/flow/config.mk $(PD_REPOSITORY)/flow/derate.tcl \
+PD_SYNTH_INPUTS = $(PD_RTL) $(PD_REPOSITORY)/flow/config.mk $(PD_REPOSITORY)/flow/derate.tcl $(PD_REPOSITORY)/flow/synth_names.tcl \
   $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
 PD_FLOORPLAN_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk regions.tcl outline.tcl \
   scan_replace.tcl pins.tcl macros.tcl pdn.tcl)
