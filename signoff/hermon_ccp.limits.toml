@@ -79,3 +79,8 @@ max = 800
 [[goal]]
 figure = "bench_solver_cycles"
 max = 720
+
+# Outline fixed at RTL freeze: 320.76 x 80.19 um die from a 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25722
