@@ -198,21 +198,36 @@ ring_out is SR[0], a register. Several blocks can share one ring, with each
 block's ring_out driving the next block's ring_in and all blocks sharing
 ring_shift and ring_update.
 
-At each rising clk_ring edge the ring does the first of these that applies.
+At each rising clk_ring edge the shift register does the first of these that
+applies.
 
-1. If ring_update is 1 and the guard has expired, the update is taken. The
-   shadow register takes SR[23:0], SR takes the status word, the core is told
-   to copy the shadow, and the guard starts.
-2. If ring_update is 1 and the guard has not expired, nothing happens. The
-   update is ignored, and so is ring_shift.
-3. If ring_shift is 1, SR shifts one place toward ring_out, with ring_in
+1. If ring_update is 1, the update is taken: SR takes the status word, and
+   SR[23:0] as it stood before the edge is the update's value. ring_shift is
+   ignored.
+2. If ring_shift is 1, SR shifts one place toward ring_out, with ring_in
    entering SR[47].
 
-The guard starts at a taken update, at an answer to the core's request and at
-the announce after a ring reset. When it starts at edge t, an update at edge
-t+8 or later is taken and an update at edges t+1 to t+7 is ignored. The least
-spacing of two taken updates is therefore 8 clk_ring cycles. Hold ring_update
-for one cycle, since a level held high is taken again every 8 cycles.
+At the same edge the shadow register does the first of these that applies.
+
+1. If an update is taken at this edge and the guard has expired, the shadow
+   takes the update's value, the core is told to copy the shadow, and the
+   guard starts.
+2. If an update is taken at this edge and the guard is running, the update's
+   value waits. It replaces a value that was already waiting.
+3. If the guard has expired and a value waits, the shadow takes it, the core
+   is told to copy the shadow, and the guard starts.
+4. If the guard has expired and the core's request or the announce after a
+   ring reset is due, the core is told to copy the shadow unchanged, and the
+   guard starts. This is the answer or the announce.
+
+The guard starts at each edge at which the core is told to copy the shadow.
+When it starts at edge t, it has expired at edge t+8. An update at edges t+1
+to t+7 is therefore not lost: it waits, and reaches the shadow at edge t+8,
+which starts the guard again. Of several updates inside one guard, the last
+one reaches the shadow; the configuration in force is always the last one
+written. A waiting update also serves as the answer or the announce that is
+due. Hold ring_update for one cycle, since a level held high takes a new
+value, the status word just loaded, at every edge.
 
 Configuration field
 -------------------
@@ -262,9 +277,10 @@ When a new lambda applies
 A block takes the lambda that the core holds when the block is loaded, which
 is after its descriptor is transferred and before its first sample beat is
 transferred, and it keeps that value through all stages. The core copies the
-shadow within 6 clk_core cycles of the clk_ring edge that took the update. A
-block whose descriptor is transferred more than 6 clk_core cycles after that
-edge uses the new lambda. A block whose first sample beat was transferred
+shadow within 6 clk_core cycles of the clk_ring edge at which the shadow took
+the update's value: the edge of the update, or for an update that waited, the
+edge at which the guard expired. A block whose descriptor is transferred more
+than 6 clk_core cycles after that edge uses the new lambda. A block whose first sample beat was transferred
 before that edge uses the old one. A block in between uses one of the two,
 and the same one in all its stages.
 
@@ -273,9 +289,9 @@ Update spacing after a reset
 
 The ring answers the core's request every 8 cycles from a core reset until the
 core has its copy, and it announces once at the end of a ring reset. An update
-that meets the guard of an answer or of the announce is ignored. An update is
-always taken when it comes at least 24 clk_ring cycles after both resets have
-ended and at least 8 cycles after the previous taken update.
+that meets the guard of an answer or of the announce waits and reaches the
+shadow when that guard expires, at most 7 clk_ring cycles after the update.
+The core then copies it as it copies any update.
 
 
 Resets
@@ -359,9 +375,11 @@ resource.
      - Outcome
    * - ring_shift and ring_update at one edge
      - The update wins and no shift is made.
-   * - ring_update 1 to 7 cycles after a taken update, an answer or the
-       announce
-     - The update is ignored, and SR and the shadow keep their values.
+   * - ring_update 1 to 7 cycles after an update, an answer or the
+       announce reached the shadow
+     - SR takes the status word at once. The update's value waits and reaches
+       the shadow when the guard expires; a later update inside the same guard
+       replaces it.
    * - ring_update at the edge of a due answer or announce
      - The update is taken and serves as the answer or the announce.
    * - ring_update in the first cycle after a ring reset
