@@ -35,7 +35,7 @@ foreach name $rams {
   incr index
 }
 
-# Place the matrix banks at the east end of the north edge, facing across a wider channel
+# Place the matrix banks near the east end of the north edge, facing across a wider channel
 # The channel is 15 um, since it holds the capture registers and the hold buffers of both banks.
 set regfiles {}
 foreach inst [$block getInsts] {
@@ -47,7 +47,7 @@ set regfiles [lsort -dictionary $regfiles]
 set regfile_master [[ord::get_db] findMaster fakeregfile_64x64]
 set regfile_width [expr {[$regfile_master getWidth] / $dbu}]
 set regfile_y [north_row_y $core_north [expr {[$regfile_master getHeight] / $dbu}] $pin_pitch]
-set east_x [expr {$core_east - $regfile_width}]
+set east_x [expr {$core_east - $regfile_east_margin - $regfile_width}]
 set west_x [expr {$east_x - $regfile_channel - $regfile_width}]
 if {$west_x - $macro_halo < $template_east} {
   error "macros: the core is too short for the macro row: template region ends at $template_east um, matrix banks start at $west_x um"

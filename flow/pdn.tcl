@@ -28,12 +28,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen places M6-M7 cuts 34 nm apart, and the kit's rule deck wants 45 nm (V6.S.1-2-3).
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Join the macros' M4 supply pins to the M5 straps that cross them
-set macro_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend macro_masters [[$inst getMaster] getName]
-  }
-}
-define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M5}
+# Join the banks' M4 supply pins to the M5 straps that cross them
+define_pdn_grid -name rams -macro -cells fakeram_256x64 -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_connect -grid rams -layers {M4 M5}
+
+# Cross the matrix banks with M5 pairs every 1.08 um
+# Each matrix bank draws 4.7 mW through thin M4 rails 8.4 um long, which the core's M5 pairs every 5.4 um
+# cross once or twice. In a drop analysis of run full1's layout the denser pairs took the east bank's
+# VSS drop from 25.9 to 17.8 mV.
+define_pdn_grid -name regfiles -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_stripe -grid regfiles -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}

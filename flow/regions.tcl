@@ -9,6 +9,11 @@ set macro_halo 2.0
 set ram_channel 10.0
 set regfile_channel 15.0
 
+# Matrix banks off the east core edge by four strap pitches
+# Flush with the edge, the east bank drew its supply from the west side only and dropped 3.70% (run
+# full1, limit 3%); 21.6 um in, the same grid read 2.3% in a drop analysis of that run's layout.
+set regfile_east_margin 21.6
+
 # Read the core box
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -7,6 +7,7 @@ set outline_aspect 4.0
 set macro_halo 2.0
 set ram_channel 10.0
 set regfile_channel 15.0
+set regfile_east_margin 21.6
 set template_offset 45.0
 set min_layer M2
 set max_layer M7
@@ -128,7 +129,8 @@ check [expr {[[lindex $regfiles 0] getOrient] eq "MY" && [[lindex $regfiles 1] g
   "matrix banks face each other ([[lindex $regfiles 0] getOrient], [[lindex $regfiles 1] getOrient])"
 set gap [expr {[um [$east_regfile xMin]] - [um [$west_regfile xMax]]}]
 check [expr {abs($gap - $regfile_channel) <= $tolerance}] [format "matrix bank channel %.3f um (plan %.0f)" $gap $regfile_channel]
-check [expr {abs([um [$east_regfile xMax]] - $core_east) <= $tolerance}] "matrix banks at the east end of the core"
+check [expr {abs($core_east - [um [$east_regfile xMax]] - $regfile_east_margin) <= $tolerance}] \
+  [format "matrix banks %.3f um off the east core edge (plan %.1f)" [expr {$core_east - [um [$east_regfile xMax]]}] $regfile_east_margin]
 check [expr {[um [$west_regfile xMin]] - $macro_halo >= $row_east}] "matrix banks east of the template row"
 
 # Check the keep-outs: no row and no cell inside a macro or its halo
