@@ -65,7 +65,10 @@ foreach net [$block getNets] {
 }
 
 # Repair with the unchanged cells locked
+# Slew and capacitance first, on the extracted wires: in run full1 a hold buffer drove a 354 ps slew at
+# the slow corner (Liberty limit 320 ps) after the repair that placed it.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 if {[sta::worst_slack -max] < 0} {
