@@ -75,8 +75,11 @@ power-sources: final
 	@echo "power-sources: PASS, signoff/power_sources.toml matches the routed straps"
 
 # Full rebuild and sign-off
+# The clock-path slew check reads the extracted parasitics that sign-off writes, so it runs after it.
 signoff: final views power-sources
 	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/hermon_ccp --record || rc=$$?; \
+	CHECK_ODB=$(PD_RESULTS)/6_final.odb CHECK_PARASITICS=$(BUILD)/signoff/hermon_ccp/parasitics \
+	  CHECK_REPORT=$(BUILD)/clock_slew.txt bash scripts/check_clock_slew.sh || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; exit $$rc
 
 clean:

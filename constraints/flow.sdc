@@ -20,3 +20,10 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 # it. Timed here against the 1176 ps clk_core, its fan-out to every scan flip-flop would drive setup
 # repair, and across to clk_ring it would meet the crossings' 1176 ps bound, neither of which exists.
 set_false_path -setup -from [get_ports scan_en]
+
+# Clock-path slew
+# Sign-off holds every clock pin to 60 ps at the typical corner. On the clock pins near that bar the
+# wire sets the slew, and the slow corner read 1.00 to 1.09 times the typical one (run full1, clock
+# pins at 60 to 100 ps), so the limit stays 60 ps at every corner. scripts/check_clock_slew.sh reads
+# it from here and measures every clock-network pin of the routed layout at each corner and mode.
+set_max_transition 60 -clock_path [all_clocks]

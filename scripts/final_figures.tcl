@@ -120,30 +120,6 @@ foreach scene [sta::scenes] {
   puts $report $text
 }
 
-# Report the worst slew on the clock network in both modes
-# The SDCs set no clock-path slew limit; sign-off holds the clock pins to 60 ps at the typical corner.
-foreach {mode scan_en} {func 0 shift 1} {
-  set_case_analysis $scan_en [get_ports scan_en]
-  set worst 0.0
-  set worst_pin ""
-  dict for {name clock} $clock_pins {
-    set pin [get_pins $name]
-    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
-    if {![string is double -strict $slew]} {
-      note "FAIL: no slew at $name"
-      incr failures
-      continue
-    }
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin $name
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  note [format "%s mode: worst clock-network slew %.1f ps at %s (slow corner), %d pins" \
-    $mode $worst $worst_pin [dict size $clock_pins]]
-}
-
 close $report
 if {$failures > 0} {
   puts "figures: FAIL, $failures checks failed"
