@@ -493,22 +493,31 @@ crossings work and why each part exists.
 Configuration from ring to core
 -------------------------------
 
-The ring flips an update toggle, UPD, on every taken update. UPD crosses to
-clk_core through a two-flop synchronizer. When the synchronized value differs
-from its previous value, the core copies the shadow into its staging register
-two cycles later. The copy is therefore made a fixed time after the ring edge,
-whatever the traffic. An earlier plan made the copy at the next block boundary,
-which back-pressure can delay without limit. A second update during a long
-pred_ready stall could then change the shadow while it was sampled (Design
-review, R6).
+The ring flips an update toggle, UPD, each time the shadow takes a new value.
+UPD crosses to clk_core through a two-flop synchronizer. When the synchronized
+value differs from its previous value, the core copies the shadow into its
+staging register two cycles later. The copy is therefore made a fixed time
+after the ring edge, whatever the traffic. An earlier plan made the copy at
+the next block boundary, which back-pressure can delay without limit. A second
+update during a long pred_ready stall could then change the shadow while it
+was sampled (Design review, R6).
 
 Each change of UPD starts a guard of 8 ring cycles, during which the shadow is
-static and a further update is ignored. The core completes its copy within 6
-core cycles of the ring edge (up to two cycles to synchronize, one to detect,
-two to copy and one for a late-resolving first stage). Keeping those six core
-periods within one ring period sets the clock ratio that Hermon-CCP interface,
-Ports, requires. At 850 MHz and 100 MHz the copy takes at most 7.1 ns of the
-80 ns guard.
+static. An update that comes while the guard runs still loads SR with the
+status word at once, but its value (SR[23:0] before the edge) waits in a
+24-bit register beside the shadow, marked by a flag. When the guard expires,
+the shadow takes the waiting value and UPD flips, which starts the next guard.
+A later update inside the same guard replaces the waiting value, and an update
+at the edge at which the guard expires goes to the shadow directly and
+discards it. The shadow therefore always ends with the last value written, at
+most 7 ring cycles after it was written. An earlier design ignored an update
+inside the guard, which lost a configuration without a trace at the ports.
+
+The core completes its copy within 6 core cycles of the ring edge (up to two
+cycles to synchronize, one to detect, two to copy and one for a late-resolving
+first stage). Keeping those six core periods within one ring period sets the
+clock ratio that Hermon-CCP interface, Ports, requires. At 850 MHz and 100 MHz
+the copy takes at most 7.1 ns of the 80 ns guard.
 
 A toggle alone cannot survive a reset of one side, since after a one-sided
 reset the outcome would depend on the parity of past updates (Design review,
@@ -516,14 +525,16 @@ R7). Two rules remove that dependence.
 
 * Level request. From a core reset until its first copy, the core holds a
   request level, NEED, which crosses to clk_ring through a synchronizer. While
-  the ring sees NEED high and the guard has expired, it answers by flipping UPD
-  with the shadow unchanged, and the guard then runs again. desc_ready stays
-  low while NEED is 1. A level is used rather than a request toggle because a
-  short second core reset could return a toggle to its old value before the
-  ring saw the change, and the ring would then never answer (Design review,
-  S2).
+  the ring sees NEED high and the guard has expired, it answers by flipping
+  UPD with the shadow unchanged, and the guard then runs again. An update or a
+  waiting value that reaches the shadow at that edge serves as the answer.
+  desc_ready stays low while NEED is 1. A level is used rather than a request
+  toggle because a short second core reset could return a toggle to its old
+  value before the ring saw the change, and the ring would then never answer
+  (Design review, S2).
 * Announce. After a ring reset, the ring flips UPD once without a request, and
-  the core copies the shadow's reset value.
+  the core copies the shadow's reset value, unless an update at that edge
+  serves as the announce.
 
 After a core reset the synchronizer of UPD restarts from 0 while UPD may be 1.
 The core's edge detector therefore follows the synchronized value for the first

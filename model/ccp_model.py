@@ -459,6 +459,65 @@ def chroma_bank_image(beats, width, height):
     return [beat & ((1 << 60) - 1) for beat in beats[luma_beat_count(width, height):]]
 
 
+# Configuration ring shadow
+
+GUARD_EDGES = 8
+
+
+class RingShadow:
+    """Shadow side of the ring, one clk_ring edge a step from a ring reset."""
+
+    def __init__(self, announce=True):
+        self.edge = 0
+        self.shadow = RESET_LAMBDA
+        self.guard_end = 0
+        self.waiting = None
+        self.announce = announce
+
+    def step(self, update=None, request=False, announce=False):
+        """Apply one edge and return (source, shadow) when the core is told to copy."""
+        edge = self.edge
+        self.edge += 1
+        self.announce = self.announce or announce
+
+        # Hold an update that meets the guard, replacing an older one
+        if edge < self.guard_end:
+            if update is not None:
+                self.waiting = update
+            return None
+
+        # Pick the copy of this edge, where a newer update drops the waiting value
+        if update is not None:
+            source = "update"
+            self.shadow = update
+        elif self.waiting is not None:
+            source = "waiting"
+            self.shadow = self.waiting
+        elif request:
+            source = "answer"
+        elif self.announce:
+            source = "announce"
+        else:
+            return None
+
+        # Start the guard
+        self.waiting = None
+        self.announce = False
+        self.guard_end = edge + GUARD_EDGES
+        return source, self.shadow
+
+
+def ring_copies(edges, updates, requests=(), announce=False):
+    """Edges at which the core is told to copy, as (edge, source, shadow)."""
+    ring = RingShadow(announce)
+    copies = []
+    for edge in range(edges):
+        result = ring.step(updates.get(edge), edge in requests)
+        if result is not None:
+            copies.append((edge,) + result)
+    return copies
+
+
 # Whole block
 
 def run_block(descriptor, beats, lam):

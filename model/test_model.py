@@ -364,6 +364,86 @@ def test_chroma_bank_image():
     assert all(word >> 60 == 0 for word in image)
 
 
+# Configuration ring shadow
+
+RING_EDGES = 40
+FIRST_LAMBDA = 0x00a5a5
+SECOND_LAMBDA = 0x3c3c3c
+THIRD_LAMBDA = 0x000001
+
+
+def guard_start(kind):
+    """Edge at which the guard starts, and the ring's inputs that start it."""
+    if kind == "update":
+        return 2, {2: FIRST_LAMBDA}, (2,), False, ("update", FIRST_LAMBDA)
+    if kind == "answer":
+        return 2, {}, (2,), False, ("answer", model.RESET_LAMBDA)
+    return 0, {}, (), True, ("announce", model.RESET_LAMBDA)
+
+
+@pytest.mark.parametrize("kind", ["update", "answer", "announce"])
+@pytest.mark.parametrize("distance", range(1, 8))
+def test_ring_update_in_guard_waits(kind, distance):
+    start, updates, requests, announce, first = guard_start(kind)
+    updates[start + distance] = SECOND_LAMBDA
+    copies = model.ring_copies(RING_EDGES, updates, requests, announce)
+    assert copies == [(start,) + first, (start + 8, "waiting", SECOND_LAMBDA)]
+
+
+@pytest.mark.parametrize("kind", ["update", "answer", "announce"])
+def test_ring_update_after_guard_taken(kind):
+    start, updates, requests, announce, first = guard_start(kind)
+    updates[start + 8] = SECOND_LAMBDA
+    copies = model.ring_copies(RING_EDGES, updates, requests, announce)
+    assert copies == [(start,) + first, (start + 8, "update", SECOND_LAMBDA)]
+
+
+def test_ring_last_update_in_guard_wins():
+    updates = {2: FIRST_LAMBDA, 4: SECOND_LAMBDA, 9: THIRD_LAMBDA}
+    assert model.ring_copies(RING_EDGES, updates) == [
+        (2, "update", FIRST_LAMBDA), (10, "waiting", THIRD_LAMBDA)]
+
+
+def test_ring_update_at_expiry_drops_waiting_value():
+    updates = {2: FIRST_LAMBDA, 5: SECOND_LAMBDA, 10: THIRD_LAMBDA}
+    assert model.ring_copies(RING_EDGES, updates) == [
+        (2, "update", FIRST_LAMBDA), (10, "update", THIRD_LAMBDA)]
+
+
+def test_ring_waiting_update_restarts_guard():
+    updates = {2: FIRST_LAMBDA, 5: SECOND_LAMBDA, 11: THIRD_LAMBDA}
+    assert model.ring_copies(RING_EDGES, updates) == [
+        (2, "update", FIRST_LAMBDA), (10, "waiting", SECOND_LAMBDA), (18, "waiting", THIRD_LAMBDA)]
+
+
+def test_ring_waiting_update_serves_as_answer():
+    updates = {2: FIRST_LAMBDA, 6: SECOND_LAMBDA}
+    assert model.ring_copies(RING_EDGES, updates, requests=range(4, 11)) == [
+        (2, "update", FIRST_LAMBDA), (10, "waiting", SECOND_LAMBDA)]
+
+
+def test_ring_waiting_update_serves_as_announce():
+    ring = model.RingShadow(announce=False)
+    copies = []
+    for edge in range(RING_EDGES):
+        result = ring.step({2: FIRST_LAMBDA, 5: SECOND_LAMBDA}.get(edge), announce=edge == 6)
+        if result is not None:
+            copies.append((edge,) + result)
+    assert copies == [(2, "update", FIRST_LAMBDA), (10, "waiting", SECOND_LAMBDA)]
+
+
+def test_ring_request_answered_every_guard():
+    assert model.ring_copies(20, {}, requests=range(3, 20)) == [
+        (3, "answer", model.RESET_LAMBDA), (11, "answer", model.RESET_LAMBDA),
+        (19, "answer", model.RESET_LAMBDA)]
+
+
+def test_ring_update_held_high():
+    updates = {edge: edge for edge in range(20)}
+    assert model.ring_copies(20, updates) == [
+        (0, "update", 0), (8, "update", 8), (16, "update", 16)]
+
+
 # Generated cases
 
 def read_hex(name, suffix):

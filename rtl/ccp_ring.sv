@@ -26,8 +26,12 @@ module ccp_ring (
   logic        upd_q;
   logic        announce_q;
   logic        need_ring;
+  logic        waiting_q;
+  logic [23:0] waiting_value_q;
+  logic        guard_expired;
   logic        take_update;
-  logic        answer;
+  logic        take_waiting;
+  logic        copy_start;
   logic        stg_ring;
   logic        stg_prev_q;
   logic [1:0]  status_pipe_q;
@@ -62,36 +66,65 @@ module ccp_ring (
     .out(stg_ring)
   );
 
-  // Decide the ring event of this edge
-  assign take_update = ring_update && guard_q == 4'd0;
-  assign answer = !ring_update && guard_q == 4'd0 && (need_ring || announce_q);
+  // Decide what the shadow does at this edge
+  assign guard_expired = guard_q == 4'd0;
+  assign take_update = ring_update && guard_expired;
+  assign take_waiting = guard_expired && waiting_q;
 
-  // Shift, take an update, or hold
+  // A waiting update also serves as the answer or the announce
+  assign copy_start = guard_expired && (ring_update || waiting_q || need_ring || announce_q);
+
+  // Load status on every update, otherwise shift
   always_ff @(posedge clk_ring) begin
     if (ring_reset) begin
       shift_q <= 48'd0;
-      shadow_q <= LAMBDA_RESET;
-    end else if (take_update) begin
+    end else if (ring_update) begin
       shift_q <= status_ring_q;
-      shadow_q <= shift_q[23:0];
-    end else if (!ring_update && ring_shift) begin
+    end else if (ring_shift) begin
       shift_q <= {ring_in, shift_q[47:1]};
     end
   end
 
   assign ring_out = shift_q[0];
 
-  // Flip the update toggle on an update, an answer or the announce after reset
+  // Hold an update that meets the guard until the guard expires
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset) begin
+      waiting_q <= 1'b0;
+    end else begin
+      waiting_q <= !guard_expired && (ring_update || waiting_q);
+    end
+  end
+
+  // Keep each update's value without a reset, since it is read only behind the flag
+  always_ff @(posedge clk_ring) begin
+    if (ring_update) begin
+      waiting_value_q <= shift_q[23:0];
+    end
+  end
+
+  // Take the new value, else the waiting one
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset) begin
+      shadow_q <= LAMBDA_RESET;
+    end else if (take_update) begin
+      shadow_q <= shift_q[23:0];
+    end else if (take_waiting) begin
+      shadow_q <= waiting_value_q;
+    end
+  end
+
+  // Flip the update toggle whenever the core must copy the shadow
   always_ff @(posedge clk_ring) begin
     if (ring_reset) begin
       upd_q <= 1'b0;
       announce_q <= 1'b1;
       guard_q <= 4'd0;
-    end else if (take_update || answer) begin
+    end else if (copy_start) begin
       upd_q <= ~upd_q;
       announce_q <= 1'b0;
       guard_q <= GUARD_CYCLES - 4'd1;
-    end else if (guard_q != 4'd0) begin
+    end else if (!guard_expired) begin
       guard_q <= guard_q - 4'd1;
     end
   end
