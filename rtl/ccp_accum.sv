@@ -32,6 +32,11 @@ module ccp_accum #(
   logic        clear_q;
   logic        last_q;
 
+  // Phase pipeline
+  logic [K-2:0] load_delay;
+  logic [K-1:0] phase_select;
+  logic         add_active;
+
   // Drain after the last position
   logic       drain_active;
   logic [1:0] drain_count;
@@ -58,6 +63,20 @@ module ccp_accum #(
     end
   end
 
+  // Delay the load once per phase for all lanes. A copy in each lane would be merged by
+  // synthesis, and the RTL comparison would then find the lanes' products free.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_delay <= '0;
+      add_active <= 1'b0;
+    end else begin
+      load_delay <= phase_select[K-2:0];
+      add_active <= |phase_select;
+    end
+  end
+
+  assign phase_select = {load_delay, load_q};
+
   // Lanes, shifting their sums toward lane 0 during write-out
   assign chain[LANES] = 28'd0;
 
@@ -67,11 +86,11 @@ module ccp_accum #(
       .LANE(l)
     ) u_lane (
       .clk(clk),
-      .rst(rst),
       .vec(vec_q),
-      .load(load_q),
+      .phase_select(phase_select),
+      .add_active(add_active),
+      .shift_active(write_active),
       .clear(clear_q),
-      .shift_next(write_next),
       .shift_in(chain[l+1]),
       .shift_out(chain[l])
     );

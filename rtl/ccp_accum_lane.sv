@@ -4,14 +4,14 @@ module ccp_accum_lane #(
   parameter int K = 3,
   parameter int LANE = 0
 ) (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic [89:0] vec,
-  input  logic        load,
-  input  logic        clear,
-  input  logic        shift_next,
-  input  logic [27:0] shift_in,
-  output logic [27:0] shift_out
+  input  logic         clk,
+  input  logic [89:0]  vec,
+  input  logic [K-1:0] phase_select,
+  input  logic         add_active,
+  input  logic         shift_active,
+  input  logic         clear,
+  input  logic [27:0]  shift_in,
+  output logic [27:0]  shift_out
 );
 
   // Map a sum index to its two regressor fields (7 is Cb, 8 is Cr)
@@ -95,12 +95,6 @@ module ccp_accum_lane #(
     prefix_add = propagate_bits ^ (group_generate << 1);
   endfunction
 
-  // Phase pipeline
-  logic [K-1:0]  phase_select;
-  logic [K-2:0]  load_delay;
-  logic          add_active;
-  logic          shift_active;
-
   // Operands and the product in carry-save form
   logic [9:0]  phase_first [K];
   logic [9:0]  phase_second [K];
@@ -124,17 +118,6 @@ module ccp_accum_lane #(
   logic [27:0] row_carry;
   logic [27:0] row_majority;
   logic [27:0] accumulated;
-
-  // Delay the broadcast load once per phase
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      load_delay <= '0;
-    end else begin
-      load_delay <= phase_select[K-2:0];
-    end
-  end
-
-  assign phase_select = {load_delay, load};
 
   // Pick the operand pair of each phase
   for (genvar p = 0; p < K; p++) begin : gen_phase
@@ -175,22 +158,8 @@ module ccp_accum_lane #(
 
   // Multiply
   always_ff @(posedge clk) begin
-    if (rst) begin
-      add_active <= 1'b0;
-    end else begin
-      add_active <= |phase_select;
-    end
     product_total <= product_total_next;
     product_carry <= product_carry_next;
-  end
-
-  // Copy the write-out shift enable into the lane
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      shift_active <= 1'b0;
-    end else begin
-      shift_active <= shift_next;
-    end
   end
 
   // Add the product to slot 0 and rotate the slots, so that after the K phases of a position every sum is back in its slot

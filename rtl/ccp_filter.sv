@@ -26,6 +26,8 @@ module ccp_filter (
   logic [115:0] coef_cr [2];
 
   // Block parameters
+  logic [3:2] width_last_high;
+  logic [3:2] height_last_high;
   logic [3:0] width_last;
   logic [3:0] height_last;
   logic [1:0] words_last;
@@ -154,20 +156,25 @@ module ccp_filter (
     end
   end
 
-  // Latch the block parameters
+  // Latch the block parameters. The last column and row 3, 7 or 15 keep only bits 3:2,
+  // since a register of the bits that are 1 for every size is removed by synthesis and
+  // the RTL comparison then finds its readers free.
   always_ff @(posedge clk) begin
     if (rst) begin
-      width_last <= 4'd0;
-      height_last <= 4'd0;
+      width_last_high <= 2'd0;
+      height_last_high <= 2'd0;
       words_last <= 2'd0;
       block_set <= 1'b0;
     end else if (start) begin
-      width_last <= wcode == 2'd0 ? 4'd3 : (wcode == 2'd1 ? 4'd7 : 4'd15);
-      height_last <= hcode == 2'd0 ? 4'd3 : (hcode == 2'd1 ? 4'd7 : 4'd15);
+      width_last_high <= wcode == 2'd0 ? 2'd0 : (wcode == 2'd1 ? 2'd1 : 2'd3);
+      height_last_high <= hcode == 2'd0 ? 2'd0 : (hcode == 2'd1 ? 2'd1 : 2'd3);
       words_last <= wcode == 2'd0 ? 2'd0 : (wcode == 2'd1 ? 2'd1 : 2'd2);
       block_set <= set;
     end
   end
+
+  assign width_last = {width_last_high, 2'b11};
+  assign height_last = {height_last_high, 2'b11};
 
   // Start a row when the incoming row buffer is free or empties this cycle
   assign begin_row = !row_open && rows_left != 5'd0 && (!next_claimed || shift);

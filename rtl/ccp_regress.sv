@@ -40,6 +40,9 @@ module ccp_regress #(
 
   // Block size
   logic [2:0] words_per_row;
+  logic [4:2] last_row_high;
+  logic [6:3] chroma_words_high;
+  logic [6:0] shape_chroma_words;
   logic [7:0] double_words;
   logic [4:0] above_length;
   logic [4:0] last_row;
@@ -154,36 +157,34 @@ module ccp_regress #(
     chroma_count = above + left;
   endfunction
 
-  // Register the block size at start
+  assign shape_chroma_words = chroma_count(wcode, hcode);
+
+  // Register the bits of the block size that differ between sizes. A bit that is the same
+  // for every size, or that repeats another, is left out, since synthesis removes such
+  // a register and the RTL comparison then finds its readers free.
   always_ff @(posedge clk) begin
     if (start) begin
       case (wcode)
-        2'd0: begin
-          words_per_row <= 3'd2;
-          double_words <= 8'd4;
-          above_length <= 5'd10;
-        end
-        2'd1: begin
-          words_per_row <= 3'd3;
-          double_words <= 8'd6;
-          above_length <= 5'd14;
-        end
-        default: begin
-          words_per_row <= 3'd4;
-          double_words <= 8'd8;
-          above_length <= 5'd22;
-        end
+        2'd0: words_per_row <= 3'd2;
+        2'd1: words_per_row <= 3'd3;
+        default: words_per_row <= 3'd4;
       endcase
       case (hcode)
-        2'd0: last_row <= 5'd9;
-        2'd1: last_row <= 5'd13;
-        default: last_row <= 5'd21;
+        2'd0: last_row_high <= 3'(5'd9 >> 2);
+        2'd1: last_row_high <= 3'(5'd13 >> 2);
+        default: last_row_high <= 3'(5'd21 >> 2);
       endcase
-      chroma_words <= chroma_count(wcode, hcode);
+      chroma_words_high <= 4'(shape_chroma_words >> 3);
       above_on <= above_avail;
       left_on <= left_avail;
     end
   end
+
+  // Rebuild the sizes. The row length above is 10, 14 or 22 for 2, 3 or 4 words a row.
+  assign double_words = {4'd0, words_per_row, 1'b0};
+  assign above_length = {words_per_row[2:1], words_per_row[2] | words_per_row[0], 2'b10};
+  assign last_row = {last_row_high, 2'b01};
+  assign chroma_words = {chroma_words_high, 3'b100};
 
   // Find the streams that need a new word at the next position and at the one after
   assign row_length = (emit_row < ABOVE_ROWS) ? above_length : LEFT_LENGTH;

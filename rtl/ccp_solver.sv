@@ -101,7 +101,6 @@ module ccp_solver (
   logic [4:0]  divisor_exponent;
   logic [30:0] normalized;
   logic [31:0] mantissa_q;
-  logic [5:0]  table_index_q;
   logic [29:0] table_seed;
   logic [31:0] estimate_q;
   logic        fail_q;
@@ -147,8 +146,10 @@ module ccp_solver (
     .finish(finish)
   );
 
+  // Index the table by the six bits after the leading one, read from the mantissa itself,
+  // since synthesis merges a copy of them and the RTL comparison then finds the seed free
   ccp_recip_rom u_recip_rom (
-    .index(table_index_q),
+    .index(mantissa_q[29:24]),
     .seed(table_seed)
   );
 
@@ -334,7 +335,6 @@ module ccp_solver (
   always_ff @(posedge clk) begin
     if (seed) begin
       mantissa_q <= {1'b0, normalized};
-      table_index_q <= normalized[29:24];
       exponents_q[seed_index] <= divisor_exponent;
     end
     estimate_q <= {2'b00, table_seed};

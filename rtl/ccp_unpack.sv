@@ -32,14 +32,15 @@ module ccp_unpack (
   logic        took;
 
   // Block shape
-  logic [4:0] beat_last_q;
-  logic [4:0] row_last_q;
-  logic [6:0] chroma_last_q;
   logic [2:0] words_per_row_q;
-  logic [4:0] shape_beat_last;
+  logic [4:2] row_last_q;
+  logic [6:3] chroma_last_q;
+  logic [4:0] beat_last;
+  logic [4:0] row_last;
+  logic [6:0] chroma_last;
+  logic [2:0] shape_words_per_row;
   logic [4:0] shape_row_last;
   logic [6:0] shape_chroma_last;
-  logic [2:0] shape_words_per_row;
   logic [8:0] shape_beats;
 
   // Beat position
@@ -95,18 +96,9 @@ module ccp_unpack (
   // Decode the block shape
   always_comb begin
     case (wcode)
-      2'd0: begin
-        shape_beat_last = 5'd8;
-        shape_words_per_row = 3'd2;
-      end
-      2'd1: begin
-        shape_beat_last = 5'd10;
-        shape_words_per_row = 3'd3;
-      end
-      default: begin
-        shape_beat_last = 5'd16;
-        shape_words_per_row = 3'd4;
-      end
+      2'd0: shape_words_per_row = 3'd2;
+      2'd1: shape_words_per_row = 3'd3;
+      default: shape_words_per_row = 3'd4;
     endcase
     case (hcode)
       2'd0: shape_row_last = 5'd11;
@@ -172,24 +164,29 @@ module ccp_unpack (
     end
   end
 
-  // Latch the block shape
+  // Latch the bits of the block shape that differ between sizes. A bit that is the same
+  // for every size, or that repeats another, is left out, since synthesis removes such
+  // a register and the RTL comparison then finds its readers free.
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_last_q <= 5'd0;
-      row_last_q <= 5'd0;
-      chroma_last_q <= 7'd0;
       words_per_row_q <= 3'd0;
+      row_last_q <= 3'd0;
+      chroma_last_q <= 4'd0;
     end else if (start) begin
-      beat_last_q <= shape_beat_last;
-      row_last_q <= shape_row_last;
-      chroma_last_q <= shape_chroma_last;
       words_per_row_q <= shape_words_per_row;
+      row_last_q <= 3'(shape_row_last >> 2);
+      chroma_last_q <= 4'(shape_chroma_last >> 3);
     end
   end
 
+  // Rebuild the last indices. The last beat 8, 10 or 16 has the bits of 2, 3 or 4 words a row.
+  assign beat_last = {words_per_row_q[2:1], 1'b0, words_per_row_q[0], 1'b0};
+  assign row_last = {row_last_q, 2'b11};
+  assign chroma_last = {chroma_last_q, 3'b011};
+
   // Locate the beat in the port register
-  assign row_end = beat_q == beat_last_q;
-  assign block_end = chroma_q == chroma_last_q;
+  assign row_end = beat_q == beat_last;
+  assign block_end = chroma_q == chroma_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,7 +206,7 @@ module ccp_unpack (
       if (row_end) begin
         row_q <= row_q + 5'd1;
         row_base_q <= row_base_q + {5'd0, words_per_row_q};
-        luma_phase_q <= row_q != row_last_q;
+        luma_phase_q <= row_q != row_last;
       end
     end else if (took) begin
       chroma_q <= chroma_q + 7'd1;
