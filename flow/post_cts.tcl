@@ -1,9 +1,10 @@
 # Clock tree completion and repair
 
 # Hang each macro's clock pins on the register tree
-# Each macro gets a buffer of its own beside its pins, fed from the net ahead of the nearest
-# register-tree leaf, so it arrives like a leaf. Hung on a leaf's own net, the macros came 60 ps
-# after the registers; hung one level up without a buffer, the long wire slowed that level's leaves.
+# Each macro gets a buffer of its own beside its pins, fed through a small tap buffer beside the
+# nearest register-tree leaf, so it arrives like a leaf plus one stage. Fed straight from the net ahead
+# of the leaf, the buffer's input wire crossed to the macro and its input slew reached 184 ps at the
+# slow corner (run full1); hung on a leaf's own net, the macros came 60 ps after the registers.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -46,6 +47,7 @@ foreach pin $::macro_clock_pins {
   dict lappend macro_pins $inst_name $mterm_name
 }
 set clock_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set tap_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set hung 0
 dict for {inst_name mterm_names} $macro_pins {
   set inst [$block findInst $inst_name]
@@ -68,6 +70,16 @@ dict for {inst_name mterm_names} $macro_pins {
   }
   set feed [[$nearest findITerm A] getNet]
 
+  # Tap the leaf's input net 2 um from the leaf
+  set leaf_location [$nearest getLocation]
+  set tap [odb::dbInst_create $block $tap_buffer clkbuf_tap_$hung]
+  $tap setLocation [expr {[lindex $leaf_location 0] + int(2.0 * $dbu)}] [lindex $leaf_location 1]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block clk_tap_$hung]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $feed
+  [$tap findITerm Y] connect $tap_net
+
   # Place the buffer 4 um outside the macro edge with the pins
   # It is made with odb, since insert_buffer stops on the tree step's parasitics (EST-0104).
   set body [$inst getBBox]
@@ -81,15 +93,44 @@ dict for {inst_name mterm_names} $macro_pins {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clk_macro_$hung]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   foreach mterm_name $mterm_names {
     [$inst findITerm $mterm_name] connect $net
   }
-  puts "post_cts: $inst_name ($mterm_names) on clkbuf_macro_$hung, fed beside [$nearest getName], [format %.1f $distance] um away"
+  puts "post_cts: $inst_name ($mterm_names) on clkbuf_macro_$hung, tapped beside [$nearest getName], [format %.1f $distance] um away"
   incr hung
 }
+
+# Buffer each clock port at its pin
+# The SDC drives the clock ports through a BUFx2, which met the wire to the root buffer at 76 ps at the
+# slow corner on clk_ring (run full1). The buffer takes that wire over.
+set port_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach port_name {clk_core clk_ring} {
+  set bterm [$block findBTerm $port_name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block $port_buffer clkbuf_port_$port_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tree_net [$bterm getNet]
+  set port_net [odb::dbNet_create $block ${port_name}_port]
+  $port_net setSigType CLOCK
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $tree_net
+  puts "post_cts: $port_name buffered at ([format %.1f [expr {$x / $dbu}]], [format %.1f [expr {$y / $dbu}]])"
+}
 global_connect
+
+# Buffer long clock wires
+# The tree builder leaves the last level's nets up to 170 um long, and leaf-buffer inputs reached
+# 184 ps at the slow corner (run full1). Cut at 60 um, the register clock pins read 50 ps and the
+# leaf-buffer inputs at most 85 ps at the slow corner on placement parasitics, for 50 ps more
+# spread in register arrivals (runs/clock_tree.rst).
+repair_clock_nets -max_wire_length 60
 detailed_placement
 
 # Count the port budgets from the built tree
