@@ -43,3 +43,47 @@ tree spans up to 90 um: 167 ps at the slow corner with buffers every 40 um,
 brought the worst to 61 ps but moved the latest register arrival from 469 to
 551 ps, so it was not taken. Sign-off judges the clock pins at the typical
 corner (60 ps).
+
+
+Clock-path slew
+---------------
+
+Run full1 missed the 60 ps clock-pin bar, and the flow SDC's clock-path limit
+is back (60 ps at every corner). The experiments below built the tree on run
+names' placed database (same design as run full1), hung the macros, and read
+the slew at every clock-network pin and the register arrivals at the slow
+corner on placement parasitics with M5 clock wires. "worst" is the worst pin
+of each kind in ps; the spread is the earliest to the latest register arrival
+of the clk_core trees (the gated branches and the free registers).
+
+=========================================  ========  ==========  ===========  ==========  ==============
+variant                                    register  tree-buffer  macro-buffer  macro pin  spread (ps)
+                                           CLK       input        input
+=========================================  ========  ==========  ===========  ==========  ==============
+tree as in run full1                       189.7     191.4 (65)   199.2        41.2        404 to 507
+same, ``set_max_transition -clock_path``   189.7     191.4 (65)   199.2        41.2        404 to 507
+characterized for 50 ps, tap buffers       189.5     154.3 (63)   30.9         38.7        404 to 501
+clusters of 12 in 20 um, buffer at leaf    101.3     148.0 (97)   80.1         88.5        391 to 483
+buffers every 30 um, BUFx8 at macro        189.6     171.6 (64)   112.6        71.1        404 to 508
+clustering levels 2 or 3, tap buffers      189.5     154.3 (63)   30.9         38.7        404 to 501
+wires cut at 80 um, BUFx8 at macro         55.9      114.5 (49)   118.1        71.3        397 to 528
+wires cut at 60 um, tap buffers            49.5      83.9 (28)    28.6         38.7        407 to 556
+wires cut at 45 um, tap buffers            42.6      55.9 (0)     28.6         38.7        469 to 648
+=========================================  ========  ==========  ===========  ==========  ==============
+
+The figure in brackets counts tree-buffer inputs over 60 ps. The limit in the
+SDC, the characterization slew (``configure_cts_characterization -max_slew``),
+the clustering levels and the buffer distance left the tree's last level
+alone: its nets join a branch point to 6 to 19 leaf buffers over 95 to 175 um
+of wire, and a BUFx24 there still meets 110 to 190 ps at its far loads. Only
+cutting those wires (``repair_clock_nets``) brings them under the bar, and
+each cut adds a stage to some branches only, which spreads the arrivals.
+The macro feed differs between rows, as named: run full1's BUFx24 beside the
+macro fed from the nearest leaf's input net; a BUFx8 there instead; the
+buffer beside the leaf; or "tap buffers", where a BUFx4f beside the nearest
+leaf feeds the BUFx24 beside the macro. In the last two rows both clock ports
+also get a BUFx12f at their pins.
+
+Run full2 takes the 60 um cut and run full3 the 45 um cut, each in a full
+flow with the same design, so that the routed layout decides between the
+slew and the spread.
