@@ -69,7 +69,8 @@
       "+test=handshake",
       "+test=ring_update",
       "+test=edges",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=ring_guard"
     ]
   },
   "spec": "doc/plan.rst",

@@ -227,7 +227,10 @@ which starts the guard again. Of several updates inside one guard, the last
 one reaches the shadow; the configuration in force is always the last one
 written. A waiting update also serves as the answer or the announce that is
 due. Hold ring_update for one cycle, since a level held high takes a new
-value, the status word just loaded, at every edge.
+value, the status word just loaded, at every edge. Since an update loads SR
+with the status word, a new configuration needs 48 shifts for each block
+after the previous update; an update sooner than that carries part of the
+status word as its value.
 
 Configuration field
 -------------------

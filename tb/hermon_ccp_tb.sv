@@ -72,6 +72,8 @@ module hermon_ccp_tb;
   real   core_period;
   real   ring_offset;
   int    errors;
+  int    error_limit;
+  string trial;
   bit    finishing;
 
   // Core-side state shared with the ring model
@@ -81,11 +83,11 @@ module hermon_ccp_tb;
   real    answer_end;
   real    status_time;
 
-  // Report a failure; the run ends after a few
+  // Report a failure, with the trial under way; the run ends after error_limit of them
   function automatic void fail(input string message);
     errors++;
-    $display("BENCH FAIL: %s [cycle %0d, %0.3f ns]", message, cycle, $realtime);
-    if (errors >= 6 && !finishing) begin
+    $display("BENCH FAIL: %s%s [cycle %0d, %0.3f ns]", trial == "" ? "" : {trial, ": "}, message, cycle, $realtime);
+    if (errors >= error_limit && !finishing) begin
       finishing = 1;
       $display("BENCH FAIL: stopping after %0d errors", errors);
       $finish;
@@ -140,7 +142,7 @@ module hermon_ccp_tb;
   task automatic finish_bench();
     finishing = 1;
     if (errors == 0) begin
-      note($sformatf("%0d taken ring updates, %0d ignored", updates_taken, updates_ignored));
+      note($sformatf("%0d taken ring updates, %0d of them waited for the guard", updates_taken, updates_waited));
       $display("BENCH PASS");
     end
     else begin
@@ -198,6 +200,7 @@ module hermon_ccp_tb;
       "resets":       test_resets();
       "handshake":    test_handshake();
       "ring_update":  test_ring_update();
+      "ring_guard":   test_ring_guard();
       "edges":        test_edges();
       "malformed":    test_malformed();
       default:        fail({"unknown test ", test_name});

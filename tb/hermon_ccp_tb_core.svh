@@ -52,6 +52,8 @@ int          queue_empty_cycles;
 bit answer_open;
 real answer_earliest;
 bit answer_late;
+longint answer_seen_edge;
+real answer_seen_gap;
 bit watch_sample_rise;
 int first_desc_access;
 int first_sample_access;
@@ -95,6 +97,8 @@ task automatic initialize_bench();
   scan_en = 1'b0;
   scan_in = 16'h0;
   errors = 0;
+  error_limit = 6;
+  trial = "";
   finishing = 0;
   cycle = 0;
   core_pin_rise_time = FOREVER;
@@ -112,13 +116,24 @@ task automatic initialize_bench();
   ring_in_reset = 0;
   ring_was_in_reset = 0;
   ring_checks_on = 0;
+  ring_out_reported = 0;
   ring_edge = 0;
+  ring_edge_time = -FOREVER;
   guard_until = 0;
+  guard_start_edge = -1;
+  guard_end_time = -FOREVER;
   announce_due = 0;
+  announce_edge = -1;
+  waiting = 0;
+  waiting_value = 25'h0;
   sr_model = 48'h0;
   sr_known = 48'h0;
   updates_taken = 0;
-  updates_ignored = 0;
+  updates_waited = 0;
+  answer_edge = -1;
+  answer_due = 0;
+  status_known = 0;
+  status_word = 48'h0;
   last_update_time = -FOREVER;
   ring_reset_time = -FOREVER;
   ring_lambda = RESET_LAMBDA;
@@ -162,6 +177,8 @@ task automatic initialize_bench();
   answer_open = 0;
   answer_earliest = -FOREVER;
   answer_late = 0;
+  answer_seen_edge = -1;
+  answer_seen_gap = 0.0;
   watch_sample_rise = 0;
   first_desc_access = 0;
   first_sample_access = 0;
@@ -544,6 +561,17 @@ task automatic monitor_core();
       answer_open = 0;
       answer_end = $realtime;
       void'(copy_window(answer_low, $realtime));
+
+      // Find the clk_ring edge that the copy followed; a test that timed the answer expects that edge
+      answer_seen_edge = ring_edge;
+      answer_seen_gap = $realtime - ring_edge_time;
+      if (answer_seen_gap < 0.0) begin
+        answer_seen_edge--;
+        answer_seen_gap += RING_PERIOD;
+      end
+      if (answer_edge >= 0 && (answer_seen_edge != answer_edge || answer_seen_gap > 8.0 * core_period))
+        fail($sformatf("desc_ready rose %0.1f ns after clk_ring edge %0d, not within 8 clk_core cycles of the answer at edge %0d",
+                       answer_seen_gap, answer_seen_edge, answer_edge));
       if (desc_valid)
         first_desc_access++;
       note(answer_earliest > 0.0 ? $sformatf("desc_ready up after the core reset, %0.1f ns after the earliest answer",

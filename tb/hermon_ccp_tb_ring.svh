@@ -16,17 +16,30 @@ bit          ring_q2;
 bit          ring_in_reset;
 bit          ring_was_in_reset;
 bit          ring_checks_on;
+bit          ring_out_reported;
 longint      ring_edge;
+real         ring_edge_time;
 longint      guard_until;
+longint      guard_start_edge;
+real         guard_end_time;
 bit          announce_due;
+longint      announce_edge;
+bit          waiting;
+logic [24:0] waiting_value;
 logic [47:0] sr_model;
 logic [47:0] sr_known;
 int          updates_taken;
-int          updates_ignored;
+int          updates_waited;
 real         last_update_time;
 real         ring_pin_rise_time;
 real         ring_reset_time;
 logic [23:0] ring_lambda;
+
+// Set by a test that knows when the ring answers the core's request, or which status word an update loads
+longint      answer_edge;
+bit          answer_due;
+bit          status_known;
+logic [47:0] status_word;
 
 // Record a change of the shadow; bit 24 marks a value the bench cannot know
 function automatic void shadow_change(input real at, input logic [24:0] value);
@@ -93,10 +106,10 @@ function automatic bit lambda_possible(input logic [23:0] lambda, input real low
   return 0;
 endfunction
 
-// Earliest time at which the next update is sure to be taken
+// Earliest time at which the next update reaches the shadow at once and meets no answer of unknown timing
 function automatic real ring_safe_time();
   real safe;
-  safe = last_update_time + 9.0 * RING_PERIOD;
+  safe = guard_end_time + (waiting ? 9.0 : 1.0) * RING_PERIOD;
   if (core_pin_rise_time + 24.0 * RING_PERIOD > safe)
     safe = core_pin_rise_time + 24.0 * RING_PERIOD;
   if (ring_pin_rise_time + 24.0 * RING_PERIOD > safe)
@@ -107,6 +120,7 @@ endfunction
 // Follow the ring at each clk_ring edge
 task automatic monitor_ring();
   ring_edge++;
+  ring_edge_time = $realtime + PRE_EDGE;
   ring_in_reset = !ring_q2;
 
   // Note the internal reset
@@ -126,33 +140,52 @@ task automatic monitor_ring();
   if (!ring_in_reset && ring_was_in_reset && answer_open && answer_low < $realtime)
     answer_low = $realtime;
 
-  // Check ring_out against the shift register model
-  if (ring_checks_on && sr_known[0] && ring_out !== sr_model[0])
-    fail($sformatf("ring_out %b, expected %b (shift register bit 0)", ring_out, sr_model[0]));
+  // Check ring_out against the shift register model, once for each word loaded
+  if (ring_checks_on && sr_known[0] && ring_out !== sr_model[0] && !ring_out_reported) begin
+    ring_out_reported = 1;
+    fail($sformatf("ring_out %b, expected %b (shift register bit 0, word %h)", ring_out, sr_model[0], sr_model));
+  end
+
+  // A request that a test timed is due from its edge on
+  if (!ring_in_reset && ring_edge == answer_edge)
+    answer_due = 1;
 
   // Apply the edge
   if (ring_in_reset) begin
     sr_model = 48'h0;
     sr_known = '1;
+    ring_out_reported = 0;
     guard_until = 0;
+    guard_end_time = $realtime;
     announce_due = 1;
-  end
-  else if (ring_update && ring_edge >= guard_until) begin
-    take_update();
+    answer_due = 0;
+    if (waiting)
+      note("waiting ring update lost in the ring reset");
+    waiting = 0;
   end
   else if (ring_update) begin
-    updates_ignored++;
-    note("ring update ignored by the guard");
+    take_update();
   end
   else begin
     if (ring_shift) begin
       sr_model = {ring_in, sr_model[47:1]};
       sr_known = {1'b1, sr_known[47:1]};
     end
-    if (announce_due && ring_edge >= guard_until) begin
-      announce_due = 0;
-      guard_until = ring_edge + 8;
-      void'(copy_window($realtime - 0.05, $realtime + 6.0 * core_period + 0.05));
+    if (ring_edge >= guard_until) begin
+      if (waiting) begin
+        load_shadow(waiting_value);
+        note(waiting_value[24] ? "waiting ring update reaches the shadow with an unknown word"
+                               : $sformatf("waiting ring update reaches the shadow: lambda %h", waiting_value[23:0]));
+      end
+      else if (announce_due || answer_due) begin
+        if (announce_due)
+          announce_edge = ring_edge;
+        start_guard();
+        if (announce_due)
+          void'(copy_window($realtime - 0.05, $realtime + 6.0 * core_period + 0.05));
+        announce_due = 0;
+        answer_due = 0;
+      end
     end
   end
 
@@ -162,23 +195,52 @@ task automatic monitor_ring();
   ring_q1 = rst_ring_n;
 endtask
 
-// Take an update at this edge
-task automatic take_update();
-  logic [24:0] value;
-  if ($realtime > answer_low && $realtime < answer_end + 11.0 * RING_PERIOD)
-    fail("bench: ring update where an answer to the core may hold the guard");
-  value = &sr_known[23:0] ? {1'b0, sr_model[23:0]} : {1'b1, 24'h0};
+// Start the guard at this edge
+function automatic void start_guard();
+  guard_until = ring_edge + 8;
+  guard_start_edge = ring_edge;
+  guard_end_time = $realtime + 8.0 * RING_PERIOD;
+endfunction
+
+// Load the shadow at this edge; the copy told to the core also serves as a due answer or announce
+function automatic void load_shadow(input logic [24:0] value);
   shadow_change($realtime, value);
   void'(copy_window($realtime - 0.05, $realtime + 6.0 * core_period + 0.05));
   if (answer_open && answer_earliest > $realtime)
     answer_earliest = $realtime;
-  sr_known = 48'h0;
-  guard_until = ring_edge + 8;
+  start_guard();
   announce_due = 0;
-  updates_taken++;
-  note(value[24] ? "ring update taken with an unknown word" : $sformatf("ring update taken: lambda %h", value[23:0]));
+  answer_due = 0;
+  waiting = 0;
   last_update_time = $realtime;
+endfunction
+
+// Take an update at this edge: SR takes the status word, and the old SR[23:0] goes to the shadow or waits
+task automatic take_update();
+  logic [24:0] value;
+  string replacing;
+  if (answer_edge < 0 && $realtime > answer_low && $realtime < answer_end + 11.0 * RING_PERIOD)
+    fail("bench: ring update where the guard of an answer to the core may run");
+  value = &sr_known[23:0] ? {1'b0, sr_model[23:0]} : {1'b1, 24'h0};
+  sr_model = status_word;
+  sr_known = status_known ? '1 : '0;
+  ring_out_reported = 0;
+  updates_taken++;
   status_time = $realtime;
+  if (ring_edge >= guard_until) begin
+    load_shadow(value);
+    note(value[24] ? "ring update taken with an unknown word" : $sformatf("ring update taken: lambda %h", value[23:0]));
+  end
+  else begin
+    replacing = "";
+    if (waiting)
+      replacing = ", replacing a waiting one";
+    note(value[24] ? $sformatf("ring update waits until edge %0d with an unknown word%s", guard_until, replacing)
+                   : $sformatf("ring update waits until edge %0d: lambda %h%s", guard_until, value[23:0], replacing));
+    waiting = 1;
+    waiting_value = value;
+    updates_waited++;
+  end
 endtask
 
 // Shift random bits through the ring
@@ -206,14 +268,42 @@ task automatic ring_shift_word(input logic [47:0] word, output logic [47:0] seen
   ring_in = 1'b0;
 endtask
 
-// Pulse ring_update for one cycle once an update is sure to be taken
-task automatic ring_pulse_update();
+// Wait at a falling clk_ring edge until an update reaches the shadow at once
+task automatic ring_wait_safe();
   @(negedge clk_ring);
   while ($realtime < ring_safe_time())
     @(negedge clk_ring);
+endtask
+
+// Pulse ring_update for one cycle once it reaches the shadow at once
+task automatic ring_pulse_update();
+  ring_wait_safe();
   ring_update = 1'b1;
   @(negedge clk_ring);
   ring_update = 1'b0;
+endtask
+
+// Return at the falling clk_ring edge just before rising edge target; call it two edges ahead or more
+task automatic ring_wait_before(input longint target);
+  @(posedge clk_ring);
+  while (ring_edge < target - 1)
+    @(posedge clk_ring);
+  if (ring_edge != target - 1)
+    fail($sformatf("bench: clk_ring edge %0d already passed", target));
+  @(negedge clk_ring);
+endtask
+
+// Drive a character a rising clk_ring edge from a falling edge on: u update, 1 shift in a one, - idle
+task automatic ring_drive(input string pattern);
+  for (int i = 0; i < pattern.len(); i++) begin
+    ring_update = pattern[i] == "u";
+    ring_shift = pattern[i] == "1";
+    ring_in = pattern[i] == "1";
+    @(negedge clk_ring);
+  end
+  ring_update = 1'b0;
+  ring_shift = 1'b0;
+  ring_in = 1'b0;
 endtask
 
 // Shift in lambda and update; returns the word that was in SR and the time it was captured

@@ -12,6 +12,7 @@ function automatic real watchdog_for(input string name);
     "resets":       return 500.0e3;
     "handshake":    return 300.0e3;
     "ring_update":  return 400.0e3;
+    "ring_guard":   return 300.0e3;
     "edges":        return 700.0e3;
     "malformed":    return 100.0e3;
     default:        return 10.0e3;
@@ -518,6 +519,7 @@ task automatic test_ring_update();
   int first;
   load_case(0, "cfg_a");
   load_case(1, "cfg_b");
+  load_case(2, "edges_l0");
   traffic_eager();
   desc_ahead = 1;
 
@@ -575,27 +577,34 @@ task automatic test_ring_update();
     wait_idle(30000, "configuration blocks after a stall");
   end
 
-  // An update 7 cycles after a taken update is ignored
+  // An update 7 cycles after a taken update waits for the guard. SR takes the status word at once, and
+  // the update's value, status bits here, reaches the shadow when the guard expires. A core reset clears
+  // the counters first, so that the status word and with it the waiting lambda are 0.
+  pulse_core_reset(8, random_phase());
+  wait_answer(2000);
+  ring_read_status(ring_lambda, status);
+  status_known = 1;
+  status_word = 48'h0;
   next = ring_lambda == HIGH_LAMBDA ? RESET_LAMBDA : HIGH_LAMBDA;
   ring_shift_word({24'h0, next}, seen);
-  ring_pulse_update();
-  for (int i = 0; i < 6; i++) begin
-    ring_shift = 1'b1;
-    ring_in = 1'b1;
-    @(negedge clk_ring);
-  end
-  ring_shift = 1'b0;
-  ring_in = 1'b0;
-  ring_update = 1'b1;
-  @(negedge clk_ring);
-  ring_update = 1'b0;
-  ring_lambda = next;
-  plan_cfg(0, 1, 2);
-  wait_idle(30000, "configuration blocks after an ignored update");
-  ring_shift_word({24'h0, next}, seen);
-  if (seen[47:42] != 6'h3f)
-    fail("an update 7 clk_ring cycles after a taken update changed SR");
-  ring_pulse_update();
+  ring_wait_safe();
+  ring_drive("u111111u");
+  ring_lambda = 24'h0;
+
+  // Expect the status word in SR, not the ones shifted in after the first update
+  ring_shift_word({24'h0, ring_lambda}, seen);
+  if (seen !== 48'h0)
+    fail($sformatf("SR shifted out %h after an update 7 clk_ring cycles after a taken update, expected the status word 0", seen));
+  status_known = 0;
+
+  // Run the flat block, which falls back under lambda 0, and an ordinary one
+  plan_add(2, 0);
+  plan_add(2, 3);
+  wait_idle(30000, "blocks under the lambda of an update that waited");
+  ring_read_status(ring_lambda, status);
+  if (status[33:26] != 1)
+    fail($sformatf("solver_fallbacks %0d after the flat block under lambda 0, expected 1", status[33:26]));
+  write_lambda(RESET_LAMBDA);
   ring_read_status(ring_lambda, status);
 endtask
 
@@ -701,4 +710,291 @@ task automatic test_malformed();
   plan_blocks(1, 0, 4);
   wait_idle(40000, "descriptor errors and traffic after them");
   ring_read_status(ring_lambda, status);
+endtask
+
+// Edges block 3, an ordinary 8x8 block, predicts differently under lambda 0 and 0x001000
+localparam int GUARD_EDGES = 0;
+localparam int GUARD_EDGES_L0 = 1;
+localparam int GUARD_BLOCK = 3;
+
+// Guard trials
+int    answer_latency;
+int    trial_errors;
+int    trials_failed;
+string trials_failed_list;
+
+// Name the trial under way in failure reports
+function automatic void trial_begin(input string label);
+  trial = label;
+  trial_errors = errors;
+  note({"trial ", label});
+endfunction
+
+// List the trial if it failed
+function automatic void trial_end();
+  if (errors > trial_errors) begin
+    trials_failed++;
+    trials_failed_list = {trials_failed_list, " [", trial, "]"};
+  end
+  trial = "";
+endfunction
+
+// Raise desc_enable more than 6 clk_core cycles after rising clk_ring edge target
+task automatic release_after(input longint target);
+  real at;
+  at = ring_edge_time + real'(target - ring_edge) * RING_PERIOD + 6.0 * core_period + 0.1;
+  if (at < $realtime)
+    fail($sformatf("bench: descriptors released %0.1f ns late", $realtime - at));
+  else
+    #(at - $realtime);
+  desc_enable = 1;
+endtask
+
+// Reset the core for the minimum length a quarter clk_ring period after a rising clk_ring edge, so that
+// the ring answers at a fixed edge after it; drive pattern from offset edges after that answer
+task automatic guard_core_reset(input int offset, input string pattern, output longint start);
+  @(posedge clk_ring);
+  start = ring_edge;
+  if (pattern.len() > 0)
+    answer_edge = start + answer_latency;
+  fork
+    begin
+      #(0.25 * RING_PERIOD);
+      rst_core_n = 1'b0;
+      core_pin_rise_time = FOREVER;
+      note($sformatf("rst_core_n low for 8 cycles after clk_ring edge %0d", start));
+      repeat (8) @(posedge clk_core);
+      #(0.3 * core_period);
+      rst_core_n = 1'b1;
+      core_pin_rise_time = $realtime;
+    end
+    if (pattern.len() > 0) begin
+      ring_wait_before(start + answer_latency + offset);
+      ring_drive(pattern);
+    end
+  join
+endtask
+
+// Update inside the guard of a taken update
+task automatic guard_trial_update(input int offset);
+  logic [47:0] seen;
+  longint first;
+  string pattern;
+  trial_begin($sformatf("update +%0d", offset));
+
+  // Clear the counters, so that the status word is 0 once it has crossed
+  pulse_core_reset(8, random_phase());
+  wait_answer(2000);
+  while ($realtime < core_pin_rise_time + 33.0 * RING_PERIOD)
+    @(posedge clk_core);
+  status_known = 1;
+  status_word = 48'h0;
+
+  // Take an update of 0x001000 at edge first, shift ones, and update again at first + offset
+  ring_shift_word({24'h0, RESET_LAMBDA}, seen);
+  ring_wait_safe();
+  first = ring_edge + 1;
+  pattern = "u";
+  repeat (offset - 1)
+    pattern = {pattern, "1"};
+  pattern = {pattern, "u"};
+  ring_drive(pattern);
+  if (guard_start_edge != first || !waiting)
+    fail($sformatf("bench: no update waiting after the update taken at edge %0d", first));
+
+  // Expect the status word 0 in SR, and lambda 0 from it in the block loaded after the guard
+  ring_lambda = 24'h0;
+  desc_enable = 0;
+  plan_add(GUARD_EDGES_L0, GUARD_BLOCK);
+  fork
+    begin
+      ring_shift_word({24'h0, RESET_LAMBDA}, seen);
+      if (seen !== 48'h0)
+        fail($sformatf("SR shifted out %h after the update at edge %0d, expected the status word 0", seen, first + offset));
+    end
+    release_after(first + 8);
+  join
+  wait_idle(20000, "block after an update inside the guard of a taken update");
+  status_known = 0;
+  trial_end();
+endtask
+
+// Time the ring's answer after a core reset that starts at a fixed point of clk_ring
+task automatic guard_calibrate();
+  logic [47:0] status;
+  longint start;
+  ring_read_status(ring_lambda, status);
+  ring_wait_safe();
+  guard_core_reset(0, "", start);
+  wait_answer(2000);
+  answer_latency = answer_seen_edge - start;
+  note($sformatf("the core's copy after the reset followed the answer at clk_ring edge %0d, %0d edges after the reset started, by %0.1f ns",
+                 answer_seen_edge, answer_latency, answer_seen_gap));
+  if (answer_seen_gap > 8.0 * core_period || answer_latency < 1 || answer_latency > 12)
+    fail("bench: cannot tell the clk_ring edge at which the ring answered the core");
+endtask
+
+// Update inside the guard of the ring's answer to the core's request
+task automatic guard_trial_answer(input int offset);
+  logic [47:0] counters;
+  logic [47:0] seen;
+  longint start;
+  trial_begin($sformatf("answer +%0d", offset));
+
+  // Hold lambda 0 and settled counters, with 0x001000 in SR for the update
+  ring_read_status(24'h0, counters);
+  ring_lambda = 24'h0;
+  ring_shift_word({24'h0, RESET_LAMBDA}, seen);
+  ring_wait_safe();
+  guard_core_reset(offset, "u", start);
+
+  // Expect a status word in SR, and 0x001000 in the block loaded after the guard
+  ring_lambda = RESET_LAMBDA;
+  desc_enable = 0;
+  plan_add(GUARD_EDGES, GUARD_BLOCK);
+  fork
+    begin
+      ring_shift_word({24'h0, RESET_LAMBDA}, seen);
+      if (seen !== counters && seen !== 48'h0)
+        fail($sformatf("SR shifted out %h after the update at edge %0d, expected the status word from before the core reset (%h) or the cleared one (0)",
+                       seen, answer_edge + offset, counters));
+    end
+    release_after(answer_edge + 8);
+  join
+  wait_idle(20000, "block after an update inside the guard of an answer");
+  answer_edge = -1;
+  trial_end();
+endtask
+
+// Update inside the guard of the announce after a ring reset
+task automatic guard_trial_announce(input int offset);
+  logic [47:0] counters;
+  logic [47:0] seen;
+  longint first;
+  string pattern;
+  trial_begin($sformatf("announce +%0d", offset));
+
+  // Reset the ring; it announces at edge 3 after the pin rises
+  ring_read_status(ring_lambda, counters);
+  pulse_ring_reset(8, random_phase());
+  first = ring_edge + 3;
+  ring_lambda = RESET_LAMBDA;
+
+  // Shift ones from the announce on, then update; SR was cleared, so the update carries lambda 0
+  pattern = "";
+  repeat (offset)
+    pattern = {pattern, "1"};
+  pattern = {pattern, "u"};
+  ring_wait_before(first);
+  ring_drive(pattern);
+  if (announce_edge != first || !waiting)
+    fail($sformatf("bench: no update waiting after the announce expected at edge %0d", first));
+
+  // Expect a status word in SR, and lambda 0 in the block loaded after the guard
+  ring_lambda = 24'h0;
+  desc_enable = 0;
+  plan_add(GUARD_EDGES_L0, GUARD_BLOCK);
+  fork
+    begin
+      ring_shift_word({24'h0, RESET_LAMBDA}, seen);
+      if (seen !== counters && seen !== 48'h0)
+        fail($sformatf("SR shifted out %h after the update at edge %0d, expected the status word 0 or the counters (%h)",
+                       seen, first + offset, counters));
+    end
+    release_after(first + 8);
+  join
+  wait_idle(20000, "block after an update inside the guard of the announce");
+  trial_end();
+endtask
+
+// Two updates inside the guard of an answer: the last one reaches the shadow, and nothing before the guard expires
+task automatic guard_trial_two();
+  logic [47:0] status;
+  logic [47:0] seen;
+  longint start;
+  int probe;
+  real expiry;
+  trial_begin("answer +2 and +5");
+
+  // Clear the counters, so that the status word is 0 before and after the next core reset
+  pulse_core_reset(8, random_phase());
+  wait_answer(2000);
+  ring_read_status(RESET_LAMBDA, status);
+  ring_lambda = RESET_LAMBDA;
+  status_known = 1;
+  status_word = 48'h0;
+
+  // Update with 0x400000 at offset 2, shift two ones, update with lambda 0 from the status word at offset 5
+  ring_shift_word({24'h0, HIGH_LAMBDA}, seen);
+  ring_wait_safe();
+  guard_core_reset(2, "u11u", start);
+  expiry = ring_edge_time + real'(answer_edge + 8 - ring_edge) * RING_PERIOD;
+
+  // A probe block loaded before the guard expires keeps 0x001000; a block loaded after it takes lambda 0
+  desc_enable = 0;
+  probe = plan_len;
+  plan_add(GUARD_EDGES, GUARD_BLOCK, GUARD_EDGES_L0);
+  fork
+    begin
+      ring_shift_word({24'h0, RESET_LAMBDA}, seen);
+      if (seen !== 48'h0)
+        fail($sformatf("SR shifted out %h after the second update, expected the status word 0", seen));
+    end
+    begin
+      release_after(answer_edge + 5);
+      while (desc_ptr <= probe)
+        @(posedge clk_core);
+      desc_enable = 0;
+      plan_add(GUARD_EDGES_L0, GUARD_BLOCK);
+      release_after(answer_edge + 8);
+    end
+  join
+  ring_lambda = 24'h0;
+  wait_idle(20000, "blocks around two updates inside one guard");
+  if (plan_match[probe] != GUARD_EDGES)
+    fail("the probe block loaded inside the guard did not keep lambda 0x001000");
+  if (plan_beat_time[probe] >= expiry)
+    fail("bench: the probe block was loaded after the guard expired");
+  status_known = 0;
+  answer_edge = -1;
+  trial_end();
+endtask
+
+// 13: an update in each ring cycle of the guard after a taken update, an answer and the announce
+task automatic test_ring_guard();
+  logic [47:0] status;
+  load_case(GUARD_EDGES, "edges");
+  load_case(GUARD_EDGES_L0, "edges_l0");
+  traffic_eager();
+  error_limit = 100;
+  trials_failed = 0;
+  trials_failed_list = "";
+
+  // Start with settled counters and a known last_solver_cycles
+  plan_add(GUARD_EDGES, GUARD_BLOCK);
+  wait_idle(20000, "first block");
+  ring_read_status(ring_lambda, status);
+
+  // Guard of a taken update
+  for (int offset = 1; offset <= 7; offset++)
+    guard_trial_update(offset);
+
+  // Guard of the answer after a core reset
+  guard_calibrate();
+  for (int offset = 1; offset <= 7; offset++)
+    guard_trial_answer(offset);
+
+  // Guard of the announce after a ring reset
+  for (int offset = 1; offset <= 7; offset++)
+    guard_trial_announce(offset);
+
+  // Two updates in one guard
+  guard_trial_two();
+
+  // Restore the reset lambda and check the counters
+  write_lambda(RESET_LAMBDA);
+  ring_read_status(ring_lambda, status);
+  note($sformatf("%0d of 22 trials failed%s", trials_failed, trials_failed_list));
+  if (trials_failed > 0)
+    fail($sformatf("%0d of 22 trials failed:%s", trials_failed, trials_failed_list));
 endtask
