@@ -432,13 +432,25 @@ Clock trees
 The tree builder runs on the placed design with the macros' clock pins taken
 off clk_core and with clock wires estimated on M5 (about 19 ohm/um) rather
 than at the platform's 51 ohm/um, which made the builder over-compensate the
-long branches. Each macro then gets a clock buffer of its own beside its pins,
-fed from the net ahead of the nearest register-tree leaf, so that it arrives
-like a leaf. clk_ring has a tree of its own. The flow reports the arrival of
-each branch after the tree (reports/4_clock_branches.txt). On the placed
-database of run flow the four gated branches and the free registers had mean
-arrivals within 26 ps of one another at the slow corner, and the macros came
-18 ps after them.
+long branches. clk_ring has a tree of its own. After the tree:
+
+* Each macro gets a BUFx24 beside its clock pins, fed by a BUFx4f tap beside
+  the nearest register-tree leaf buffer, so that it arrives like a leaf plus
+  one stage and no wire of the tree crosses to it from a branch point.
+* Each clock port gets a BUFx12f at its pin, which takes over the wire to the
+  root buffer from the port's driver.
+* Clock wires longer than 60 um are cut by buffers. The builder leaves its
+  last level's nets 95 to 175 um long, and their far loads met up to 190 ps.
+
+The flow SDC limits clock-path slew to 60 ps, sign-off's clock-pin bar at the
+typical corner, at every corner: on the pins near that bar the wire sets the
+slew, and the slow corner read 1.00 to 1.09 times the typical one (run full1).
+The limit does not steer the tree builder; the cut does. make signoff reads
+the slew at every clock-network pin of the routed layout at each corner and
+mode (scripts/check_clock_slew.sh) and fails where one is over. The flow
+reports the arrival of each branch after the tree
+(reports/4_clock_branches.txt). The experiments that chose the cut and the
+taps are in runs/clock_tree.rst.
 
 Resets
 ------
@@ -627,7 +639,9 @@ stand against the north core edge. In a core about 68 um high, that leaves
 about 24 um of rows below their halo for the logic of the template region.
 
 The two 64x64 macros face each other across a 15 um channel, which with halos
-takes 2 x 8.36 + 15 + 4 = 35.7 um. The channel holds the capture registers of
+takes 2 x 8.36 + 15 + 4 = 35.7 um. The pair stands 21.6 um (four strap
+pitches) west of the east core edge, so that the grid feeds it from both
+sides. The channel holds the capture registers of
 both macros and the hold buffers on their inputs, about 104 um2 of cells. Its
 placeable area between the halos is 11 x 28 = 308 um2, which is about 34% full,
 close to the block's average. A 10 um channel would have had 168 um2 and been
@@ -658,7 +672,9 @@ The grid has M1 and M2 rails along the cell rows, M5 strap pairs (0.216 um)
 north to south, M6 strap pairs (0.288 um) east to west and M7 strap pairs
 (0.544 um, the widest that the kit allows on M7) north to south, each every
 5.4 um, with the supply pins on M7. The macros connect to the M5 straps
-through their M4 supply pins. The M7 straps may block at most 25% of the M7
+through their M4 supply pins. Over the 64x64 macros, M5 pairs stand every
+1.08 um, since each draws about 4.7 mW through M4 rails 8.4 um long that the
+core's pairs cross only once or twice. The M7 straps may block at most 25% of the M7
 tracks. A pair blocks about 21 of the 84 tracks in each 5.4 um pitch, and the
 floorplan check counts 1,170 of 5,012 tracks (23.3%). M6 keeps 87% of its
 tracks for the east-west buses.
@@ -670,8 +686,11 @@ requirements' estimates to the macros' Liberty power. With pairs every
 10.8 um and 0.12 um M5 straps, run flow dropped 10.4%, worst under and
 beside the macros along the north edge. Halving the pitch brought the worst
 drop of a grid-only model to 0.62 of its old value, and run full1 measured
-3.70% on VSS and 3.59% on VDD. Only the pins of the east register file, which
-stands against the east core edge beyond the last strap pair, exceed 3%.
+3.70% on VSS and 3.59% on VDD, only at the pins of the east register file,
+which then stood against the east core edge. With the grid rebuilt on run
+full1's layout, the denser M5 pairs over the register files alone took that
+drop to 17.8 mV on VSS, and with the pair also moved 21.6 um west to
+15.8 mV on VSS and 14.2 mV on VDD.
 
 The block is fed at the north and south ends of its M7 straps, where the
 neighbours' grid continues them. Static IR drop is held to 3% of the supply on
