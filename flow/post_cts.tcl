@@ -130,6 +130,8 @@ global_connect
 # 184 ps at the slow corner (run full1). Cut at 60 um, the register clock pins read 50 ps and the
 # leaf-buffer inputs at most 85 ps at the slow corner on placement parasitics, for 50 ps more
 # spread in register arrivals (runs/clock_tree.rst).
+# The buffers made with odb leave the tree step's parasitics stale (EST-0104), so they are estimated again.
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
 detailed_placement
 
