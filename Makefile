@@ -15,7 +15,7 @@ help:
 	@echo "make bench      top-level testbench, every run"
 	@echo "make place      flow through global and detailed placement"
 	@echo "make final      flow to the routed database and GDS"
-	@echo "make views      hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make views      hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and their comparison with the block"
 	@echo "make signoff    full rebuild and sign-off"
 
 # Model and vectors
@@ -75,9 +75,11 @@ power-sources: final
 	@echo "power-sources: PASS, signoff/power_sources.toml matches the routed straps"
 
 # Full rebuild and sign-off
-# The clock-path slew check reads the extracted parasitics that sign-off writes, so it runs after it.
-signoff: final views power-sources
-	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/hermon_ccp --record || rc=$$?; \
+# The views and their comparison run first but do not stop sign-off when they fail. The clock-path
+# slew check reads the extracted parasitics that sign-off writes, so it runs after it.
+signoff: final power-sources
+	rc=0; $(MAKE) --no-print-directory views || rc=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/hermon_ccp --record || rc=$$?; \
 	CHECK_ODB=$(PD_RESULTS)/6_final.odb CHECK_PARASITICS=$(BUILD)/signoff/hermon_ccp/parasitics \
 	  CHECK_REPORT=$(BUILD)/clock_slew.txt bash scripts/check_clock_slew.sh || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; exit $$rc

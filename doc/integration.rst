@@ -3,136 +3,817 @@ Integration notes
 =================
 
 Hermon-CCP is delivered as one flat hard block for a decoder pipe of the
-camera and video SoC. It is routed on ASAP7 with signal routing and the power
-grid on M1 to M7, in an outline of 320.76 x 80.19 um (run trial14) with its long edges north and south.
-It contains about 50,000 standard cells, six fakeram_256x64 macros and two
-fakeregfile_64x64 macros. The ports and registers are specified in
-Hermon-CCP interface, and the design in Hermon-CCP specification.
+camera and video SoC. It is routed on ASAP7 with the metal stack cut at M7, so
+signal routing and the power grid share M1 to M7. The outline is
+320.76 x 80.19 um with its long edges north and south, fixed at RTL freeze. It
+holds the standard cells of one flat level, six fakeram_256x64 macros and two
+fakeregfile_64x64 macros, and runs clk_core at 850 MHz and the configuration
+ring on clk_ring at up to 100 MHz. Everything that is seen at the ports is
+specified in Hermon-CCP interface, and the design in Hermon-CCP
+specification.
+
+This guide tells you how to place the block, connect its clocks, resets,
+supplies and scan, program its ring, and read its views. The figures that a
+run of the flow produces were taken from run full1, which is described in the
+run record "Full rebuild and sign-off, run full1". Run full1 did not sign off
+(its verdict was SIGNOFF FAIL, see Known weaknesses). Each section keeps its
+run figures in one table headed "Figures of run full1", so that they can be
+replaced as a whole by those of the release run. Figures outside those tables
+are requirements and do not change from run to run.
 
 
 What you receive
 ================
 
-The Makefile builds the hand-off views from a clean checkout with the
-installed tools (make views). The views come from the routed database, which
-no run has signed off yet.
+``make views`` builds the hand-off views under build/views from the routed
+database, after the flow has reached it. ``make views-build`` builds them from
+the routed database as it stands, without running the flow first. Both accept
+``PD_WORK`` (the flow's work folder) and ``PD_VIEWS`` (the output folder).
 
-======================  ===================================================================
-view                    contents
-======================  ===================================================================
-GDS                     the routed block merged with the kit's cells and the 256x64 macros
-LEF abstract            the outline, the pins on their sides, and obstructions on M1 to M7
-Liberty                 the timing model of the ports, from the routed design
-netlist                 the gate-level Verilog, with the scan chains stitched
-SPEF                    the extracted parasitics of the routed design
-SDC                     one file for each mode, constraints/func.sdc and constraints/shift.sdc
-M7 stack set-up         the script that builds the cut platform from the installed kit
-run records             the table of runs and a record of each run that decided something
-======================  ===================================================================
+==============================  ==========================================================
+file                            contents
+==============================  ==========================================================
+hermon_ccp.gds                  the routed block merged with the kit's cells and the
+                                256x64 macros, streamed with the cut stack's layer map
+hermon_ccp.lef                  the abstract: outline, pins on their layers, obstructions
+                                on M1 to M7
+hermon_ccp_SS.lib,              timing models of the func mode at the slow, typical and
+hermon_ccp_TT.lib,              fast corners, library names hermon_ccp_SS, hermon_ccp_TT
+hermon_ccp_FF.lib               and hermon_ccp_FF, cell hermon_ccp
+hermon_ccp.v                    the routed gate-level netlist, scan chains stitched
+hermon_ccp_SS.spef,             the parasitics of the routed design, one file for each
+hermon_ccp_TT.spef,             corner
+hermon_ccp_FF.spef
+hermon_ccp_func.sdc,            the block's constraints of the func and shift modes, as
+hermon_ccp_shift.sdc            sign-off reads them
+hermon_ccp_scan_chains.txt      every scan chain, with its clock, its length and its
+                                flip-flops from scan_in to scan_out
+pins.csv, pins.rst              every pin shape, and the pin tables of this guide
+stack/make_platform.py,         the M7 stack set-up and the list of what it removed
+stack/CUT.txt
+compare.txt                     the models and the abstract held against the routed block
+==============================  ==========================================================
 
-The kit has no GDS for fakeregfile_64x64, and the two register files are
-empty cells in the merged GDS. Your GDS merge must allow them empty or supply
-the layout. The macros have typical timing views only. Figures that rest on
-them, including their access time and power, are estimates.
+Each corner is built in an OpenROAD session of its own, which loads only that
+corner's Liberty. The session extracts the parasitics and writes them,
+reads the func mode's constraints, writes the timing model and then measures
+the block's own timing at its ports. The abstract is written in the SS session.
+A session that loads several corners would give the fast model the slow
+clock-to-output, which hides hold misses at the top.
 
-The stack set-up removes V7, M8, V8, M9, V9 and Pad from a copy of the ASAP7
-platform, with every via, via rule, track, RC setting and KLayout layer or
-connection that names them. Use the same copy when you read the views, so
-that your tools see the layers that the block was routed on. The routed
-design has no shape or via on V7 or above.
+The models are written from the func mode's constraints without their
+set_driving_cell. The timing model generator counts an input's driving cell
+into each arc of that input, the clock ports' too, so your own driver would
+otherwise be counted twice. Model each port's driver in your own design.
+
+The parasitics are extracted with the kit's extraction rules and the kit's via
+resistances, which are what sign-off uses. ASAP7 has one set of extraction
+rules, so the three SPEF files hold the same parasitics, each named for the
+corner of the model that was timed with it.
+
+The SDC files are the block's own mode constraints, in ps and fF. They source
+the sign-off helper (/opt/signoff/sdc.tcl), which counts each port's external
+delay from the mean clock arrival at the block's registers. They therefore
+apply to the routed netlist with its parasitics, with ``::clock_tree_built``
+set to 1, and not to the timing models.
+
+The GDS is copied only after the layer check has found nothing on V7 or above
+in it and in the routed DEF. The kit has no layout for fakeregfile_64x64, so
+the two register files are empty cells in the GDS. Your merge must allow them
+empty or supply their layout.
+
+Checks of the views
+-------------------
+
+``make views`` ends with scripts/compare_views.py, which writes compare.txt
+and fails the target on any of these:
+
+* a setup, hold or clock insertion figure of a model that differs by more
+  than 1 ps from the routed block's own figure at the same corner, measured
+  without the derates as the model is written
+* a clock-to-output figure of a model that is more than 1 ps faster or more
+  than 5% slower than the block's, at the constraints' 5 fF load and the
+  pin's own capacitance
+* an arc in a model that the block does not show, or a figure of the block
+  that a model lacks
+* a pin of the abstract whose layer or rectangles differ from the routed
+  database, or any layer in the abstract that the cut technology LEF does
+  not define or that the cut removed
+
+On run full1's views the comparison was seen to fail on a model with one
+setup value raised by 200 ps, on the FF model offered as the SS model, on an
+abstract with an M8 obstruction and a pin moved from M4 to M5, and on a
+missing model.
+
+The project's layer check (scripts/check_layers.py) reads only GDS and DEF
+files and fails on any other file, so the abstract's layers are held to the
+cut stack by the comparison instead.
+
+.. list-table:: Figures of run full1, views
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - model less block, setup and hold at the inputs, without derates
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+   * - model less block, clock insertion, without derates
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+   * - model less block, clock-to-output, without derates
+     - +1.9 to +14.5 ps
+     - +1.3 to +9.5 ps
+     - +1.0 to +6.7 ps
+   * - time to build the corner's views, 4 threads
+     - 4.1 min
+     - 3.8 min
+     - 4.8 min
+   * - time of the whole ``make views-build``
+     - 13 min
+     -
+     -
 
 
-Placement and pins
-==================
+The M7 stack
+============
+
+The product has no M8 or M9, and the block uses nothing above M7. The stack
+set-up is a script that builds a run-time copy of the installed ASAP7 platform
+with the upper layers removed. It removes layers only, so the kit's rule
+decks still apply. Build it from the installed kit with::
+
+   python3 stack/make_platform.py --kit $FLOW_HOME/platforms/asap7 --out <folder>
+
+In the repository, ``make platform`` builds it as build/platform/asap7_m7.
+Read the abstract and the GDS with that copy's technology LEF and layer map,
+so that your tools see the layers that the block was routed on.
+
+=======================  ==================================================
+part of the platform     removed
+=======================  ==================================================
+technology LEF           layers V7, M8, V8, M9, V9 and Pad; vias VIA78,
+                         VIA89 and VIA9Pad; via rules M8_M7, M9_M8 and
+                         Pad_M9
+routing tracks           M8, M9 and Pad
+RC settings              the via resistances of V7 and V8
+KLayout layer map        M8, M9, V7, V8 and V9 with their pin and label
+                         layers, and the connections M7-V7-M8, M8-V8-M9
+                         and M9-V9-Pad
+extraction rules         metals above M7 and their couplings
+=======================  ==================================================
+
+stack/CUT.txt lists each removal that the script made. The layer check reads
+the routed GDS and DEF and fails on any shape on V7 or above.
+
+.. list-table:: Figures of run full1, stack
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - layer check on the routed GDS and DEF
+     - PASS, nothing on V7, M8, V8, M9, V9 or Pad
+   * - layers named in the abstract
+     - M1 to M7 and the kit's well and threshold layers, all in the cut
+       technology LEF
+   * - total capacitance extracted, kit's rules against the cut copy's rules
+     - 51.8 pF against 53.8 pF
+
+
+Pins
+====
 
 The block is placed between the reconstruction buffer to the north and chroma
-reconstruction to the south.
+reconstruction to the south. The sample stream enters on the north edge, the
+predictions leave on the south edge, and the descriptors, ring, clocks,
+resets and scan use the west edge. No pin is on the east edge.
 
-=======  ======================================================================
-side     ports
-=======  ======================================================================
-north    sample_valid, sample_ready, sample_data[63:0]
-south    pred_valid, pred_ready, pred_data[19:0]
-west     desc_valid, desc_ready, desc_data[31:0], ring_in, ring_out, ring_shift,
-         ring_update, clk_core, clk_ring, rst_core_n, rst_ring_n, scan_en,
-         scan_in[15:0], scan_out[15:0]
-east     none
-=======  ======================================================================
+Signal pins are 24 nm wide and 84 nm deep, on M4 along the west edge and on M5
+along the north and south edges. The flow's pin placer orders the pins inside
+the regions that Hermon-CCP specification, Pins, gives each interface, so the
+order of bits along an edge can change from run to run. Each port is
+registered inside the block. Timing was closed with a BUFx2_ASAP7_75t_R
+driving each input and a 5 fF load on each output.
 
-The sample pins sit near the west end of the north edge, above the unpacker,
-and the prediction pins on the south edge below the filter. Each port is
-registered inside the block, and you can budget each interface separately.
-The block's timing was closed with a BUFx2_ASAP7_75t_R driving each input, a
-5 fF load on each output and the external delays given in Hermon-CCP
-interface, Ports.
+The pin tables below are generated by scripts/pin_table.tcl from the routed
+database, and ``make views`` writes them as pins.rst with every shape in
+pins.csv. Do not edit them by hand. The full list of pins by position is in
+Pin positions, at the end of this guide.
+
+Figures of run full1, pins (generated):
+
+The die is 320.76 x 80.19 um. Positions are pin centres in um from the south-west corner,
+measured from the south along the west edge and from the west along the north and south edges.
+
+=========  =====  =====  ====  =======  =======
+interface  edge   layer  pins  from     to
+=========  =====  =====  ====  =======  =======
+sample     north  M5     66    40.908   47.148
+pred       south  M5     22    131.436  139.980
+clk        west   M4     2     77.580   77.676
+desc       west   M4     34    1.836    79.404
+ring       west   M4     4     67.212   68.364
+rst        west   M4     2     30.828   74.892
+scan       west   M4     33    2.028    76.716
+=========  =====  =====  ====  =======  =======
 
 
-Clocks and resets
-=================
+Clocks
+======
 
-Drive clk_core at 850 MHz and clk_ring at 100 MHz or less. The two clocks are
-asynchronous to each other, within the ratio that Hermon-CCP interface, Ports,
-requires for the ring's crossings. Both clock trees start at the west pins, and
-no clock leaves the block.
+===========  ===========  ============================================
+clock        port         frequency
+===========  ===========  ============================================
+clk_core     clk_core     850 MHz (1176 ps)
+clk_ring     clk_ring     100 MHz or less, asynchronous to clk_core
+===========  ===========  ============================================
 
-rst_core_n and rst_ring_n are active low and may be asserted and released at
-any time, since each is synchronized on the clock of its domain. Hold each one
-low for at least the minimum length in Hermon-CCP interface, Resets, with its
-clock running. After a core reset, restart the descriptor link and the sample
-stream at a block boundary. The core asks the ring for its configuration after
-each core reset, so clk_ring must run and the ring must be out of reset before
-desc_ready rises.
+clk_core must run at least six times faster than clk_ring, as Hermon-CCP
+interface, Ports, requires. Both trees start at the west pins, and no clock
+leaves the block. The macros are clocked from the register tree.
+
+The port budgets in Hermon-CCP interface, Ports, count from the mean clock
+arrival at the block's registers, not from the clock port. Build your tree so
+that your registers that face the block are clocked when the block's
+registers are, which is the mean insertion delay below after the edge reaches
+the block's clock port. The models carry the clock insertion as
+min_clock_tree_path and max_clock_tree_path arcs on each clock port, for a
+tree builder that balances to them.
+
+The table gives the insertion delay from the clock port to the register clock
+pins under the sign-off derates, with an ideal edge at the port and no driver.
+The port registers are the registers that capture an input or launch an
+output. Their skew is sign-off's figure, the largest distance of a port
+register's arrival from the mean, which sign-off measures with a
+BUFx2_ASAP7_75t_R driving the clock port.
+
+.. list-table:: Figures of run full1, clocks (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - clk_core, insertion to the 6,764 register clock pins
+     - 268.7 to 417.1
+     - 208.5 to 340.1
+     - 174.6 to 297.9
+   * - clk_core, mean insertion, macros left out
+     - 318.4
+     - 249.4
+     - 210.9
+   * - clk_core, insertion to the port registers
+     - 276.1 to 378.8
+     - 211.6 to 304.8
+     - 175.7 to 263.9
+   * - clk_core, skew at the 200 port registers (limit 58.8)
+     - 34.0
+     - 34.0
+     - 34.4
+   * - clk_core, mean arrival with the BUFx2 driver
+     - 347.9
+     - 267.2
+     - 222.6
+   * - clk_ring, insertion to the 136 register clock pins
+     - 143.8 to 227.4
+     - 114.2 to 186.0
+     - 96.9 to 162.7
+   * - clk_ring, mean insertion
+     - 156.9
+     - 124.8
+     - 106.3
+   * - clk_ring, skew at the 76 port registers (limit 500)
+     - 7.6
+     - 6.6
+     - 6.3
+
+
+Timing at the block edge
+========================
+
+The external delays that the block allows are given in Hermon-CCP
+interface, Ports. They hold in both directions of each interface, count from
+the mean clock arrival at the block's registers, and have a minimum of 0.
+Setup uncertainty is 35 ps and hold uncertainty 8 ps, with 5% OCV on cells
+and nets and 10% on the macros.
+
+The hold margin at the block edge is what remains when every external delay is
+at its minimum of 0. For an input, it is the time from the end of the latest
+hold requirement to the mean arrival. For an output, it is the time from the
+mean arrival to the earliest change at the pin, which your capturing register
+can spend on its own hold time and skew. The figures are measured under the
+sign-off derates, before the hold uncertainty.
+
+.. list-table:: Figures of run full1, hold at the block edge (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - clk_core inputs, margin before the mean arrival (worst, scan_in[12])
+     - 34.8
+     - 28.9
+     - 26.9
+   * - clk_core outputs, earliest change after the mean arrival (worst pin)
+     - 73.3 (pred_data[18])
+     - 46.3 (pred_data[18])
+     - 29.7 (pred_data[7])
+   * - clk_ring inputs, margin before the mean arrival (worst, scan_in[15])
+     - 114.4
+     - 103.7
+     - 95.2
+   * - clk_ring outputs, earliest change after the mean arrival (ring_out)
+     - 181.8
+     - 135.5
+     - 106.0
+   * - sign-off hold slack of the whole block, func mode
+     - 25.0
+     - 15.4
+     - 6.1
+
+In shift mode the external delay of every port may be up to 40% of the 10 ns
+period.
+
+
+Resets
+======
+
+Each clock domain has an active-low reset pin. Each pin is synchronized on its
+domain's clock by two flip-flops, for assertion and for release, and may
+change at any time.
+
+=============  ==============================  ================================
+reset          minimum length                  condition
+=============  ==============================  ================================
+rst_core_n     8 clk_core cycles low           clk_core running
+rst_ring_n     8 clk_ring cycles low           clk_ring running
+=============  ==============================  ================================
+
+Counting the first rising edge after the pin falls as edge 1, the internal
+reset takes effect at edge 2, and sample_ready, desc_ready and pred_valid fall
+there. Counting the first rising edge after the pin rises as edge 1, the logic
+runs from edge 3. At power-up, run both clocks, hold both pins low for their
+minimum lengths and release them in any order.
+
+After a core reset the core asks the ring for its configuration, and
+desc_ready stays low until the copy has arrived, within 12 clk_ring cycles
+after the later of the two pins rises. clk_ring must therefore run, and the
+ring must be out of reset, before descriptors can be accepted. A core reset
+discards every block in flight, so restart the descriptor link and the sample
+stream at a block boundary. A ring reset alone does not disturb the core's
+blocks. It returns lambda to 0x001000, and the core takes that value for the
+blocks that it loads after its copy. The effect of each reset alone is given
+in Hermon-CCP interface, Resets.
 
 
 Programming the ring
 ====================
 
-Several blocks can share one ring. Each block's ring_out drives the next
-block's ring_in, and all blocks share ring_shift and ring_update.
+The configuration ring is a 48-bit shift register on clk_ring in each block.
+Several blocks can share one ring. Each block's ring_out then drives the next
+block's ring_in, and all blocks share ring_shift and ring_update. Each block
+holds one configuration field, lambda, in bits 23:0 of its word, with reset
+value 0x001000. Bits 47:24 are reserved. The rules below follow Hermon-CCP
+interface, Configuration ring.
 
-1. After a reset, keep ring_update low for the time that Hermon-CCP
-   interface, Update spacing after a reset, gives.
-2. Shift in 48 bits for each block on the ring, bit 0 first and the block
-   farthest from you first, with lambda in bits 23:0 and 0 in bits 47:24.
-3. Raise ring_update for one clk_ring cycle. Each block takes its new lambda
-   at that edge and loads its status word into the shift register.
-4. Shift out the status words on ring_out while you shift in the next
-   configuration. To read status without a change, shift in the current
-   lambda again.
-5. Leave at least the least spacing between two updates, since a closer
-   update is ignored.
+1. Hold ring_shift high for 48 clk_ring cycles for each block on the ring and
+   shift in the words, bit 0 first and the word of the block farthest from
+   your end first. Put lambda in bits 23:0 and 0 in bits 47:24.
+2. Raise ring_update for exactly one clk_ring cycle. At that edge each block
+   takes bits 23:0 of its word as the new lambda, and its shift register takes
+   the block's status word. ring_shift is ignored at that edge. A ring_update
+   held high for a second cycle writes the status word just loaded as a new
+   lambda.
+3. Shift out the status words on ring_out while you shift in the next words.
+   To read status without changing lambda, shift the current lambda in again.
 
-The blocks that take the new lambda are given in Hermon-CCP interface, When a
-new lambda applies. If a core reset occurs while you program the ring, repeat
-steps 1 to 3 after it, since an update that meets the ring's answer to the
-core is ignored.
+You may raise ring_update at any time outside a ring reset, also in the first
+cycle after one, and no update is lost. Each time the shadow register takes a value, a guard of 8 clk_ring
+cycles starts. An update that comes while the guard runs waits, and its value
+reaches the shadow when the guard expires, at most 7 clk_ring cycles after
+the update. Of several updates inside one guard, only the last takes effect,
+so the lambda in force is always the last one written. The guard also follows
+the ring's answer to the core after a core reset and its announce after a ring
+reset, and an update in either guard waits in the same way.
+
+A block takes the lambda that the core holds when the block is loaded and
+keeps it through all stages. The core copies the shadow within 6 clk_core
+cycles of the clk_ring edge at which the shadow took the value.
+
+* A block whose first sample beat was transferred before the update's edge
+  uses the old lambda.
+* A block whose descriptor is transferred more than 7 clk_ring cycles and 6
+  clk_core cycles after the update's edge uses the new lambda. At 100 MHz and
+  850 MHz that is 77.1 ns.
+* A block in between uses one of the two, and the same one in all stages.
+
+The status word reflects the counters at a clk_core edge at most 16 clk_ring
+cycles before the update that loads it, once both domains have been out of
+reset for 32 clk_ring cycles. Its fields are given in Hermon-CCP interface,
+Configuration ring.
+
+The netlist of run full1 was built before the rule that an update inside the
+guard waits. Known weaknesses says how to program a block built from it.
 
 
 Scan
 ====
 
-The design has 16 scan chains, from scan_in[i] to scan_out[i]. Chains 0 to 14
-are on clk_core and chain 15 is on clk_ring. No chain has more than 500 flip-flops,
-and the lengths are 451 flip-flops for chains 0 to 13, 440 for chain 14 and
-134 for chain 15 (run trial14). To shift, set scan_en to 1 and run both
-clocks at 100 MHz, with both reset pins held high. The memories are disabled
-while scan_en is 1. The kit's scan flip-flop has only a QN output, so a chain
-inverts a bit once for each flip-flop that it passes, and your pattern tool
-must use the chain lengths to predict the polarity. The four reset
-synchronizer flip-flops are not on any chain. The shift mode is timed with
-4 ns of the 10 ns period on each scan port.
+The design has full scan with 16 chains, from scan_in[i] to scan_out[i].
+Chains 0 to 14 are on clk_core and chain 15 is on clk_ring. No chain holds more
+than 500 flip-flops. To shift, set scan_en to 1, run both clocks at 100 MHz
+and hold both reset pins high. The four reset synchronizer flip-flops are not
+on any chain, so the internal resets follow their pins during shift. The
+memories are disabled while scan_en is 1.
+
+The kit's scan flip-flop has only a QN output, so each flip-flop inverts the
+bit that it passes on. Your pattern tool must take the polarity of each cell
+from its place in the chain. hermon_ccp_scan_chains.txt lists every chain with
+its clock and length, and its flip-flops in order from scan_in to scan_out.
+
+.. list-table:: Figures of run full1, scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each chain
+   * - 0 to 13
+     - clk_core
+     - 451
+   * - 14
+     - clk_core
+     - 440
+   * - 15
+     - clk_ring
+     - 134
+   * - shift simulation of every chain on the routed netlist
+     - both
+     - PASS, 7,800 bits
 
 
 Power
 =====
 
-The supply pins are the M7 straps, which run north to south across the whole
-outline. Feed them at their north and south ends, where your grid continues
-them. The block's static IR drop is held to 3% of the supply on each rail,
-measured from those ends, with 3 mW for each 256x64 macro and 1.5 mW for each
-64x64 macro. In run full1 the block drew 60.4 mW in the sustained workload,
-44.9 mW of it in the macros, and dropped 3.70% on VSS and 3.59% on VDD, over
-the 3% limit at the east register file only. The straps stand in pairs every
-5.4 um. The drop in your grid up to
-the strap ends adds to the block's drop, and your grid must hold its share
-within the chip's total budget.
+The supply pins are the M7 straps VDD and VSS, which run north to south over
+the full height of the outline and end on the north and south edges. Feed
+them at both ends, where your grid continues them on M7 at the same x
+positions. No supply reaches the block above M7.
+
+The block's grid is built from its data flow and macro row, as Hermon-CCP
+specification, Power grid and metal stack, explains.
+
+=======  ===============  ========  ====================  ===========================
+layer    direction        width     pitch                 connects to
+=======  ===============  ========  ====================  ===========================
+M1, M2   east-west rails  0.018 um  along the cell rows   the cells
+M5       north-south      0.216 um  a pair every 5.4 um   M2 below, M6 above and the
+                                                          macros' M4 supply pins
+M6       east-west        0.288 um  a pair every 5.4 um   M5 and M7
+M7       north-south      0.544 um  a pair every 5.4 um   M6, and the supply pins
+=======  ===============  ========  ====================  ===========================
+
+Static IR drop inside the block is held to 3% of the supply on each rail,
+measured from the ends of the M7 straps. The analysis feeds each strap at both
+ends through an ideal source on a square of the strap's width, and draws the
+power of the sustained workload at the typical corner, with 3 mW for each
+256x64 macro and 1.5 mW for each 64x64 macro (estimates given by the
+requirements). The drop of your grid up to the strap ends adds to the block's
+drop, so your grid's share of the chip's budget is what the 3% leaves.
+
+.. list-table:: Figures of run full1, power
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - VDD straps (from the pin table)
+     - 58 on M7, 0.544 um wide, x = 5.500 to 313.300 um, every 5.400 um
+   * - VSS straps (from the pin table)
+     - 59 on M7, 0.544 um wide, x = 4.860 to 318.060 um, every 5.400 um
+   * - feed points
+     - 116 on VDD and 118 on VSS, one at each end of each strap
+   * - M7 tracks taken by the straps
+     - 23.3% (limit 25%)
+   * - power of the sustained workload, TT
+     - 60.4 mW, of which 44.9 mW in the macros
+   * - static drop, VSS
+     - 3.70% (25.9 mV of 0.70 V), over the limit at the east register file
+   * - static drop, VDD
+     - 3.59% (25.1 mV), over the limit at the east register file
+
+
+What the models leave out
+=========================
+
+The timing models are what the routed block shows at their corner, with the
+limits given under Checks of the views. These parts of the block's timing are
+not in them.
+
+* The derates. The models are written without the 5% OCV on cells and nets
+  and the 10% on the macros, which sign-off applies. Derate the model's
+  instance in your timing, or allow the margins in the table below.
+* The early clock-to-output. Each output has one table, the latest arrival,
+  which a timer also uses for hold. The earliest change at an output comes
+  much sooner where the output is a register ANDed with the internal reset
+  (sample_ready, desc_ready, pred_valid). For hold at your registers that
+  capture the block's outputs, use the earliest changes under Timing at the
+  block edge, or time the block flat from its netlist and parasitics.
+* The input slew. Setup and hold are single values, measured with an ideal
+  edge at the port. Your driver's transition adds a little delay inside the
+  block that the model does not show.
+* The shift mode. The models are of the func mode, with scan_en held at 0, so
+  scan_en has no arc. Time the shift mode flat, with hermon_ccp_shift.sdc.
+* Power and noise. The models carry no power tables and no noise data. The
+  SPEF files hold the coupling capacitances for your own crosstalk analysis.
+* The macros' corners. Both macros have only a typical timing view, which
+  every corner reads, so figures that rest on them are estimates.
+
+A timer that reads a model adds the output pin's capacitance, which stands
+for the block's own wire, to your load. Read so, the models' clock-to-output
+is slightly slower than the routed block's (see Figures of run full1, views).
+
+The abstract obstructs M1 to M7 over x = 0 to 318.6 um, the extent of the
+block's shapes. The east 2.16 um of the outline holds no shape of the block
+and is left open. Keep your own routing out of it unless your rules allow a
+wire beside the block's cells there.
+
+.. list-table:: Figures of run full1, model less block under the sign-off derates (ps, worst item)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup at the inputs (pred_ready)
+     - -39.1
+     - -28.8
+     - -23.0
+   * - hold at the inputs (scan_in[5])
+     - -29.5
+     - -22.3
+     - -18.2
+   * - latest clock-to-output (scan_out[12])
+     - -31.2
+     - -24.9
+     - -21.2
+   * - earliest clock-to-output against the model's table (sample_ready)
+     - +275.0
+     - +211.7
+     - +179.5
+   * - clock insertion, earliest register
+     - +15.2
+     - +11.5
+     - +9.5
+   * - clock insertion, latest register
+     - -22.1
+     - -17.5
+     - -15.2
+
+A negative figure is optimism of the model against sign-off's view of the
+block, and a positive one pessimism. compare.txt gives the same figures for
+every corner of each run.
+
+
+Known weaknesses
+================
+
+The design is not signed off. Each open item stands in the project's pending
+list with its figure, and the release run will replace the figures below.
+
+.. list-table:: Figures of run full1, open items
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State in run full1
+   * - static IR drop
+     - 3.70% on VSS and 3.59% on VDD against 3%, at the pins of the east
+       register file, which stands east of the last strap pair that can feed
+       it
+   * - routing, DRC and LVS
+     - 18,534 router markers, 16,240 DRC violations and 6 M2 shapes missing
+       from the GDS. The timing ECO extracted the parasitics before it wrote
+       its database, which dropped the router's patches. The ECO script is
+       mended but has not been through a full run. Do not merge this GDS.
+   * - clock-pin slew
+     - 86.2 ps at TT on 3 register clock pins against 60 ps
+   * - data slew
+     - 354 ps at SS on 2 pins against the Liberty's 320 ps
+   * - register comparison with the RTL
+     - 2,942 of 7,122 registers not proved; equivalence and the gate-level
+       bench pass
+   * - ring update inside the guard
+     - The netlist of run full1 ignores an update that comes within 8
+       clk_ring cycles of an earlier update, of the answer to the core or of
+       the announce after a ring reset. With that netlist, space updates at
+       least 8 clk_ring cycles apart. Make no update until 8 clk_ring cycles
+       after desc_ready rises following a core reset, or until 12 clk_ring
+       cycles after rst_ring_n rises, and repeat any update made inside
+       those windows.
+
+These weaknesses do not depend on the run.
+
+* pred_ready is not captured straight into a register. It pops the output
+  queue and counts finished blocks in the same cycle, so its setup is the
+  largest of the clk_core inputs in the models.
+* The datapath registers of the solver and the filter are not reset. The
+  control, the flags and every handshake are.
+* The flow's own extraction reads the cut platform's extraction rules, which
+  give more capacitance than the kit's rules that sign-off and the views use
+  (see Figures of run full1, stack). The flow's timing is therefore slightly
+  pessimistic against sign-off.
+
+
+Pin positions
+=============
+
+The tables below are generated by scripts/pin_table.tcl from the routed
+database of run full1 (``make views`` writes them as pins.rst). Replace them
+as a whole with the release run's.
+
+North edge, 66 pins:
+
+========  ===============  =========  =====
+position  pin              direction  layer
+========  ===============  =========  =====
+40.908    sample_data[0]   input      M5
+41.004    sample_data[32]  input      M5
+41.100    sample_data[58]  input      M5
+41.196    sample_data[2]   input      M5
+41.292    sample_data[18]  input      M5
+41.388    sample_data[61]  input      M5
+41.484    sample_data[53]  input      M5
+41.580    sample_data[45]  input      M5
+41.676    sample_data[25]  input      M5
+41.772    sample_data[24]  input      M5
+41.868    sample_data[21]  input      M5
+41.964    sample_data[11]  input      M5
+42.060    sample_data[14]  input      M5
+42.156    sample_data[10]  input      M5
+42.252    sample_data[7]   input      M5
+42.348    sample_data[51]  input      M5
+42.444    sample_data[43]  input      M5
+42.540    sample_data[54]  input      M5
+42.636    sample_data[50]  input      M5
+42.732    sample_data[47]  input      M5
+42.828    sample_data[44]  input      M5
+42.924    sample_data[41]  input      M5
+43.020    sample_data[39]  input      M5
+43.116    sample_data[36]  input      M5
+43.212    sample_data[33]  input      M5
+43.308    sample_data[30]  input      M5
+43.404    sample_data[28]  input      M5
+43.500    sample_data[63]  input      M5
+43.596    sample_data[22]  input      M5
+43.692    sample_data[1]   input      M5
+43.788    sample_data[17]  input      M5
+43.884    sample_data[29]  input      M5
+43.980    sample_data[42]  input      M5
+44.076    sample_valid     input      M5
+44.172    sample_data[9]   input      M5
+44.268    sample_data[3]   input      M5
+44.364    sample_data[52]  input      M5
+44.460    sample_data[34]  input      M5
+44.556    sample_data[5]   input      M5
+44.652    sample_data[15]  input      M5
+44.748    sample_data[56]  input      M5
+44.844    sample_data[23]  input      M5
+44.940    sample_data[60]  input      M5
+45.036    sample_data[35]  input      M5
+45.132    sample_data[49]  input      M5
+45.228    sample_data[12]  input      M5
+45.324    sample_data[48]  input      M5
+45.420    sample_data[40]  input      M5
+45.516    sample_data[62]  input      M5
+45.612    sample_data[55]  input      M5
+45.708    sample_data[38]  input      M5
+45.804    sample_data[37]  input      M5
+45.900    sample_data[8]   input      M5
+45.996    sample_data[20]  input      M5
+46.092    sample_data[4]   input      M5
+46.188    sample_data[57]  input      M5
+46.284    sample_data[27]  input      M5
+46.380    sample_ready     output     M5
+46.476    sample_data[46]  input      M5
+46.572    sample_data[16]  input      M5
+46.668    sample_data[26]  input      M5
+46.764    sample_data[31]  input      M5
+46.860    sample_data[6]   input      M5
+46.956    sample_data[19]  input      M5
+47.052    sample_data[59]  input      M5
+47.148    sample_data[13]  input      M5
+========  ===============  =========  =====
+
+South edge, 22 pins:
+
+========  =============  =========  =====
+position  pin            direction  layer
+========  =============  =========  =====
+131.436   pred_data[6]   output     M5
+131.820   pred_data[1]   output     M5
+131.916   pred_data[8]   output     M5
+132.012   pred_data[7]   output     M5
+132.108   pred_data[4]   output     M5
+132.204   pred_data[5]   output     M5
+132.588   pred_data[2]   output     M5
+134.988   pred_ready     input      M5
+135.180   pred_data[3]   output     M5
+135.468   pred_data[0]   output     M5
+135.564   pred_valid     output     M5
+136.812   pred_data[9]   output     M5
+137.388   pred_data[19]  output     M5
+138.252   pred_data[16]  output     M5
+139.308   pred_data[10]  output     M5
+139.404   pred_data[11]  output     M5
+139.500   pred_data[17]  output     M5
+139.596   pred_data[13]  output     M5
+139.692   pred_data[18]  output     M5
+139.788   pred_data[15]  output     M5
+139.884   pred_data[14]  output     M5
+139.980   pred_data[12]  output     M5
+========  =============  =========  =====
+
+West edge, 75 pins:
+
+========  =============  =========  =====
+position  pin            direction  layer
+========  =============  =========  =====
+1.836     desc_data[0]   input      M4
+1.932     desc_data[5]   input      M4
+2.028     scan_in[9]     input      M4
+2.124     desc_data[4]   input      M4
+2.220     desc_data[1]   input      M4
+2.316     desc_data[3]   input      M4
+2.412     scan_in[12]    input      M4
+2.508     scan_out[2]    output     M4
+2.604     desc_data[2]   input      M4
+8.076     scan_in[3]     input      M4
+9.132     desc_valid     input      M4
+10.764    scan_in[2]     input      M4
+13.356    scan_out[8]    output     M4
+14.892    scan_out[12]   output     M4
+14.988    scan_in[11]    input      M4
+15.372    scan_out[9]    output     M4
+16.908    desc_ready     output     M4
+18.540    scan_out[1]    output     M4
+20.748    scan_out[10]   output     M4
+22.956    scan_in[1]     input      M4
+23.244    scan_out[11]   output     M4
+23.532    scan_out[7]    output     M4
+24.108    scan_in[10]    input      M4
+24.204    scan_in[13]    input      M4
+24.396    scan_out[13]   output     M4
+24.876    scan_in[8]     input      M4
+25.548    scan_in[14]    input      M4
+26.700    scan_out[0]    output     M4
+30.252    scan_in[7]     input      M4
+30.828    rst_core_n     input      M4
+32.364    scan_in[0]     input      M4
+33.228    scan_out[6]    output     M4
+45.036    scan_out[14]   output     M4
+48.588    scan_out[4]    output     M4
+51.852    scan_in[6]     input      M4
+52.908    scan_in[5]     input      M4
+61.644    scan_in[15]    input      M4
+67.212    ring_update    input      M4
+67.308    ring_out       output     M4
+68.268    ring_in        input      M4
+68.364    ring_shift     input      M4
+72.492    scan_out[5]    output     M4
+72.684    scan_out[3]    output     M4
+72.876    scan_out[15]   output     M4
+74.124    scan_in[4]     input      M4
+74.892    rst_ring_n     input      M4
+76.716    scan_en        input      M4
+76.812    desc_data[9]   input      M4
+76.908    desc_data[8]   input      M4
+77.004    desc_data[7]   input      M4
+77.100    desc_data[6]   input      M4
+77.196    desc_data[31]  input      M4
+77.292    desc_data[30]  input      M4
+77.388    desc_data[29]  input      M4
+77.484    desc_data[28]  input      M4
+77.580    clk_ring       input      M4
+77.676    clk_core       input      M4
+77.772    desc_data[27]  input      M4
+77.868    desc_data[26]  input      M4
+77.964    desc_data[25]  input      M4
+78.060    desc_data[24]  input      M4
+78.156    desc_data[23]  input      M4
+78.252    desc_data[22]  input      M4
+78.348    desc_data[21]  input      M4
+78.444    desc_data[20]  input      M4
+78.540    desc_data[19]  input      M4
+78.636    desc_data[18]  input      M4
+78.732    desc_data[17]  input      M4
+78.828    desc_data[16]  input      M4
+78.924    desc_data[15]  input      M4
+79.020    desc_data[14]  input      M4
+79.116    desc_data[13]  input      M4
+79.212    desc_data[12]  input      M4
+79.308    desc_data[11]  input      M4
+79.404    desc_data[10]  input      M4
+========  =============  =========  =====

@@ -123,18 +123,71 @@ check_floorplan: $(PD_STAMPS)/place.done
 	  openroad -no_init -no_splash -exit $(PD_REPOSITORY)/scripts/check_floorplan.tcl
 
 # Hand-off views from the routed database
-# Each Liberty view is written in a session of its own corner, since with both corners loaded the
-# fast view takes the slow clock-to-output.
-PD_VIEWS = $(PD_REPOSITORY)/build/views
+# Each corner's Liberty, parasitics and port timing come from an OpenROAD session that loads that
+# corner's Liberty alone, since with several corners loaded the fast view takes the slow
+# clock-to-output. The abstract is written in the SS session.
+PD_VIEWS ?= $(PD_REPOSITORY)/build/views
+PD_VIEW_CORNERS = SS TT FF
+PD_VIEW_THREADS ?= 4
+PD_VIEW_DATABASE = $(addprefix $(PD_RESULTS)/,6_final.odb 6_final.def 6_final.gds 6_final.v)
+PD_VIEW_FILES = $(addprefix $(PD_VIEWS)/,hermon_ccp.gds hermon_ccp.v hermon_ccp_scan_chains.txt \
+  hermon_ccp_func.sdc hermon_ccp_shift.sdc pins.csv stack/make_platform.py stack/CUT.txt)
 
-.PHONY: views
+# Extract with the kit's rules, which sign-off reads
+# The cut copy's rules gave 4% more capacitance on run full1's database (53.8 against 51.8 pF in
+# all), whose wires all lie on M7 or below. The views must agree with sign-off's parasitics.
+PD_VIEW_RCX = $(PD_KIT)/rcx_patterns.rules
+
+.PHONY: views views-build
 views: $(PD_STAMPS)/final.done
-	mkdir -p $(PD_VIEWS)
-	for corner in slow fast; do \
-	  $(PD_ORFS) CORNERS=$$corner do-generate_abstract && \
-	  cp $(PD_RESULTS)/hermon_ccp_$$corner.lib $(PD_VIEWS)/ || exit 1; \
-	done
-	cp $(PD_RESULTS)/hermon_ccp.lef $(PD_RESULTS)/6_final.gds $(PD_RESULTS)/6_final.v $(PD_VIEWS)/
-	cp $(wildcard $(PD_RESULTS)/6_final.spef) $(PD_REPOSITORY)/constraints/func.sdc $(PD_REPOSITORY)/constraints/shift.sdc $(PD_VIEWS)/
-	cp -r $(PD_PLATFORM)/CUT.txt $(PD_VIEWS)/stack_cut.txt
+	$(MAKE) --no-print-directory views-build
+
+# Build the views from the routed database as it stands, and compare them with it
+views-build: $(PD_VIEW_CORNERS:%=$(PD_VIEWS)/work/%.done) $(PD_VIEW_FILES)
+	python3 $(PD_REPOSITORY)/scripts/compare_views.py --views $(PD_VIEWS) --corners $(PD_VIEW_CORNERS) \
+	  --tech-lef $(PD_PLATFORM)/lef/asap7_tech_1x_201209.lef
+	@cd $(PD_VIEWS) && ls -l hermon_ccp* pins.* compare.txt stack
 	@echo "views: $(PD_VIEWS)"
+
+$(PD_VIEWS)/work/%.done: $(PD_VIEW_DATABASE) $(PD_REPOSITORY)/scripts/views_corner.tcl \
+  $(PD_REPOSITORY)/constraints/func.sdc
+	@mkdir -p $(@D)
+	@rm -f $@
+	start=$$SECONDS; \
+	VIEWS_CORNER=$* VIEWS_DIR=$(PD_VIEWS) VIEWS_RCX_RULES=$(PD_VIEW_RCX) \
+	  VIEWS_ABSTRACT=$(if $(filter SS,$*),$(PD_VIEWS)/hermon_ccp.lef) \
+	  $(PD_ORFS) NUM_CORES=$(PD_VIEW_THREADS) run RUN_SCRIPT=$(PD_REPOSITORY)/scripts/views_corner.tcl \
+	  RUN_LOG_NAME_STEM=views_$*; \
+	echo "views: corner $* took $$((SECONDS - start)) s" | tee $@
+
+# Copy the GDS once the layer check passes on it and on the DEF
+$(PD_VIEWS)/hermon_ccp.gds: $(PD_RESULTS)/6_final.gds $(PD_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	python3 $(PD_REPOSITORY)/scripts/check_layers.py $^
+	cp $< $@
+
+$(PD_VIEWS)/hermon_ccp.v: $(PD_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PD_VIEWS)/hermon_ccp_scan_chains.txt: $(PD_RESULTS)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PD_VIEWS)/hermon_ccp_%.sdc: $(PD_REPOSITORY)/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Write the pin table, which the integration notes carry
+$(PD_VIEWS)/pins.csv: $(PD_RESULTS)/6_final.odb $(PD_REPOSITORY)/scripts/pin_table.tcl
+	@mkdir -p $(@D)
+	PIN_TABLE_ODB=$< PIN_TABLE_DIR=$(@D) openroad -no_init -no_splash -exit $(PD_REPOSITORY)/scripts/pin_table.tcl
+
+# Copy the stack set-up: the script that cuts the kit, and the list of what it removed
+$(PD_VIEWS)/stack/make_platform.py: $(PD_REPOSITORY)/flow/platform/make_platform.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PD_VIEWS)/stack/CUT.txt: $(PD_PLATFORM)/CUT.txt
+	@mkdir -p $(@D)
+	cp $< $@
