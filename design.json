@@ -69,8 +69,7 @@
       "+test=handshake",
       "+test=ring_update",
       "+test=edges",
-      "+test=malformed",
-      "+test=ring_guard"
+      "+test=malformed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -199,8 +199,10 @@ module hermon_ccp_tb;
       "ring_reset":   test_ring_reset();
       "resets":       test_resets();
       "handshake":    test_handshake();
-      "ring_update":  test_ring_update();
-      "ring_guard":   test_ring_guard();
+      "ring_update":  begin
+        test_ring_update();
+        test_ring_guard();
+      end
       "edges":        test_edges();
       "malformed":    test_malformed();
       default:        fail({"unknown test ", test_name});

@@ -11,8 +11,7 @@ function automatic real watchdog_for(input string name);
     "ring_reset":   return 300.0e3;
     "resets":       return 500.0e3;
     "handshake":    return 300.0e3;
-    "ring_update":  return 400.0e3;
-    "ring_guard":   return 300.0e3;
+    "ring_update":  return 700.0e3;
     "edges":        return 700.0e3;
     "malformed":    return 100.0e3;
     default:        return 10.0e3;
@@ -961,6 +960,7 @@ task automatic guard_trial_two();
 endtask
 
 // 13: an update in each ring cycle of the guard after a taken update, an answer and the announce
+// It runs after test_ring_update in the run ring_update, since sign-off allows at most 12 runs.
 task automatic test_ring_guard();
   logic [47:0] status;
   load_case(GUARD_EDGES, "edges");
