@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/hermon_ccp.toml
 THREADS ?= 8
 
-.PHONY: help test model cases unit bench fourstate function early-check own-checks power-sources signoff clean
+.PHONY: help test model cases unit bench fourstate mutant-proofs function early-check own-checks power-sources signoff clean
 
 help:
 	@echo "make test       CI checks: model, unit benches, signoff function group, flow to global placement, early sign-off"
@@ -40,6 +40,10 @@ bench:
 # Sign-off function group
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# Proofs that the mutants which survive the bench change nothing at the ports
+mutant-proofs:
+	bash tests/mutants/run_proofs.sh
 
 # Four-state reset simulation of the RTL
 fourstate:
