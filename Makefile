@@ -11,6 +11,7 @@ THREADS ?= 8
 
 help:
 	@echo "make test       CI checks: model, unit benches, signoff function group, flow to global placement, early sign-off"
+	@echo "                (side by side within THREADS, a log for each part in $(BUILD)/test)"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make bench      top-level testbench, every run"
 	@echo "make place      flow through global and detailed placement"
@@ -27,11 +28,14 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Unit benches
+# Every bench runs, and the target fails if any of them fails.
 unit:
-	bash tests/unit/run_solver.sh
-	bash tests/unit/run_s2.sh
-	bash tests/unit/run_filter.sh
-	bash tests/unit/run_top.sh
+	rc=0; \
+	bash tests/unit/run_solver.sh || rc=1; \
+	bash tests/unit/run_s2.sh || rc=1; \
+	bash tests/unit/run_filter.sh || rc=1; \
+	bash tests/unit/run_top.sh || rc=1; \
+	if [ $$rc -ne 0 ]; then echo "unit: FAIL"; else echo "unit: PASS"; fi; exit $$rc
 
 # Top-level bench
 bench:
@@ -51,12 +55,66 @@ fourstate:
 
 include flow/flow.mk
 
-# Constraints and taps on the placed database, and the floorplan check
-early-check: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PD_RESULTS)/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
-	$(MAKE) --no-print-directory check_floorplan
+# Logs of make test, one for each part
+TEST_LOGS := $(BUILD)/test
 
-test: model unit bench fourstate function early-check
+# Thread shares of make test
+# Synthesis and floorplan run on one thread, beside the source checks on one and sign-off's function
+# group on all but three, since sign-off starts a compile of four jobs as soon as one of its cores is
+# free. Placement then runs alone on the flow's own NUM_CORES. The early sign-off takes all but two,
+# one for the floorplan check beside it and one for sign-off's own process.
+TEST_FUNCTION_THREADS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) - 3 : 1 )))
+TEST_EARLY_THREADS = $(shell echo $$(( $(THREADS) > 2 ? $(THREADS) - 2 : 1 )))
+
+# Constraints and taps on the placed database, and the floorplan check
+# Both run side by side into logs of their own, which are printed when both have finished.
+early-check: place
+	@mkdir -p $(TEST_LOGS)
+	@echo "early-check: signoff --early and check_floorplan, logs $(TEST_LOGS)/early_signoff.log and early_floorplan.log"
+	@rc=0; \
+	signoff run $(SIGNOFF_CONFIG) --early $(PD_RESULTS)/3_place.odb -j $(TEST_EARLY_THREADS) --out $(BUILD)/signoff/early \
+	  > $(TEST_LOGS)/early_signoff.log 2>&1 & early=$$!; \
+	$(MAKE) --no-print-directory check_floorplan > $(TEST_LOGS)/early_floorplan.log 2>&1 || rc=1; \
+	wait $$early || rc=1; \
+	cat $(TEST_LOGS)/early_signoff.log $(TEST_LOGS)/early_floorplan.log; \
+	echo "early-check: $$(tail -n 1 $(TEST_LOGS)/early_signoff.log | cut -d: -f1), $$(grep -v '^make' $(TEST_LOGS)/early_floorplan.log | tail -n 1)"; \
+	exit $$rc
+
+# Run a part of make test into its own log, and echo its verdict with the last line of the log
+# that is not make's own or a stamp copy
+# $(1): part, $(2): make goals and settings
+define test_part
+( start=$$(date +%s); status=0; \
+  $(MAKE) --no-print-directory $(2) > $(TEST_LOGS)/$(1).log 2>&1 || status=1; \
+  verdict=PASS; [ $$status -eq 0 ] || verdict=FAIL; \
+  echo "test: $(1) $$verdict after $$(( $$(date +%s) - start )) s, $(TEST_LOGS)/$(1).log: $$(grep -v -E '^(make|cp )' $(TEST_LOGS)/$(1).log | tail -n 1)"; \
+  [ $$status -eq 0 ] )
+endef
+
+# CI checks
+# Placement takes the longest and needs every thread, so the checks that read only the sources run
+# beside synthesis and floorplan, and placement starts when all of them have finished. A failed part
+# fails the test, and every other part still runs unless it needs that part's result.
+test:
+	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
+	@start=$$(date +%s); rc=0; \
+	$(call test_part,floorplan,floorplan) & flow=$$!; \
+	$(call test_part,function,function THREADS=$(TEST_FUNCTION_THREADS)) & function=$$!; \
+	{ sources_rc=0; \
+	  for part in model unit bench fourstate; do $(call test_part,$$part,$$part THREADS=1) || sources_rc=1; done; \
+	  exit $$sources_rc; } & sources=$$!; \
+	wait $$sources || rc=1; \
+	wait $$function || rc=1; \
+	if ! wait $$flow; then \
+	  rc=1; echo "test: place FAIL, not run without a floorplan"; echo "test: early-check FAIL, not run without a placement"; \
+	elif ! $(call test_part,place,place); then \
+	  rc=1; echo "test: early-check FAIL, not run without a placement"; \
+	else \
+	  $(call test_part,early-check,early-check) || rc=1; \
+	fi; \
+	verdict=PASS; [ $$rc -eq 0 ] || verdict=FAIL; \
+	echo "test: $$verdict after $$(( $$(date +%s) - start )) s"; \
+	exit $$rc
 
 # The project's own checks on the routed design
 # Every check runs, and the target fails if any of them fails.

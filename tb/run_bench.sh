@@ -20,11 +20,14 @@ module ICGx1_ASAP7_75t_R (output wire GCLK, input wire ENA, input wire SE, input
 endmodule
 SV
 
-# Build the bench around the RTL
+# Build the bench around the RTL on THREADS jobs, 4 unless set
+# Compile at -O1 with split functions as sign-off's bench check does, so that the time limit below holds
+# for the build that its mutant runs repeat. The bench's main process then compiles in 68 s instead of 112 s.
 echo "bench: building"
-if ! verilator --binary --timing --timescale 1ns/1ps -j 4 \
+if ! verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-4}" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --x-initial unique --x-assign unique \
+    --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --top-module hermon_ccp_tb -Itb --Mdir "$build/obj" -o bench \
     "$build/cells.sv" rtl/*.sv sim/*.sv tb/hermon_ccp_tb.sv > "$build/build.log" 2>&1; then
   grep -m 5 "%Error" "$build/build.log" || tail -20 "$build/build.log"

@@ -20,9 +20,9 @@ verilator --lint-only -Wall -Wno-UNUSEDSIGNAL "$root/rtl/ccp_filter.sv" || {
   exit 1
 }
 
-# Build the bench
+# Build the bench on THREADS jobs, 4 unless set
 echo "run_filter: building in $out/obj"
-verilator --binary --timing -j 4 \
+verilator --binary --timing -j "${THREADS:-4}" \
   --top-module filter_tb --Mdir "$out/obj" -o filter_tb \
   "$root/rtl/ccp_filter.sv" "$root/tests/unit/filter_tb.sv" > "$out/build.log" 2>&1 || {
   cat "$out/build.log"

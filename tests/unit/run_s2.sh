@@ -24,9 +24,9 @@ fi
 
 for lanes in 14 21; do
 
-  # Build the bench
+  # Build the bench on THREADS jobs, 4 unless set
   echo "Building the S2 bench with LANES=$lanes"
-  if ! verilator --binary --timing -j 4 -Wno-INITIALDLY -GLANES="$lanes" --top-module s2_tb \
+  if ! verilator --binary --timing -j "${THREADS:-4}" -Wno-INITIALDLY -GLANES="$lanes" --top-module s2_tb \
       -Mdir "$out/obj_$lanes" "${sources[@]}" > "$out/build_$lanes.log" 2>&1; then
     echo "FAIL: build with LANES=$lanes, see $out/build_$lanes.log"
     exit 1

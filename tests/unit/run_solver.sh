@@ -30,9 +30,9 @@ verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module ccp_solver "${sources
   exit 1
 }
 
-# Build the bench
+# Build the bench on THREADS jobs, 4 unless set
 echo "run_solver: building in $out/obj"
-verilator --binary --timing -j 4 \
+verilator --binary --timing -j "${THREADS:-4}" \
   --top-module solver_tb --Mdir "$out/obj" -o solver_tb \
   "${sources[@]}" "$root/tests/unit/solver_tb.sv" > "$out/build.log" 2>&1 || {
   cat "$out/build.log"

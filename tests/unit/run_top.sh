@@ -27,9 +27,9 @@ lint_off -file "$kit_model"
 lint_off -rule SPECIFYIGN -file "$kit_model"
 VLT
 
-# Build with random initial values, so a missing reset shows
+# Build with random initial values, so a missing reset shows, on THREADS jobs (4 unless set)
 echo "run_top: building"
-if ! verilator --binary --timing -j 4 --x-assign unique --x-initial unique \
+if ! verilator --binary --timing -j "${THREADS:-4}" --x-assign unique --x-initial unique \
     --top-module top_smoke_tb --Mdir "$build/obj" -o top_smoke \
     "$build/kit.vlt" "$kit_model" "$root"/rtl/*.sv "$root"/sim/*.sv "$root/tests/unit/top_smoke_tb.sv" \
     > "$build/build.log" 2>&1; then
