@@ -101,7 +101,7 @@ test:
 	$(call test_part,floorplan,floorplan) & flow=$$!; \
 	$(call test_part,function,function THREADS=$(TEST_FUNCTION_THREADS)) & function=$$!; \
 	{ sources_rc=0; \
-	  for part in model unit bench fourstate; do $(call test_part,$$part,$$part THREADS=1) || sources_rc=1; done; \
+	  for part in model unit bench fourstate mutant-proofs; do $(call test_part,$$part,$$part THREADS=1) || sources_rc=1; done; \
 	  exit $$sources_rc; } & sources=$$!; \
 	wait $$sources || rc=1; \
 	wait $$function || rc=1; \
