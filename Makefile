@@ -66,16 +66,18 @@ TEST_LOGS := $(BUILD)/test
 TEST_FUNCTION_THREADS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) - 3 : 1 )))
 TEST_EARLY_THREADS = $(shell echo $$(( $(THREADS) > 2 ? $(THREADS) - 2 : 1 )))
 
-# Constraints and taps on the placed database, and the floorplan check
-# Both run side by side into logs of their own, which are printed when both have finished.
+# Constraints and taps on the placed database, the floorplan check and the placement report
+# All three run side by side into logs of their own, which are printed when they have finished.
 early-check: place
 	@mkdir -p $(TEST_LOGS)
 	@echo "early-check: signoff --early and check_floorplan, logs $(TEST_LOGS)/early_signoff.log and early_floorplan.log"
 	@rc=0; \
 	signoff run $(SIGNOFF_CONFIG) --early $(PD_RESULTS)/3_place.odb -j $(TEST_EARLY_THREADS) --out $(BUILD)/signoff/early \
 	  > $(TEST_LOGS)/early_signoff.log 2>&1 & early=$$!; \
+	$(MAKE) --no-print-directory place-report > $(TEST_LOGS)/place_report.log 2>&1 & report=$$!; \
 	$(MAKE) --no-print-directory check_floorplan > $(TEST_LOGS)/early_floorplan.log 2>&1 || rc=1; \
 	wait $$early || rc=1; \
+	wait $$report || { rc=1; echo "early-check: place-report FAIL, $(TEST_LOGS)/place_report.log"; }; \
 	cat $(TEST_LOGS)/early_signoff.log $(TEST_LOGS)/early_floorplan.log; \
 	echo "early-check: $$(tail -n 1 $(TEST_LOGS)/early_signoff.log | cut -d: -f1), $$(grep -v '^make' $(TEST_LOGS)/early_floorplan.log | tail -n 1)"; \
 	exit $$rc
@@ -140,7 +142,8 @@ power-sources: final
 # The views and their comparison run first but do not stop sign-off when they fail. The clock-path
 # slew check reads the extracted parasitics that sign-off writes, so it runs after it.
 signoff: final power-sources
-	rc=0; $(MAKE) --no-print-directory views || rc=1; \
+	rc=0; $(MAKE) --no-print-directory place-report || rc=1; \
+	$(MAKE) --no-print-directory views || rc=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/hermon_ccp --record || rc=$$?; \
 	CHECK_ODB=$(PD_RESULTS)/6_final.odb CHECK_PARASITICS=$(BUILD)/signoff/hermon_ccp/parasitics \
 	  CHECK_REPORT=$(BUILD)/clock_slew.txt bash scripts/check_clock_slew.sh || rc=1; \

@@ -96,8 +96,13 @@ $(PD_STAMPS)/floorplan.done: $(PD_STAMPS)/floorplan.hash $(PD_STAMPS)/synth.done
 
 $(PD_STAMPS)/place.done: $(PD_STAMPS)/place.hash $(PD_STAMPS)/floorplan.done $(if $(wildcard $(PD_RESULTS)/3_place.odb),,pd_force)
 	$(PD_ORFS) do-place
-	$(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 	cp $< $@
+
+# Report the placed design: summary, worst path, congestion and DEF
+# No check reads it, so it runs beside the early sign-off rather than inside the placement stage.
+.PHONY: place-report
+place-report: $(PD_STAMPS)/place.done
+	$(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 
 $(PD_STAMPS)/cts.done: $(PD_STAMPS)/cts.hash $(PD_STAMPS)/place.done $(if $(wildcard $(PD_RESULTS)/4_cts.odb),,pd_force)
 	$(PD_ORFS) do-cts
