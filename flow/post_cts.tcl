@@ -127,12 +127,11 @@ global_connect
 
 # Buffer long clock wires
 # The tree builder leaves the last level's nets up to 170 um long, and leaf-buffer inputs reached
-# 184 ps at the slow corner (run full1). Cut at 60 um, the register clock pins read 50 ps and the
-# leaf-buffer inputs at most 85 ps at the slow corner on placement parasitics, for 50 ps more
-# spread in register arrivals (runs/clock_tree.rst).
+# 184 ps at the slow corner (run full1). Cut at 45 um, every clock-tree pin read at most 56 ps at the
+# slow corner on placement parasitics, for 80 ps more spread in register arrivals (runs/clock_tree.rst).
 # The buffers made with odb leave the tree step's parasitics stale (EST-0104), so they are estimated again.
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
+repair_clock_nets -max_wire_length 45
 detailed_placement
 
 # Count the port budgets from the built tree
