@@ -14,8 +14,13 @@ proc note {text} {
 
 # Extract the routed wires for each corner
 # With both corners loaded, a SPEF read once annotates only one of them.
+# The kit's rules are read, as sign-off reads them: the cut platform's copy gave 4% more wire
+# capacitance on run full1's layout.
+if {![info exists ::env(ECO_RCX_RULES)] || ![file readable $::env(ECO_RCX_RULES)]} {
+  error "eco: no readable ECO_RCX_RULES"
+}
 proc extract_for_corners {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
   foreach corner [sta::scenes] {
@@ -71,8 +76,25 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Repair slew again on the nets that the hold buffers loaded
+# In run full3 a repair buffer met 330 ps at the slow corner once hold buffers hung on its net.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+}
+
+# Delay the endpoints that hold repair left
+# repair_timing leaves a few endpoints (RSZ-0064), such as an input port's long wire into its register
+# in run full3 (-0.9 ps at FF). A buffer at the register's input pin adds its delay and sharpens the
+# slew that raised the hold requirement.
+set mended 0
+foreach path [sta::find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 1.0] {
+  set pin [get_full_name [get_property $path endpoint]]
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_hold_$mended \
+    -net_name eco_hold_net_$mended
+  note "hold buffer eco_hold_$mended at $pin, slack [format %.1f [get_property $path slack]] ps"
+  incr mended
 }
 set locked {}
 foreach inst [$block getInsts] {

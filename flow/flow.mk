@@ -114,7 +114,7 @@ $(PD_STAMPS)/route.done: $(PD_STAMPS)/route.hash $(PD_STAMPS)/cts.done $(if $(wi
 
 # Timing ECO on the routed database: reads 5_3_fillcell.odb, writes 5_route.odb
 $(PD_STAMPS)/eco.done: $(PD_STAMPS)/eco.hash $(PD_STAMPS)/route.done
-	$(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_RCX_RULES=$(PD_KIT)/rcx_patterns.rules $(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $< $@
 
 $(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/eco.done $(if $(wildcard $(PD_RESULTS)/6_final.gds),,pd_force)
