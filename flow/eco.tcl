@@ -90,10 +90,11 @@ if {[sta::worst_slack -max] < 0} {
 # slew that raised the hold requirement.
 set mended 0
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 1.0] {
-  set pin [get_full_name [get_property $path endpoint]]
-  insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_hold_$mended \
+  set pin [get_property $path endpoint]
+  set slack [get_property $path slack]
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_hold_$mended \
     -net_name eco_hold_net_$mended
-  note "hold buffer eco_hold_$mended at $pin, slack [format %.1f [get_property $path slack]] ps"
+  note "hold buffer eco_hold_$mended at [get_full_name $pin], slack [format %.1f $slack] ps"
   incr mended
 }
 set locked {}

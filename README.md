@@ -79,14 +79,15 @@ stack cut at M7 under build/.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model tests and program walk, unit benches, the testbench, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | the CI checks, side by side with a log each under build/test: model tests and program walk, unit benches, the testbench, the four-state reset simulation, the mutant proofs, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | every run of the top-level testbench |
 | `make cases` | regenerates tests/cases from the reference model |
+| `make mutant-proofs` | proves the mutants that survive the bench equivalent at the ports |
 | `make place` | synthesis, floorplan and placement under build/flow |
 | `make final` | clock tree, routing, the timing ECO and GDS |
-| `make views` | hand-off views under build/views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC) |
+| `make views` | hand-off views under build/views, one tool session a corner: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs, the pin table, and their comparison with the routed block |
 | `make own-checks` | the project's checks on the routed design |
-| `make signoff` | everything above, the feed-point check, the full `signoff run` with `--record`, and the own checks |
+| `make signoff` | everything above, the feed-point check, the views, the full `signoff run` with `--record`, the clock-path slew check at every corner and mode, and the own checks |
 
 The test command is `make test`, and `.ci/run` installs what it needs and runs
 it.
