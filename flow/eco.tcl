@@ -12,6 +12,26 @@ proc note {text} {
   puts $::report $text
 }
 
+# Give each port's net the port's name
+# The written netlist names a port's net after the port. The clock-tree step buffers each clock port
+# at its pin and leaves the port on a new net, so the netlist of run full2 read the buffer's input as
+# undriven and the tree's net as driven twice (sign-off's structure check). Renaming fixes the netlist
+# and moves no shape.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set holder [$block findNet $name]
+  if {$holder ne "NULL"} {
+    $holder rename ${name}_tree
+  }
+  note "port $name: net [$net getName] renamed $name, net $name renamed ${name}_tree"
+  $net rename $name
+}
+
 # Extract the routed wires for each corner
 # With both corners loaded, a SPEF read once annotates only one of them.
 # The kit's rules are read, as sign-off reads them: the cut platform's copy gave 4% more wire
@@ -44,7 +64,6 @@ timing_summary before
 # Record each instance's master and place, and each net's pins
 # Fill cells are taken out first and placed again after routing.
 remove_fillers
-set block [ord::get_db_block]
 proc instance_state {inst} {
   return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
 }
