@@ -84,6 +84,21 @@ buffer beside the leaf; or "tap buffers", where a BUFx4f beside the nearest
 leaf feeds the BUFx24 beside the macro. In the last two rows both clock ports
 also get a BUFx12f at their pins.
 
-Run full2 takes the 60 um cut and run full3 the 45 um cut, each in a full
-flow with the same design, so that the routed layout decides between the
-slew and the spread.
+Run full2 took the 60 um cut and run full3 the 45 um cut, each in a full
+flow with the same design, so that the routed layout decided between the
+slew and the spread. On the routed layouts, with sign-off's parasitics
+(scripts/check_clock_slew.sh), worst clock-network pin:
+
+=======  ==========================  ==========================  =========================
+run      SS                          TT                          FF
+=======  ==========================  ==========================  =========================
+full2    73.1 ps, 19 pins over 60    71.9 ps, 10 pins over 60    75.1 ps, 16 pins over 60
+full3    59.4 ps, none over          53.6 ps, none over          54.0 ps, none over
+=======  ==========================  ==========================  =========================
+
+Both worst pins are leaf-buffer inputs. full3's figures are from its layout
+before its ECO was run again. The spread of register arrivals after the tree
+(placement parasitics, slow corner) was 377 to 488 ps in full2 and 392 to
+503 ps in full3. Setup closed in both (+6.4 ps and +40.9 ps at SS); hold
+closed in full2 and missed by 0.9 ps at FF on one input-port path in full3's
+first pass, which the ECO now mends. The flow takes the 45 um cut.

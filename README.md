@@ -7,67 +7,77 @@ fixed-point LDL solver, and applies it to the collocated luma. It is one flat
 block on ASAP7 with the metal stack cut at M7, at 850 MHz, with about 60,000
 standard cells after routing and eight SRAM macros.
 
-![Routed layout, run full1](doc/layout.png)
+![Routed layout, run full2](doc/layout.png)
 
-The picture is the routed database of run full1 (runs/full1.rst): the six
+The picture is the routed database of run full2 (runs/full2.rst): the six
 template SRAMs and the two matrix register files along the north edge, the
 M7 supply straps running north to south every 5.4 um, and the cells below and
 beside the macros.
 
 ## Targets and results
 
-All figures come from run full1, which is `make signoff` on a clean clone of
-commit 0cf866c (RTL of fa887b8), unless a row names another run. The design
-is not signed off: the verdict of that run was SIGNOFF FAIL, and every
-failing check stands in signoff/pending with its figure.
+All figures come from run full2 unless a row names another run. Run full2 is
+the flow of commit c81ed4b with `make signoff` on a clean clone of commit
+005d21d, which reused every stage by the content of its inputs
+(runs/full2.rst). The design is not signed off: the verdict of that run was
+SIGNOFF FAIL, and every failing check stands in signoff/pending with its
+figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block throughput, 16x16 | at most 800 cycles a block | 745 cycles | full1 (`FIGURE block_cycles`) |
-| solver latency | at most 720 cycles | 304 cycles | full1 (`FIGURE solver_cycles`) |
-| lane count | 14 to 21, placed count nearest 50,000 | 14 lanes, 53,623 cells placed, 57,046 after routing | full1 |
-| outline | 4:1, long edges north and south | 320.76 x 80.19 um die, core 316.44 x 75.87 um | full1 |
-| utilization | 52% at the start | 52.2% at the floorplan, 53.3% routed (cells and macros) | full1, own checks |
-| setup, 5% OCV, func and shift | slack at least 0 at SS, TT, FF | +55.5 ps at SS (worst) | full1 |
-| hold, func and shift | slack at least 0 at SS, TT, FF | +6.1 ps at FF (worst) | full1 |
-| port skew | 5% of the period (58.8 ps) | 34.4 ps | full1 |
-| clock-pin slew | 60 ps at TT | 86.2 ps on 3 pins (open) | full1 |
-| clock insertion, skew | reported | clk_core 350 to 452 ps at SS, 186 to 269 ps at FF; clk_ring 205 to 267 ps at SS | full1, own checks |
-| slew on data pins | Liberty's 320 ps at SS | 354 ps on 2 pins (open) | full1 |
-| static IR drop | 3% a rail, fed at the M7 strap ends | 3.70% VSS, 3.59% VDD, at one register file (open) | full1 |
-| routing, DRC, LVS | no violation | 18,534 router markers, 16,240 DRC, 6 shapes missing from the GDS (open, patches lost in the ECO) | full1 |
-| RTL against netlist | proved equal | 2,942 of 7,122 registers not proved (open) | full1 |
-| equivalence, gate-level bench | pass | PASS | full1 |
-| crossings, structure | pass | PASS | full1 |
-| power | reported | 60.4 mW, 44.9 mW of it in the macros | full1 |
-| signal layers | M1 to M7, nothing on V7 or above | PASS on the routed DEF and GDS | full1, own checks |
-| grid straps on M7 | at most 25% of M7 tracks | 23.3% | full1, own checks |
-| SLVT share | at most 28% of cells | 7.9% | full1, own checks |
-| scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 451; shift simulation PASS on the routed netlist | full1, own checks |
-| four-state reset | no unknown control output | PASS on the routed netlist | full1, own checks |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (20 checks pass, the rest pending) | full1 |
+| block throughput, 16x16 | at most 800 cycles a block | 745 cycles | full2 (`FIGURE block_cycles`) |
+| solver latency | at most 720 cycles | 304 cycles | full2 (`FIGURE solver_cycles`) |
+| lane count | 14 to 21, placed count nearest 50,000 | 14 lanes, 51,306 logic cells, 56,652 placed after routing | full2 |
+| outline | 4:1, long edges north and south; die at most 25,722 um2 | 320.76 x 80.19 um die (25,722 um2), core 316.44 x 75.87 um | full2 |
+| utilization | 52% at the start | 52.2% at the floorplan, 53.6% routed (cells and macros) | full2 |
+| setup, 5% OCV, func and shift | slack at least 0 at SS, TT, FF | +6.4 ps at SS (worst) | full2 |
+| hold, func and shift | slack at least 0 at SS, TT, FF | +6.4 ps at FF (worst) | full2 |
+| port skew | 5% of the period (58.8 ps) | 37.5 ps | full2 |
+| clock-pin slew (sign-off) | 60 ps at TT | 48.1 ps | full2 |
+| clock-network slew (own check) | 60 ps at every corner and mode, every pin of the tree | 73.1 ps at SS on a leaf-buffer input, 19 pins over (open); 59.4 ps with the 45 um cut | full2; full3 before its second ECO |
+| clock insertion, skew | reported | clk_core 350 ps at SS, 222 ps at FF; skew 68 ps | full2 |
+| slew on data pins | Liberty's 320 ps at SS | 419 ps on 21 pins (open) | full2 |
+| static IR drop | 3% a rail, fed at the M7 strap ends | 2.03% VDD (14.2 mV), 2.01% VSS (14.1 mV) | full2 |
+| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | 0 router markers, 0 DRC (21,700 markers in 15 stock rules), LVS PASS | full2 |
+| netlist structure | no undriven pin, no fighting drivers | the two clock-port buffers (open) | full2 |
+| RTL against netlist | proved equal | 669 of 7,104 registers differ, all in the filter (open) | full2 |
+| equivalence, gate-level bench | pass | PASS | full2 |
+| crossings | pass | PASS | full2 |
+| power | reported | 60.4 mW, 44.9 mW of it in the macros | full2 |
+| signal layers | M1 to M7, nothing on V7 or above | PASS on the routed DEF and GDS | full2, own checks |
+| grid straps on M7 | at most 25% of M7 tracks | 23.3% | full2, own checks |
+| SLVT share | at most 28% of cells | 9.3% | full2, own checks |
+| scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 452; shift simulation PASS on the routed netlist | full2, own checks |
+| four-state reset | no unknown control output | PASS on the routed netlist | full2, own checks |
+| hand-off views | every model within 1 ps of the block in setup, hold and insertion | PASS at SS, TT and FF | full2 (`make views`) |
+| CI | at most 180 minutes, aim 20 | 23.5 minutes on a clean clone | commit 005d21d |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (20 checks pass) | full2 |
 
 ## Status
 
 Closed: the specification, the bit-exact reference model and its vectors, the
 RTL of every unit at full size, the self-checking testbench (twelve runs, all
-passing on the RTL and the routed netlist), coverage over 90% of lines and
-branches, the mutant check, the M7 stack cut, the constraints by mode, scan,
-the clock trees, the timing ECO stage, setup and hold at every corner and in
-both modes, the hand-off views, and `make signoff` from a clean checkout to
-its verdict.
+passing on the RTL and the routed netlist), coverage over 99% of lines and
+branches, the mutant check with its three surviving mutants proved
+equivalent, the M7 stack cut, the constraints by mode, scan, the timing ECO
+stage, setup and hold at every corner and in both modes, routing, DRC, LVS,
+the static drop, the hand-off views and their comparison with the block, and
+`make signoff` from a clean checkout to its verdict.
 
-Open, each with its row in signoff/pending: the router's patches that the ECO
-lost (routing, DRC, LVS; the ECO script is mended but not yet rerun), the
-register-by-register comparison with the RTL (array names that synthesis
-changes), the static drop at the east register file, three clock pins and two
-data pins over their slew limits. The design is one flat level, so flat
-timing across a hierarchy does not apply.
+Open, each with its row in signoff/pending: the register comparison with the
+RTL in the filter, the slew on 21 data pins and the two clock-port nets in the
+netlist (both mended in the ECO script, not yet through a sign-off); and the
+own clock-network slew check, which run full2 fails on 19 leaf-buffer inputs
+and which the 45 um cut now in the flow met on run full3's layout before its
+ECO was run again. The design is one flat level, so flat timing across a
+hierarchy does not apply.
 
-RTL freeze: the RTL is frozen at commit fa887b8, with LANES = 14, a die of
+RTL freeze: the RTL was frozen at commit fa887b8, with LANES = 14, a die of
 320.76 x 80.19 um, a core of 316.44 x 75.87 um and a starting utilization of
-52.2%. Later RTL changes need a reason from a report, a review or a failing
-test, written in the commit.
+52.2%. Two changes came after it, each with its reason in its commit: the
+ring's waiting update (a configuration update inside the guard was dropped
+without a trace) and the removal of registers that synthesis proves constant
+or equal to another (the rtl check's report).
 
 ## Using the repository
 
@@ -117,11 +127,6 @@ here; the lane count was chosen against the requirements' 50,000.
 
 ## Known weaknesses
 
-* A ring update that arrives within 8 ring cycles of an earlier update, an
-  answer to the core's copy request or the announce after a ring reset is
-  ignored, and nothing reports it. After a core reset the ring answers at
-  once, so an update in that window is lost. Reprogram the ring after any
-  core reset; the proper fix is to defer such an update rather than drop it.
 * pred_ready is not captured straight into a register: it pops the filter's
   output queue and counts finished blocks in the same cycle.
 * The solver's and the filter's datapath registers (operands, partial
@@ -129,12 +134,23 @@ here; the lane count was chosen against the requirements' 50,000.
   handshake are.
 * The timing ECO routes the whole design again after its repair, since the
   router met the old wires as violations when only the touched nets were
-  unrouted. It takes about 40 minutes.
-* The feed nets of the macro clock buffers reach across to the macros, and
-  their inputs see up to 200 ps of slew at the slow corner. Leaf-buffer inputs
-  of the tree see up to about 170 ps. No SDC limits clock-path slew.
-* The register-file pair stands against the east core edge, east of the last
-  strap pair that can feed its pins, and its pins carry the worst drop.
+  unrouted. It takes about 45 minutes.
+* The tree builder leaves its last level's nets up to 175 um long; the flow
+  cuts clock wires afterwards, which adds a stage to some branches only and
+  spreads the register arrivals.
+* The flow's extraction reads the cut platform's rules, which gave 4% more
+  wire capacitance than the kit's rules that sign-off and the views read (run
+  full1's layout: 53.8 against 51.8 pF).
+* The Liberty models carry late tables only. A timer that reads them for hold
+  takes the late clock-to-output, which is up to 275 ps later than the early
+  one on the handshake outputs at SS (run full1). The integration notes give
+  the early figures.
+* The LEF abstract leaves the east 2.16 um strip of the outline without an
+  obstruction, since it covers only the extent of the block's shapes.
+* Three mutants survive the bench: each is equivalent at the ports, proved by
+  `make mutant-proofs` (two unbounded, one over a block from any start with no
+  luma read in flight, with an argument from block to block that is not
+  proved).
 * One bench step applies a one-edge core reset, shorter than the specified
   minimum of 8 cycles, to expose a mutant; it checks more than the
   specification promises.
