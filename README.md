@@ -138,12 +138,13 @@ here; the lane count was chosen against the requirements' 50,000.
 * The tree builder leaves its last level's nets up to 175 um long; the flow
   cuts clock wires afterwards, which adds a stage to some branches only and
   spreads the register arrivals.
-* The flow's extraction reads the cut platform's rules, which gave 4% more
-  wire capacitance than the kit's rules that sign-off and the views read (run
-  full1's layout: 53.8 against 51.8 pF).
+* The cut platform's extraction rules give 4% more wire capacitance than the
+  kit's (run full2's layout: 54.0 against 51.9 pF). Sign-off, the views and,
+  from commit f5429ca on, the ECO read the kit's rules; the flow's own final
+  report reads the cut copy.
 * The Liberty models carry late tables only. A timer that reads them for hold
-  takes the late clock-to-output, which is up to 275 ps later than the early
-  one on the handshake outputs at SS (run full1). The integration notes give
+  takes the late clock-to-output, which is up to 171 ps later than the early
+  one on the handshake outputs at SS (run full2). The integration notes give
   the early figures.
 * The LEF abstract leaves the east 2.16 um strip of the outline without an
   obstruction, since it covers only the extent of the block's shapes.
