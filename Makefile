@@ -67,17 +67,19 @@ TEST_FUNCTION_THREADS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) - 3 : 1 ))
 TEST_EARLY_THREADS = $(shell echo $$(( $(THREADS) > 2 ? $(THREADS) - 2 : 1 )))
 
 # Constraints and taps on the placed database, the floorplan check and the placement report
-# All three run side by side into logs of their own, which are printed when they have finished.
+# The early sign-off runs beside the other two, each into a log of its own, and the logs are printed
+# when all have finished. The other two run one after the other, since each sub-make writes the
+# flow's stage hashes (run side by side, they met on the platform's).
 early-check: place
 	@mkdir -p $(TEST_LOGS)
 	@echo "early-check: signoff --early and check_floorplan, logs $(TEST_LOGS)/early_signoff.log and early_floorplan.log"
 	@rc=0; \
 	signoff run $(SIGNOFF_CONFIG) --early $(PD_RESULTS)/3_place.odb -j $(TEST_EARLY_THREADS) --out $(BUILD)/signoff/early \
 	  > $(TEST_LOGS)/early_signoff.log 2>&1 & early=$$!; \
-	$(MAKE) --no-print-directory place-report > $(TEST_LOGS)/place_report.log 2>&1 & report=$$!; \
 	$(MAKE) --no-print-directory check_floorplan > $(TEST_LOGS)/early_floorplan.log 2>&1 || rc=1; \
+	$(MAKE) --no-print-directory place-report > $(TEST_LOGS)/place_report.log 2>&1 || \
+	  { rc=1; echo "early-check: place-report FAIL, $(TEST_LOGS)/place_report.log"; }; \
 	wait $$early || rc=1; \
-	wait $$report || { rc=1; echo "early-check: place-report FAIL, $(TEST_LOGS)/place_report.log"; }; \
 	cat $(TEST_LOGS)/early_signoff.log $(TEST_LOGS)/early_floorplan.log; \
 	echo "early-check: $$(tail -n 1 $(TEST_LOGS)/early_signoff.log | cut -d: -f1), $$(grep -v '^make' $(TEST_LOGS)/early_floorplan.log | tail -n 1)"; \
 	exit $$rc
