@@ -102,3 +102,12 @@ before its ECO was run again. The spread of register arrivals after the tree
 503 ps in full3. Setup closed in both (+6.4 ps and +40.9 ps at SS); hold
 closed in full2 and missed by 0.9 ps at FF on one input-port path in full3's
 first pass, which the ECO now mends. The flow takes the 45 um cut.
+
+The clock-path slew check was seen to fail on bad input before it joined
+make signoff: on run full1's layout (worst 183.9 ps at SS, 185.9 ps at TT and
+195.0 ps at FF, all at clkbuf_macro_3/A, with the limit at 60 ps), on the
+flow SDC without a limit, on a limit given as a variable, on a missing TT
+SPEF, on a header-only SPEF, on an FF SPEF with its 414 clock nets removed
+(without the parasitics check the worst pin would have read 45 ps and
+passed), on an SDC with no clock and with no mode given. With the limit set
+to 200 ps it passed on run full1's layout at every corner and mode.
