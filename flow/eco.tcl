@@ -6,6 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+# Keep the flow's cell choice
+# load_design leaves DONT_USE_CELLS unset, and in run full3 the repair took HB1xp67 delay cells as wire
+# buffers, whose nets met 330 ps at the slow corner (limit 320 ps), and HB4xp67 for all 178 hold buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
 proc note {text} {
   puts "eco: $text"
