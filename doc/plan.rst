@@ -441,10 +441,10 @@ long branches. clk_ring has a tree of its own. After the tree:
   root buffer from the port's driver.
 * Clock wires longer than 45 um are cut by buffers. The builder leaves its
   last level's nets 95 to 175 um long, and their far loads met up to 190 ps.
-  With the cut at 45 um, run full3's layout read at most 59.4 ps on every
-  clock-network pin at SS, 53.6 ps at TT and 54.0 ps at FF before its ECO was
-  run again; with the cut at 60 um, run full2 read 73.1 ps at SS on a
-  leaf-buffer input, and 19 pins over 60 ps (runs/clock_tree.rst).
+  With the cut at 45 um, run full3 read at most 59.8 ps on every
+  clock-network pin at SS, 54.0 ps at TT and 54.5 ps at FF; with the cut at
+  60 um, run full2 read 73.1 ps at SS on a leaf-buffer input, and 19 pins
+  over 60 ps (runs/clock_tree.rst).
 
 The flow SDC limits clock-path slew to 60 ps, sign-off's clock-pin bar at the
 typical corner, at every corner: on the pins near that bar the wire sets the

@@ -93,15 +93,16 @@ slew and the spread. On the routed layouts, with sign-off's parasitics
 run      SS                          TT                          FF
 =======  ==========================  ==========================  =========================
 full2    73.1 ps, 19 pins over 60    71.9 ps, 10 pins over 60    75.1 ps, 16 pins over 60
-full3    59.4 ps, none over          53.6 ps, none over          54.0 ps, none over
+full3    59.8 ps, none over          54.0 ps, none over          54.5 ps, none over
 =======  ==========================  ==========================  =========================
 
-Both worst pins are leaf-buffer inputs. full3's figures are from its layout
-before its ECO was run again. The spread of register arrivals after the tree
+Both worst pins are leaf-buffer inputs. full3's figures are from its final
+layout; before its ECO was run again it read 59.4, 53.6 and 54.0 ps. The spread of register arrivals after the tree
 (placement parasitics, slow corner) was 377 to 488 ps in full2 and 392 to
-503 ps in full3. Setup closed in both (+6.4 ps and +40.9 ps at SS); hold
-closed in full2 and missed by 0.9 ps at FF on one input-port path in full3's
-first pass, which the ECO now mends. The flow takes the 45 um cut.
+503 ps in full3. Setup closed in both (+6.4 ps and +44.2 ps at SS). Hold
+closed in full2; in full3 it missed by 0.9 ps at FF on one input-port path
+after the first ECO and closed at +6.8 ps after the second. The flow takes
+the 45 um cut.
 
 The clock-path slew check was seen to fail on bad input before it joined
 make signoff: on run full1's layout (worst 183.9 ps at SS, 185.9 ps at TT and

@@ -7,51 +7,51 @@ fixed-point LDL solver, and applies it to the collocated luma. It is one flat
 block on ASAP7 with the metal stack cut at M7, at 850 MHz, with about 60,000
 standard cells after routing and eight SRAM macros.
 
-![Routed layout, run full2](doc/layout.png)
+![Routed layout, run full3](doc/layout.png)
 
-The picture is the routed database of run full2 (runs/full2.rst): the six
+The picture is the routed database of run full3 (runs/full3.rst): the six
 template SRAMs and the two matrix register files along the north edge, the
 M7 supply straps running north to south every 5.4 um, and the cells below and
 beside the macros.
 
 ## Targets and results
 
-All figures come from run full2 unless a row names another run. Run full2 is
-the flow of commit c81ed4b with `make signoff` on a clean clone of commit
-005d21d, which reused every stage by the content of its inputs
-(runs/full2.rst). The design is not signed off: the verdict of that run was
-SIGNOFF FAIL, and every failing check stands in signoff/pending with its
-figure.
+All figures come from run full3, the best routed database so far, unless a
+row names another run. Run full3 is `make signoff` on a clone of commit
+b180253, whose stages reused the flow run on the same stage inputs
+(runs/full3.rst). The design is not signed off: the verdict of that run was
+SIGNOFF FAIL with 21 checks passing, and the two checks that fail on the
+design (rtl and electrical) stand in signoff/pending with their figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block throughput, 16x16 | at most 800 cycles a block | 745 cycles | full2 (`FIGURE block_cycles`) |
-| solver latency | at most 720 cycles | 304 cycles | full2 (`FIGURE solver_cycles`) |
-| lane count | 14 to 21, placed count nearest 50,000 | 14 lanes, 51,306 logic cells, 56,652 placed after routing | full2 |
-| outline | 4:1, long edges north and south; die at most 25,722 um2 | 320.76 x 80.19 um die (25,722 um2), core 316.44 x 75.87 um | full2 |
-| utilization | 52% at the start | 52.2% at the floorplan, 53.6% routed (cells and macros) | full2 |
-| setup, 5% OCV, func and shift | slack at least 0 at SS, TT, FF | +6.4 ps at SS (worst) | full2 |
-| hold, func and shift | slack at least 0 at SS, TT, FF | +6.4 ps at FF (worst) | full2 |
-| port skew | 5% of the period (58.8 ps) | 37.5 ps | full2 |
-| clock-pin slew (sign-off) | 60 ps at TT | 48.1 ps | full2 |
-| clock-network slew (own check) | 60 ps at every corner and mode, every pin of the tree | 73.1 ps at SS on a leaf-buffer input, 19 pins over (open); 59.4 ps with the 45 um cut | full2; full3 before its second ECO |
-| clock insertion, skew | reported | clk_core 350 ps at SS, 222 ps at FF; skew 68 ps | full2 |
-| slew on data pins | Liberty's 320 ps at SS | 419 ps on 21 pins (open) | full2 |
-| static IR drop | 3% a rail, fed at the M7 strap ends | 2.03% VDD (14.2 mV), 2.01% VSS (14.1 mV) | full2 |
-| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | 0 router markers, 0 DRC (21,700 markers in 15 stock rules), LVS PASS | full2 |
-| netlist structure | no undriven pin, no fighting drivers | the two clock-port buffers (open) | full2 |
-| RTL against netlist | proved equal | 669 of 7,104 registers differ, all in the filter (open) | full2 |
-| equivalence, gate-level bench | pass | PASS | full2 |
-| crossings | pass | PASS | full2 |
-| power | reported | 60.4 mW, 44.9 mW of it in the macros | full2 |
-| signal layers | M1 to M7, nothing on V7 or above | PASS on the routed DEF and GDS | full2, own checks |
-| grid straps on M7 | at most 25% of M7 tracks | 23.3% | full2, own checks |
-| SLVT share | at most 28% of cells | 9.3% | full2, own checks |
-| scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 452; shift simulation PASS on the routed netlist | full2, own checks |
-| four-state reset | no unknown control output | PASS on the routed netlist | full2, own checks |
-| hand-off views | every model within 1 ps of the block in setup, hold and insertion | PASS at SS, TT and FF | full2 (`make views`) |
-| CI | at most 180 minutes, aim 20 | 23.5 minutes on a clean clone | commit 005d21d |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (20 checks pass) | full2 |
+| block throughput, 16x16 | at most 800 cycles a block | 745 cycles | full3 (`FIGURE block_cycles`) |
+| solver latency | at most 720 cycles | 304 cycles | full3 (`FIGURE solver_cycles`) |
+| lane count | 14 to 21, placed count nearest 50,000 | 14 lanes, 51,306 logic cells, 56,665 placed after routing | full3 |
+| outline | 4:1, long edges north and south; die at most 25,722 um2 | 320.76 x 80.19 um die (25,722 um2), core 316.44 x 75.87 um | full3 |
+| utilization | 52% at the start | 52.2% at the floorplan, 53.6% routed (cells and macros) | full3 |
+| setup, 5% OCV, func and shift | slack at least 0 at SS, TT, FF | +44.2 ps at SS (worst) | full3 |
+| hold, func and shift | slack at least 0 at SS, TT, FF | +6.8 ps at FF (worst) | full3 |
+| port skew | 5% of the period (58.8 ps) | 29.2 ps | full3 |
+| clock-pin slew (sign-off) | 60 ps at TT | 26.1 ps | full3 |
+| clock-network slew (own check) | 60 ps at every corner and mode, every pin of the tree | 59.8 ps at SS, 54.0 ps at TT, 54.5 ps at FF; PASS | full3 |
+| clock insertion, skew | reported | clk_core 368 ps at SS, 231 ps at FF; skew 103 ps | full3 |
+| slew on data pins | Liberty's 320 ps at SS | 330 ps on 2 pins (open; cause found, fix not yet run) | full3 |
+| static IR drop | 3% a rail, fed at the M7 strap ends | 2.03% VDD (14.2 mV), 2.01% VSS (14.1 mV) | full3 |
+| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | 0 router markers, 0 DRC (21,845 markers in stock rules), LVS PASS | full3 |
+| netlist structure | no undriven pin, no fighting drivers | PASS | full3 |
+| RTL against netlist | proved equal | 672 of 7,107 registers differ, all in the filter (open) | full3 |
+| equivalence, gate-level bench | pass | PASS | full3 |
+| crossings | pass | PASS | full3 |
+| power | reported | 60.4 mW, 44.9 mW of it in the macros | full3 |
+| signal layers | M1 to M7, nothing on V7 or above | PASS on the routed DEF and GDS | full3, own checks |
+| grid straps on M7 | at most 25% of M7 tracks | 23.3% | full3, own checks |
+| SLVT share | at most 28% of cells | 9.3% | full3, own checks |
+| scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 452; shift simulation PASS on the routed netlist | full3, own checks |
+| four-state reset | no unknown control output | PASS on the routed netlist | full3, own checks |
+| hand-off views | every model within 1 ps of the block in setup, hold and insertion | PASS at SS, TT and FF | full3 (`make views`) |
+| CI | at most 180 minutes, aim 20 | 23.7 minutes on a clean clone | commit 3ebf354 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (21 checks pass) | full3 |
 
 ## Status
 
@@ -59,18 +59,18 @@ Closed: the specification, the bit-exact reference model and its vectors, the
 RTL of every unit at full size, the self-checking testbench (twelve runs, all
 passing on the RTL and the routed netlist), coverage over 99% of lines and
 branches, the mutant check with its three surviving mutants proved
-equivalent, the M7 stack cut, the constraints by mode, scan, the timing ECO
-stage, setup and hold at every corner and in both modes, routing, DRC, LVS,
-the static drop, the hand-off views and their comparison with the block, and
-`make signoff` from a clean checkout to its verdict.
+equivalent, the M7 stack cut, the constraints by mode, scan, the clock trees
+within the clock-path limit at every corner and mode, the timing ECO stage,
+setup and hold at every corner and in both modes, routing, DRC, LVS, the
+netlist's structure, the static drop, the hand-off views and their comparison
+with the block, and `make signoff` from a clean checkout to its verdict.
 
 Open, each with its row in signoff/pending: the register comparison with the
-RTL in the filter, the slew on 21 data pins and the two clock-port nets in the
-netlist (both mended in the ECO script, not yet through a sign-off); and the
-own clock-network slew check, which run full2 fails on 19 leaf-buffer inputs
-and which the 45 um cut now in the flow met on run full3's layout before its
-ECO was run again. The design is one flat level, so flat timing across a
-hierarchy does not apply.
+RTL in the filter (672 registers; two attempts made), and the slew on two data
+pins (330 ps against 320 ps), whose cause, the ECO's missing dont-use list, is
+mended in the ECO script but not yet through a run. Release 1.0 is not
+declared, since the block is not signed off. The design is one flat level, so
+flat timing across a hierarchy does not apply.
 
 RTL freeze: the RTL was frozen at commit fa887b8, with LANES = 14, a die of
 320.76 x 80.19 um, a core of 316.44 x 75.87 um and a starting utilization of
