@@ -138,6 +138,16 @@ here; the lane count was chosen against the requirements' 50,000.
 * The tree builder leaves its last level's nets up to 175 um long; the flow
   cuts clock wires afterwards, which adds a stage to some branches only and
   spreads the register arrivals.
+* The clock-path limit holds in run full3 with 0.2 ps to spare at SS (59.8 ps
+  on a leaf-buffer input), and the cut that meets it spreads clk_core's
+  register arrivals over 103 ps.
+* The tree step buffers each clock port on a new net, which leaves the port's
+  name on the tree's net; the ECO renames the two nets afterwards. A database
+  taken before the ECO has the wrong names in its netlist.
+* The integration notes carry run full2's figures. Run full3, the best
+  routed database, differs from it in the clock tree (45 um cut) and the ECO.
+* The proof harness of mutant 98 holds a hand copy of the top's chroma route
+  statements rather than reading them from the RTL.
 * The cut platform's extraction rules give 4% more wire capacitance than the
   kit's (run full2's layout: 54.0 against 51.9 pF). Sign-off, the views and,
   from commit f5429ca on, the ECO read the kit's rules; the flow's own final
