@@ -26,7 +26,6 @@ module ccp_filter (
   logic [115:0] coef_cr [2];
 
   // Block parameters
-  logic [3:2] width_last_high;
   logic [3:2] height_last_high;
   logic [3:0] width_last;
   logic [3:0] height_last;
@@ -47,7 +46,8 @@ module ccp_filter (
   logic [1:0] landing_word [2];
 
   // Three-row window and the incoming row
-  logic [179:0] row_top;
+  // The top row keeps only the samples that the north tap reads, columns 1 to 16.
+  logic [169:10] row_top;
   logic [179:0] row_middle;
   logic [179:0] row_bottom;
   logic [179:0] row_next;
@@ -79,12 +79,17 @@ module ccp_filter (
   logic [9:0] s1_east;
 
   // Stage 2: Booth digits of the regressor
+  // Digits 0 to 4 are held. Digit 5 of a 10-bit unsigned value is +1 exactly when bit 9 is set,
+  // which is digit 4's sign, so its own registers would hold two constants and a copy.
   logic        s2_valid;
   logic        s2_last;
   logic        s2_set;
-  logic [5:0]  s2_negative [6];
-  logic [5:0]  s2_single [6];
-  logic [5:0]  s2_double [6];
+  logic [4:0]  s2_negative [6];
+  logic [4:0]  s2_single [6];
+  logic [4:0]  s2_double [6];
+  logic [5:0]  digits_negative;
+  logic [5:0]  digits_single;
+  logic [5:0]  digits_double;
   logic [19:0] square;
   logic [9:0]  regressor [6];
 
@@ -98,8 +103,15 @@ module ccp_filter (
   // and adds the rounding half 512, all modulo 2^32.
   localparam logic [31:0] ROW_CONSTANT = 32'hD002_0200;
 
+  // The three rows that the tree leaves hold constant bits whatever the inputs: row 0 bits 31:30
+  // are 1, row 1 bits 31:29 and 3:0 and row 2 bits 31:30 and 9:0 are 0. Row 0 bits 3:0 meet only
+  // zeros in the other rows, so they carry nothing into the rounded result. Only the other bits are
+  // held, and s3_rows puts the constants back.
   logic               s3_valid;
   logic               s3_last;
+  logic [29:4]        s3_row0 [2];
+  logic [28:4]        s3_row1 [2];
+  logic [29:10]       s3_row2 [2];
   logic [31:0]        s3_rows [2][3];
   logic [115:0]       coefficients [2];
   logic [16:0]        magnitude;
@@ -123,27 +135,27 @@ module ccp_filter (
   logic        lower_valid [4];
   logic        take [4];
 
-  // Radix-4 Booth digits of an unsigned regressor, digit k from bits 2k+1, 2k, 2k-1
-  function automatic logic [5:0] booth_negative(input logic [9:0] value);
+  // Radix-4 Booth digits 0 to 4 of an unsigned regressor, digit k from bits 2k+1, 2k, 2k-1
+  function automatic logic [4:0] booth_negative(input logic [9:0] value);
     logic [12:0] padded;
     padded = {2'b00, value, 1'b0};
-    for (int digit = 0; digit < 6; digit++) begin
+    for (int digit = 0; digit < 5; digit++) begin
       booth_negative[digit] = padded[2 * digit + 2];
     end
   endfunction
 
-  function automatic logic [5:0] booth_single(input logic [9:0] value);
+  function automatic logic [4:0] booth_single(input logic [9:0] value);
     logic [12:0] padded;
     padded = {2'b00, value, 1'b0};
-    for (int digit = 0; digit < 6; digit++) begin
+    for (int digit = 0; digit < 5; digit++) begin
       booth_single[digit] = padded[2 * digit + 1] ^ padded[2 * digit];
     end
   endfunction
 
-  function automatic logic [5:0] booth_double(input logic [9:0] value);
+  function automatic logic [4:0] booth_double(input logic [9:0] value);
     logic [12:0] padded;
     padded = {2'b00, value, 1'b0};
-    for (int digit = 0; digit < 6; digit++) begin
+    for (int digit = 0; digit < 5; digit++) begin
       booth_double[digit] = padded[2 * digit + 2] ? !padded[2 * digit + 1] && !padded[2 * digit] : padded[2 * digit + 1] && padded[2 * digit];
     end
   endfunction
@@ -156,24 +168,24 @@ module ccp_filter (
     end
   end
 
-  // Latch the block parameters. The last column and row 3, 7 or 15 keep only bits 3:2,
-  // since a register of the bits that are 1 for every size is removed by synthesis and
-  // the RTL comparison then finds its readers free.
+  // Latch the block parameters. The last row 3, 7 or 15 keeps only bits 3:2, since a register
+  // of the bits that are 1 for every size is removed by synthesis and the RTL comparison then
+  // finds its readers free. The last column follows from words_last, since a register of its
+  // bit 3 would copy words_last[1].
   always_ff @(posedge clk) begin
     if (rst) begin
-      width_last_high <= 2'd0;
       height_last_high <= 2'd0;
       words_last <= 2'd0;
       block_set <= 1'b0;
     end else if (start) begin
-      width_last_high <= wcode == 2'd0 ? 2'd0 : (wcode == 2'd1 ? 2'd1 : 2'd3);
       height_last_high <= hcode == 2'd0 ? 2'd0 : (hcode == 2'd1 ? 2'd1 : 2'd3);
       words_last <= wcode == 2'd0 ? 2'd0 : (wcode == 2'd1 ? 2'd1 : 2'd2);
       block_set <= set;
     end
   end
 
-  assign width_last = {width_last_high, 2'b11};
+  // The last column's bits 3:2 are 00, 01 or 11 as words_last is 0, 1 or 2
+  assign width_last = {words_last[1], words_last != 2'd0, 2'b11};
   assign height_last = {height_last_high, 2'b11};
 
   // Start a row when the incoming row buffer is free or empties this cycle
@@ -252,7 +264,7 @@ module ccp_filter (
 
   always_ff @(posedge clk) begin
     if (shift) begin
-      row_top <= row_middle;
+      row_top <= row_middle[169:10];
       row_middle <= row_bottom;
       row_bottom <= row_next;
     end
@@ -355,13 +367,16 @@ module ccp_filter (
       // Add one row per Booth digit and regressor, sign bits inverted
       for (int digit = 0; digit < 6; digit++) begin
         for (int index = 0; index < 6; index++) begin
+          digits_negative = {1'b0, s2_negative[index]};
+          digits_single = {s2_negative[index][4], s2_single[index]};
+          digits_double = {1'b0, s2_double[index]};
           magnitude = 17'd0;
-          if (s2_single[index][digit]) begin
+          if (digits_single[digit]) begin
             magnitude = {coefficients[component][16 * index + 15], coefficients[component][16 * index +: 16]};
-          end else if (s2_double[index][digit]) begin
+          end else if (digits_double[digit]) begin
             magnitude = {coefficients[component][16 * index +: 16], 1'b0};
           end
-          selected = magnitude ^ {17{s2_negative[index][digit]}};
+          selected = magnitude ^ {17{digits_negative[digit]}};
           tree[component][0][6 * digit + index] = {15'd0, !selected[16], selected[15:0]} << (2 * digit);
         end
       end
@@ -407,9 +422,9 @@ module ccp_filter (
     end
     if (advance && s2_valid) begin
       for (int component = 0; component < 2; component++) begin
-        for (int row = 0; row < 3; row++) begin
-          s3_rows[component][row] <= tree[component][LEVELS][row];
-        end
+        s3_row0[component] <= tree[component][LEVELS][0][29:4];
+        s3_row1[component] <= tree[component][LEVELS][1][28:4];
+        s3_row2[component] <= tree[component][LEVELS][2][29:10];
       end
     end
   end
@@ -426,6 +441,9 @@ module ccp_filter (
   // Add, round and clip each component
   always_comb begin
     for (int component = 0; component < 2; component++) begin
+      s3_rows[component][0] = {2'b11, s3_row0[component], 4'd0};
+      s3_rows[component][1] = {3'd0, s3_row1[component], 4'd0};
+      s3_rows[component][2] = {2'd0, s3_row2[component], 10'd0};
       row_sum[component] = s3_rows[component][0] ^ s3_rows[component][1] ^ s3_rows[component][2];
       row_carry[component] = ((s3_rows[component][0] & s3_rows[component][1]) | (s3_rows[component][0] & s3_rows[component][2]) | (s3_rows[component][1] & s3_rows[component][2])) << 1;
       total[component] = row_sum[component] + row_carry[component];
