@@ -212,6 +212,17 @@ own coefficients.
 The bias term is c[6] times B = 512, which is a shift. The prediction port
 carries Cr in bits 19:10 and Cb in bits 9:0.
 
+The second filter stage recodes each of the six regressor values into radix-4
+Booth digits, and the third reduces the 38 partial-product rows of each
+component in carry-save form to three rows and holds them. Only bits that
+carry information are held. Digit 5 of a 10-bit unsigned value is +1 exactly
+when bit 9 is set, so it is formed from digit 4's sign. The three rows hold
+bits 29:4, 28:4 and 29:10: the other bits are constant for every input, and
+bits 3:0 of the first row meet only zeros in the others and so reach only the
+sum bits that rounding drops. Sign-off compares the netlist with the RTL
+register by register, and a register that synthesis removes as a constant or
+a copy leaves its RTL readers unmatched.
+
 
 Block pipeline
 ==============
