@@ -10,3 +10,4 @@ names,b28c769,make signoff (synthesis hook for register names; ECO writes before
 full2,005d21d,make signoff (flow of c81ed4b; clock wires cut at 60 um),14,56652,320.76 x 80.19,53.6,6.4,0.0,6.4,0,0,8085,SIGNOFF FAIL 20 passed; IR 2.03%; router 0 DRC 0 LVS PASS; clock network 73.1 ps at SS (19 pins over 60); data slew 419 ps on 21 pins; structure (port nets); rtl 669 registers differ
 full3,b180253,make signoff (clock wires cut at 45 um; ECO with kit rules and port-net names),14,56665,320.76 x 80.19,53.6,44.2,0.0,6.8,0,0,8087,SIGNOFF FAIL 21 passed; clock network 59.8 ps at SS PASS; IR 2.03%; structure PASS; data slew 330 ps on 2 pins (ECO used HB1xp67); rtl 672 registers differ
 rtl-synth,8b2728a,signoff run --only rtl with the synthesized netlist as the final one,14,,,,,,,,,,"rtl PASS 6 of 6 items in 100 s (672 registers differed in full3); filter holds only live bits; synthesis only, no layout"
+eco4,1e6642c,"ECO again on run full3's routed database (dont-use list applied), make signoff",14,56684,320.76 x 80.19,53.6,40.5,0.0,5.5,0,0,8084,SIGNOFF FAIL 26 passed; electrical passes (294.9 ps at SS) and failed only on its stale pending row; rtl open on the old RTL
