@@ -30,7 +30,7 @@ PD_FLOORPLAN_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk regions.tcl o
   scan_replace.tcl pins.tcl macros.tcl pdn.tcl)
 PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk scan_stitch.tcl place_report.tcl)
 
-.PHONY: platform synth floorplan place cts route eco final check_floorplan pd_force
+.PHONY: platform synth floorplan place cts route eco swap final check_floorplan pd_force
 
 platform: $(PD_PLATFORM_STAMPS)/platform.done
 synth: $(PD_STAMPS)/synth.done
@@ -39,6 +39,7 @@ place: $(PD_STAMPS)/place.done
 cts: $(PD_STAMPS)/cts.done
 route: $(PD_STAMPS)/route.done
 eco: $(PD_STAMPS)/eco.done
+swap: $(PD_STAMPS)/swap.done
 final: $(PD_STAMPS)/final.done
 
 # Write the hash of a stage's inputs, touching the file only when the hash changes
@@ -64,6 +65,7 @@ $(PD_STAMPS)/place.hash: pd_force $(PD_STAMPS)/floorplan.done
 PD_CTS_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk pre_cts.tcl post_cts.tcl) $(PD_REPOSITORY)/constraints/flow.sdc
 PD_ROUTE_INPUTS = $(PD_REPOSITORY)/flow/config.mk
 PD_ECO_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk eco.tcl)
+PD_SWAP_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk eco_swap.tcl)
 PD_FINAL_INPUTS = $(PD_REPOSITORY)/flow/config.mk
 
 $(PD_STAMPS)/cts.hash: pd_force $(PD_STAMPS)/place.done
@@ -75,8 +77,11 @@ $(PD_STAMPS)/route.hash: pd_force $(PD_STAMPS)/cts.done
 $(PD_STAMPS)/eco.hash: pd_force $(PD_STAMPS)/route.done
 	$(call pd_hash,$@,$(PD_ECO_INPUTS) $(PD_STAMPS)/route.done,)
 
-$(PD_STAMPS)/final.hash: pd_force $(PD_STAMPS)/eco.done
-	$(call pd_hash,$@,$(PD_FINAL_INPUTS) $(PD_STAMPS)/eco.done,)
+$(PD_STAMPS)/swap.hash: pd_force $(PD_STAMPS)/eco.done
+	$(call pd_hash,$@,$(PD_SWAP_INPUTS) $(PD_STAMPS)/eco.done,)
+
+$(PD_STAMPS)/final.hash: pd_force $(PD_STAMPS)/swap.done
+	$(call pd_hash,$@,$(PD_FINAL_INPUTS) $(PD_STAMPS)/swap.done,)
 
 # Rerun a stage whose inputs changed or whose result is gone
 $(PD_PLATFORM_STAMPS)/platform.done: $(PD_PLATFORM_STAMPS)/platform.hash $(if $(wildcard $(PD_PLATFORM)/CUT.txt),,pd_force)
@@ -115,9 +120,16 @@ $(PD_STAMPS)/route.done: $(PD_STAMPS)/route.hash $(PD_STAMPS)/cts.done $(if $(wi
 # Timing ECO on the routed database: reads 5_3_fillcell.odb, writes 5_route.odb
 $(PD_STAMPS)/eco.done: $(PD_STAMPS)/eco.hash $(PD_STAMPS)/route.done
 	ECO_RCX_RULES=$(PD_KIT)/rcx_patterns.rules $(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(PD_RESULTS)/5_route.odb $(PD_RESULTS)/5_4_eco.odb
 	cp $< $@
 
-$(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/eco.done $(if $(wildcard $(PD_RESULTS)/6_final.gds),,pd_force)
+# Swap clock buffers to the fast flavour where a port register's clock is late
+# It reads the ECO's copy, 5_4_eco.odb, and writes 5_route.odb, which the final stage reads.
+$(PD_STAMPS)/swap.done: $(PD_STAMPS)/swap.hash $(PD_STAMPS)/eco.done $(if $(wildcard $(PD_RESULTS)/5_4_eco.odb),,pd_force)
+	ECO_RCX_RULES=$(PD_KIT)/rcx_patterns.rules $(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap
+	cp $< $@
+
+$(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/swap.done $(if $(wildcard $(PD_RESULTS)/6_final.gds),,pd_force)
 	$(PD_ORFS) do-finish
 	$(PD_ORFS) do-gds
 	cp $< $@
