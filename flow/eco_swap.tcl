@@ -36,7 +36,8 @@ timing_summary before
 
 # List the registers on port paths
 # Sign-off holds each such register's clock within 5% of the period (58.8 ps) of their mean arrival.
-# Scan ports are left out, since scan_en reaches every register.
+# Scan ports are left out, since scan_en reaches every register, and so are the asynchronous resets,
+# which set_max_delay alone times with no port budget.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -46,7 +47,7 @@ foreach clock [all_clocks] {
 set data_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {$name ni $clock_ports && ![string match scan_* $name]} {
+  if {$name ni $clock_ports && ![string match scan_* $name] && ![string match rst_* $name]} {
     lappend data_inputs $port
   }
 }
@@ -61,8 +62,8 @@ foreach pin [all_registers -clock_pins] {
   dict set clock_pin_of [get_full_name [$pin instance]] $pin
 }
 set port_registers [dict create]
-foreach pin [concat [all_fanout -from $data_inputs -flat -endpoints_only] \
-               [all_fanin -to $data_outputs -flat -startpoints_only]] {
+foreach pin [concat [get_fanout -from $data_inputs -flat -endpoints_only] \
+               [get_fanin -to $data_outputs -flat -startpoints_only]] {
   if {[$pin is_top_level_port]} {
     continue
   }
@@ -92,6 +93,9 @@ proc late_registers {target} {
       set sum [expr {$sum + [lindex $entry 2]}]
     }
     set mean [expr {$sum / [llength $entries]}]
+    set latest [lindex [lsort -real -index 2 $entries] end]
+    note [format "%s: %d port registers, mean %.1f ps, latest %s at %.1f ps" $clock [llength $entries] \
+      $mean [lindex $latest 0] [lindex $latest 2]]
     foreach entry $entries {
       set offset [expr {[lindex $entry 2] - $mean}]
       if {$offset > $target} {
@@ -137,7 +141,7 @@ proc swap_path {pin} {
   return $swapped
 }
 
-set target 50.0
+set target 40.0
 foreach round {1 2} {
   set late [late_registers $target]
   if {[llength $late] == 0} {
