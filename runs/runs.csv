@@ -11,3 +11,5 @@ full2,005d21d,make signoff (flow of c81ed4b; clock wires cut at 60 um),14,56652,
 full3,b180253,make signoff (clock wires cut at 45 um; ECO with kit rules and port-net names),14,56665,320.76 x 80.19,53.6,44.2,0.0,6.8,0,0,8087,SIGNOFF FAIL 21 passed; clock network 59.8 ps at SS PASS; IR 2.03%; structure PASS; data slew 330 ps on 2 pins (ECO used HB1xp67); rtl 672 registers differ
 rtl-synth,8b2728a,signoff run --only rtl with the synthesized netlist as the final one,14,,,,,,,,,,"rtl PASS 6 of 6 items in 100 s (672 registers differed in full3); filter holds only live bits; synthesis only, no layout"
 eco4,1e6642c,"ECO again on run full3's routed database (dont-use list applied), make signoff",14,56684,320.76 x 80.19,53.6,40.5,0.0,5.5,0,0,8084,SIGNOFF FAIL 26 passed; electrical passes (294.9 ps at SS) and failed only on its stale pending row; rtl open on the old RTL
+full4,6018120,make signoff from an empty build (stages on 8b2728a; filter holds live bits only),14,56560,320.76 x 80.19,53.5,6.8,0.0,5.6,0,0,8054,SIGNOFF FAIL 28 passed; rtl and electrical PASS; clocks fails on port skew 60.4 ps (58.8) at u_core_rst_sync.sync_q[1]; own clock-slew check 63.0 ps at SS on 5 leaf-buffer inputs
+full5,e123eb6,"swap stage on run full4's layout (leaf buffer of the reset synchronizer to SLVT), final stage, make signoff",14,56560,320.76 x 80.19,53.5,6.8,0.0,5.5,0,0,8054,SIGNOFF PASS 29 passed; port skew 55.4 ps; own clock-path slew check FAIL 63.0 ps at SS on 5 leaf-buffer inputs of clk_s3
