@@ -63,6 +63,14 @@ proc timing_summary {label} {
   }
 }
 
+# Estimate the wires of the nets that the ECO makes or changes
+# With no estimate set, the repairs time a new net with the wire-load model (EST-0027), which has no
+# wire on this kit. In run full6 the clock split then read its leaves 3 ps earlier, where the placement
+# estimate reads them 22 ps later at the slow corner, and hold behind the split, repaired to a 10 ps
+# margin, read +0.6 ps at FF after routing. The estimate is set first, so that the extraction read next
+# times every net that the ECO leaves alone.
+estimate_parasitics -placement
+
 extract_for_corners 5_4_eco_before
 timing_summary before
 
