@@ -97,6 +97,50 @@ foreach net [$block getNets] {
 # Slew and capacitance first, on the extracted wires: in run full1 a hold buffer drove a 354 ps slew at
 # the slow corner (Liberty limit 320 ps) after the repair that placed it.
 global_route -start_incremental
+
+# Split the clock nets whose far sinks see too slow an edge
+# In run full4 a wire-cut buffer drove ten BUFx24 leaf buffers across 26 um, and five of them met up to
+# 63 ps at the slow corner against the clock-path limit of 60 ps. A buffer at the centroid of the slow
+# sinks takes them over, before the data repairs see the new arrivals.
+set clock_slew_target 55.0
+set slow_sinks [dict create]
+foreach instance [get_cells *] {
+  set cell [get_property $instance liberty_cell]
+  if {$cell eq "" || [get_property $instance is_hierarchical]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $instance -filter "direction==input"] {
+    if {![sta::is_clock $pin] || [get_property $pin slew_max] <= $clock_slew_target - 5.0} {
+      continue
+    }
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set split 0
+set units [$block getDbUnitsPerMicron]
+dict for {net pins} $slow_sinks {
+  set worst 0.0
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set box [[$block findInst [get_full_name [$pin instance]]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  }
+  if {$worst <= $clock_slew_target} {
+    continue
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clock_$split -net_name eco_clock_net_$split
+  note [format "clock net %s: %d sinks up to %.1f ps moved to eco_clock_%d at (%.1f, %.1f)" \
+    $net [llength $pins] $worst $split $x $y]
+  incr split
+}
+note "clock nets split: $split"
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 repair_timing -hold -hold_margin $hold_margin -verbose
