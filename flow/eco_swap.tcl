@@ -13,14 +13,14 @@ proc note {text} {
   puts $::report $text
 }
 
-# Extract the routed wires for each corner
-# The swap changes no shape: a cell of another threshold flavour has the same footprint and pins.
-if {![info exists ::env(ECO_RCX_RULES)] || ![file readable $::env(ECO_RCX_RULES)]} {
-  error "swap: no readable ECO_RCX_RULES"
+# Read the ECO's parasitics for each corner
+# The ECO wrote them from this very database. Extracting here would drop the router's patches from
+# the database that this stage writes: run full5's first try lost 6 M2 shapes from the GDS so. The
+# swap changes no shape, since a cell of another threshold flavour has the same footprint and pins.
+set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+if {![file readable $spef]} {
+  error "swap: no readable $spef"
 }
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_5_swap.spef
-write_spef $spef
 foreach corner [sta::scenes] {
   read_spef -corner $corner $spef
 }

@@ -126,7 +126,7 @@ $(PD_STAMPS)/eco.done: $(PD_STAMPS)/eco.hash $(PD_STAMPS)/route.done
 # Swap clock buffers to the fast flavour where a port register's clock is late
 # It reads the ECO's copy, 5_4_eco.odb, and writes 5_route.odb, which the final stage reads.
 $(PD_STAMPS)/swap.done: $(PD_STAMPS)/swap.hash $(PD_STAMPS)/eco.done $(if $(wildcard $(PD_RESULTS)/5_4_eco.odb),,pd_force)
-	ECO_RCX_RULES=$(PD_KIT)/rcx_patterns.rules $(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap
+	$(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap
 	cp $< $@
 
 $(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/swap.done $(if $(wildcard $(PD_RESULTS)/6_final.gds),,pd_force)
