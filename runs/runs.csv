@@ -13,3 +13,4 @@ rtl-synth,8b2728a,signoff run --only rtl with the synthesized netlist as the fin
 eco4,1e6642c,"ECO again on run full3's routed database (dont-use list applied), make signoff",14,56684,320.76 x 80.19,53.6,40.5,0.0,5.5,0,0,8084,SIGNOFF FAIL 26 passed; electrical passes (294.9 ps at SS) and failed only on its stale pending row; rtl open on the old RTL
 full4,6018120,make signoff from an empty build (stages on 8b2728a; filter holds live bits only),14,56560,320.76 x 80.19,53.5,6.8,0.0,5.6,0,0,8054,SIGNOFF FAIL 28 passed; rtl and electrical PASS; clocks fails on port skew 60.4 ps (58.8) at u_core_rst_sync.sync_q[1]; own clock-slew check 63.0 ps at SS on 5 leaf-buffer inputs
 full5,e123eb6,"swap stage on run full4's layout (leaf buffer of the reset synchronizer to SLVT), final stage, make signoff",14,56560,320.76 x 80.19,53.5,6.8,0.0,5.5,0,0,8054,SIGNOFF PASS 29 passed; port skew 55.4 ps; own clock-path slew check FAIL 63.0 ps at SS on 5 leaf-buffer inputs of clk_s3
+full6,59efc32,"ECO with a clock split at 55 ps on run full4's layout (side branch, not on main), swap, final, make signoff",14,56543,320.76 x 80.19,53.5,-12.1,-55.8,0.6,0,0,8053,SIGNOFF FAIL 28 passed (slack: setup SS -12.1 ps); own clock-path slew check PASS 53.6 ps at SS; the split of a net under the limit delayed the leaf of the slowest path
