@@ -156,13 +156,21 @@ dict for {net pins} $slow_sinks {
 }
 note "clock nets split: $split"
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Repair slew to 30% under the limit (224 ps of 320 at SS)
+# The ECO routes every net again, and the far pins of the heaviest nets come out slower than on the
+# flow's route: net6221 (a BUFx10 driving 99 pins) read 252.1 ps on the flow's route and 295.1, 348.6
+# and 268.7 ps after the ECO in runs full5, full7 and full8, and net5051 (87 pins) 257.9 ps, then
+# 295.9, 282.5 and 337.5 ps, with each net's wire length and layers unchanged within 2%. The ratio
+# reached 1.38, so a pin must read under 320 / 1.38 = 232 ps on the flow's route to stay within the
+# limit; the margin of 30% asks for 224 ps. On run full4's route nine nets had a pin over 240 ps.
+set slew_margin 30
+repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Repair slew again on the nets that the hold buffers loaded
 # In run full3 a repair buffer met 330 ps at the slow corner once hold buffers hung on its net.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
 }
