@@ -14,3 +14,5 @@ eco4,1e6642c,"ECO again on run full3's routed database (dont-use list applied), 
 full4,6018120,make signoff from an empty build (stages on 8b2728a; filter holds live bits only),14,56560,320.76 x 80.19,53.5,6.8,0.0,5.6,0,0,8054,SIGNOFF FAIL 28 passed; rtl and electrical PASS; clocks fails on port skew 60.4 ps (58.8) at u_core_rst_sync.sync_q[1]; own clock-slew check 63.0 ps at SS on 5 leaf-buffer inputs
 full5,e123eb6,"swap stage on run full4's layout (leaf buffer of the reset synchronizer to SLVT), final stage, make signoff",14,56560,320.76 x 80.19,53.5,6.8,0.0,5.5,0,0,8054,SIGNOFF PASS 29 passed; port skew 55.4 ps; own clock-path slew check FAIL 63.0 ps at SS on 5 leaf-buffer inputs of clk_s3
 full6,59efc32,"ECO with a clock split at 55 ps on run full4's layout (side branch, not on main), swap, final, make signoff",14,56543,320.76 x 80.19,53.5,-12.1,-55.8,0.6,0,0,8053,SIGNOFF FAIL 28 passed (slack: setup SS -12.1 ps); own clock-path slew check PASS 53.6 ps at SS; the split of a net under the limit delayed the leaf of the slowest path
+full7,9c318c8,"ECO with the clock split over 58 ps on run full4's layout, swap, final, make signoff THREADS=4",14,56544,320.76 x 80.19,53.5,7.0,0.0,0.6,0,0,8053,SIGNOFF FAIL 28 passed (electrical: data-pin slew 348.6 ps at SS on the far pins of net6221); own clock-path slew check PASS 53.9 ps at SS
+full8,b7aff34,"as full7 with the placement estimate in the ECO, side by side with full7",14,56571,320.76 x 80.19,53.5,7.4,0.0,3.2,0,0,8055,SIGNOFF FAIL 28 passed (electrical: data-pin slew 337.5 ps at SS on the far pins of net5051); own clock-path slew check PASS 55.1 ps at SS; hold at FF +3.2 ps against +0.6 in full7
