@@ -456,6 +456,15 @@ long branches. clk_ring has a tree of its own. After the tree:
   clock-network pin at SS, 54.0 ps at TT and 54.5 ps at FF; with the cut at
   60 um, run full2 read 73.1 ps at SS on a leaf-buffer input, and 19 pins
   over 60 ps (runs/clock_tree.rst).
+* After routing, the timing ECO splits each clock net whose worst sink reads
+  over 58 ps on its extraction: a BUFx12f SLVT at the centroid of the net's
+  sinks over 53 ps takes them over. On run full4's placement one net
+  qualified, ten BUFx24 leaf buffers of clk_s3 on one wire-cut buffer 13 um
+  west of them (63.0 ps at SS in run full5). In run full9, the release run,
+  every clock-network pin reads at most 54.6 ps at SS, 51.9 ps at TT and
+  53.3 ps at FF, and sign-off's clock-pin slew is 26.5 ps at TT. A net under
+  58 ps is left alone: splitting one at 56.3 ps delayed the leaf of the
+  slowest setup path by 10 ps in run full6.
 
 The flow SDC limits clock-path slew to 60 ps, sign-off's clock-pin bar at the
 typical corner, at every corner: on the pins near that bar the wire sets the
@@ -749,7 +758,12 @@ database then extracts the parasitics for each corner, adds hold buffers with
 10 ps of margin (and repairs setup where it fails), and routes the design
 again. In run full1 the routed design had +44.4 ps of setup and +0.3 ps of
 hold before the ECO and +46.6 ps and +6.6 ps after it, and sign-off measured
-+55.5 ps and +6.1 ps.
++55.5 ps and +6.1 ps. The ECO also splits slow clock nets (see Clock trees),
+times the nets that it makes with the placement estimate, and repairs
+data-pin slew to 224 ps, 30% under the limit, since its re-route moved the
+far pins of the heaviest nets by up to 38% (runs full7 and full8). In run
+full9, the release run, sign-off measured +10.0 ps of setup at SS, +3.2 ps
+of hold at FF and 231.5 ps of data-pin slew at SS.
 
 The pipelines are cut to fit the period. The lane multiplier and its adder
 take one stage each, and the regressor broadcast to the lanes has a register

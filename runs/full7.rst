@@ -13,7 +13,7 @@ views and ``make signoff THREADS=4``, side by side:
 
 Both give SIGNOFF FAIL with 28 checks passing: sign-off's data-pin slew
 (electrical) fails, and every other check passes. The project's clock-path
-slew check passes in both.
+slew check and the other own checks pass in both.
 
 The split
 ---------

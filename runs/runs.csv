@@ -16,3 +16,5 @@ full5,e123eb6,"swap stage on run full4's layout (leaf buffer of the reset synchr
 full6,59efc32,"ECO with a clock split at 55 ps on run full4's layout (side branch, not on main), swap, final, make signoff",14,56543,320.76 x 80.19,53.5,-12.1,-55.8,0.6,0,0,8053,SIGNOFF FAIL 28 passed (slack: setup SS -12.1 ps); own clock-path slew check PASS 53.6 ps at SS; the split of a net under the limit delayed the leaf of the slowest path
 full7,9c318c8,"ECO with the clock split over 58 ps on run full4's layout, swap, final, make signoff THREADS=4",14,56544,320.76 x 80.19,53.5,7.0,0.0,0.6,0,0,8053,SIGNOFF FAIL 28 passed (electrical: data-pin slew 348.6 ps at SS on the far pins of net6221); own clock-path slew check PASS 53.9 ps at SS
 full8,b7aff34,"as full7 with the placement estimate in the ECO, side by side with full7",14,56571,320.76 x 80.19,53.5,7.4,0.0,3.2,0,0,8055,SIGNOFF FAIL 28 passed (electrical: data-pin slew 337.5 ps at SS on the far pins of net5051); own clock-path slew check PASS 55.1 ps at SS; hold at FF +3.2 ps against +0.6 in full7
+full9,e40edb0,"make signoff THREADS=8 on a clean clone (run full4's route; ECO with clock split over 58 ps, placement estimate, slew repair to 224 ps), release run",14,56602,320.76 x 80.19,53.5,10.0,0.0,3.2,0,0,8063,SIGNOFF PASS 29 passed; make signoff PASS; clock network 54.6 ps at SS; data-pin slew 231.5 ps at SS; port skew 55.9 ps; IR 2.02%
+full9-t4,e40edb0,"as full9 with THREADS=4, side by side",14,56602,320.76 x 80.19,53.5,10.0,0.0,3.2,0,0,8063,SIGNOFF PASS 29 passed; make signoff PASS; every sign-off figure and own-check figure equal to full9's

@@ -4,55 +4,63 @@ Hermon-CCP is the convolutional cross-component chroma predictor of one video
 decoder pipe. For each 10-bit 4:2:0 chroma block of up to 16x16 it fits a
 seven-tap filter to the reconstructed neighbours by least squares, with a
 fixed-point LDL solver, and applies it to the collocated luma. It is one flat
-block on ASAP7 with the metal stack cut at M7, at 850 MHz, with 56,560
-placed cells after routing (run full5) and eight SRAM macros.
+block on ASAP7 with the metal stack cut at M7, at 850 MHz, with 56,602
+placed cells after routing (run full9) and eight SRAM macros.
 
-![Routed layout, run full5](doc/layout.png)
+**Release 1.0** is the design of commit e40edb0 as routed and signed off in
+run full9: `make signoff` passes on a clean clone of that commit (SIGNOFF
+PASS with 29 checks, and every own check), and `signoff run
+signoff/hermon_ccp.toml --release` on the same database gives SIGNOFF PASS
+with 30 checks (runs/full9.rst). Later commits change only records and
+documents.
 
-The picture is the routed database of run full5 (runs/full5.rst): the six
+![Routed layout, run full9](doc/layout.png)
+
+The picture is the routed database of run full9 (runs/full9.rst): the six
 template SRAMs and the two matrix register files along the north edge, the
 M7 supply straps running north to south every 5.4 um, and the cells below and
 beside the macros.
 
 ## Targets and results
 
-All figures come from run full5 unless a row names another run. Run full5 is
-`make signoff` on commit e123eb6, on the layout of run full4 (flow from an
-empty build on commit 8b2728a, whose RTL and earlier stage inputs equal
-e123eb6's) with the new clock-buffer flavour swap after the ECO
-(runs/full4.rst, runs/full5.rst). Sign-off's verdict is SIGNOFF PASS with 29
-checks passing. The project's clock-path slew check fails on five clock
-pins, so `make signoff` as a whole fails and release 1.0 is not declared.
+All figures come from run full9 unless a row names another run. Run full9 is
+`make signoff THREADS=8` on a clean clone of commit e40edb0, on the placement,
+clock tree and routing of run full4 (flow from an empty build on commit
+8b2728a, whose RTL and earlier stage inputs equal e40edb0's), with the ECO's
+clock split, wire estimate and slew margin, the swap stage, the final stage,
+the views, sign-off and the own checks run anew (runs/full4.rst,
+runs/full9.rst). Sign-off's verdict is SIGNOFF PASS with 29 checks passing,
+and every own check passes, so `make signoff` passes as a whole.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block throughput, 16x16 | at most 800 cycles a block | 745 cycles | full5 (`FIGURE block_cycles`) |
-| solver latency | at most 720 cycles | 304 cycles | full5 (`FIGURE solver_cycles`) |
-| lane count | 14 to 21, placed count nearest 50,000 | 14 lanes, 51,244 logic cells, 56,560 placed after routing | full5 |
-| outline | 4:1, long edges north and south; die at most 25,722 um2 | 320.76 x 80.19 um die (25,722 um2), core 316.44 x 75.87 um | full5 |
-| utilization | 52% at the start | 52.2% at the floorplan, 53.5% routed (cells and macros) | full5 |
-| setup, 5% OCV, func and shift | slack at least 0 at SS, TT, FF | +6.8 ps at SS (worst) | full5 |
-| hold, func and shift | slack at least 0 at SS, TT, FF | +5.5 ps at FF (worst) | full5 |
-| port skew | 5% of the period (58.8 ps) | 55.4 ps | full5 |
-| clock-pin slew (sign-off) | 60 ps at TT | 26.2 ps | full5 |
-| clock-network slew (own check) | 60 ps at every corner and mode, every pin of the tree | 63.0 ps at SS, 60.8 ps at TT, 62.6 ps at FF on five leaf-buffer inputs of clk_s3; FAIL (open) | full5 |
-| clock insertion, skew | reported | clk_core 369 ps at SS, 232 ps at FF; skew 85 ps | full5 |
-| slew on data pins | Liberty's 320 ps at SS | 295.9 ps | full5 |
-| static IR drop | 3% a rail, fed at the M7 strap ends | 2.03% VDD (14.2 mV), 2.00% VSS (14.0 mV) | full5 |
-| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | 0 router markers, 0 DRC (21,913 markers in stock rules), LVS PASS | full5 |
-| netlist structure | no undriven pin, no fighting drivers | PASS | full5 |
-| RTL against netlist | proved equal | PASS, every register | full5 |
-| equivalence, gate-level bench | pass | PASS | full5 |
-| crossings | pass | PASS | full5 |
-| power | reported | 60.3 mW, 44.9 mW of it in the macros | full5 |
-| signal layers | M1 to M7, nothing on V7 or above | PASS on the routed DEF and GDS | full5, own checks |
-| grid straps on M7 | at most 25% of M7 tracks | 23.3% | full5, own checks |
-| SLVT share | at most 28% of cells | 8.1% of 56,375 cells | full5, own checks |
-| scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 450; shift simulation PASS on the routed netlist | full5, own checks |
-| four-state reset | no unknown control output | PASS on the routed netlist | full5, own checks |
-| hand-off views | every model within 1 ps of the block in setup, hold and insertion | PASS at SS, TT and FF | full5 (`make views`) |
+| block throughput, 16x16 | at most 800 cycles a block | 745 cycles | full9 (`FIGURE block_cycles`) |
+| solver latency | at most 720 cycles | 304 cycles | full9 (`FIGURE solver_cycles`) |
+| lane count | 14 to 21, placed count nearest 50,000 | 14 lanes, 51,244 logic cells, 56,602 placed after routing | full9 |
+| outline | 4:1, long edges north and south; die at most 25,722 um2 | 320.76 x 80.19 um die (25,722 um2), core 316.44 x 75.87 um | full9 |
+| utilization | 52% at the start | 52.2% at the floorplan, 53.5% routed (cells and macros) | full9 |
+| setup, 5% OCV, func and shift | slack at least 0 at SS, TT, FF | +10.0 ps at SS (worst) | full9 |
+| hold, func and shift | slack at least 0 at SS, TT, FF | +3.2 ps at FF (worst) | full9 |
+| port skew | 5% of the period (58.8 ps) | 55.9 ps | full9 |
+| clock-pin slew (sign-off) | 60 ps at TT | 26.5 ps | full9 |
+| clock-network slew (own check) | 60 ps at every corner and mode, every pin of the tree | 54.6 ps at SS, 51.9 ps at TT, 53.3 ps at FF | full9 |
+| clock insertion, skew | reported | clk_core mean 369.5 ps at SS, 232.3 ps at FF; skew 85.3 ps | full9 |
+| slew on data pins | Liberty's 320 ps at SS | 231.5 ps | full9 |
+| static IR drop | 3% a rail, fed at the M7 strap ends | 2.02% VDD (14.2 mV), 2.00% VSS (14.0 mV) | full9 |
+| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | 0 router markers, 0 DRC (21,886 markers in stock rules), LVS PASS | full9 |
+| netlist structure | no undriven pin, no fighting drivers | PASS | full9 |
+| RTL against netlist | proved equal | PASS, every register | full9 |
+| equivalence, gate-level bench | pass | PASS | full9 |
+| crossings | pass | PASS | full9 |
+| power | reported | 60.3 mW, 44.9 mW of it in the macros | full9 |
+| signal layers | M1 to M7, nothing on V7 or above | PASS on the routed DEF and GDS | full9, own checks |
+| grid straps on M7 | at most 25% of M7 tracks | 23.3% | full9, own checks |
+| SLVT share | at most 28% of cells | 8.1% of 56,417 cells | full9, own checks |
+| scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 450; shift simulation PASS on the routed netlist | full9, own checks |
+| four-state reset | no unknown control output | PASS on the routed netlist | full9, own checks |
+| hand-off views | every model within 1 ps of the block in setup, hold and insertion | PASS at SS, TT and FF | full9 (`make views`) |
 | CI | at most 180 minutes, aim 20 | 22.8 minutes on a clean clone | commit 1e6642c |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | full5 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); with `--release` SIGNOFF PASS (30 checks) | full9 |
 
 ## Status
 
@@ -62,18 +70,14 @@ passing on the RTL and the routed netlist), coverage over 99% of lines and
 branches, the mutant check with its three surviving mutants proved
 equivalent, the M7 stack cut, the constraints by mode, scan, the timing ECO
 and clock-buffer swap stages, setup and hold at every corner and in both
-modes, port skew, routing, DRC, LVS, the netlist's structure, the register
-comparison with the RTL, data-pin slew, the static drop, the hand-off views
-and their comparison with the block, and sign-off: run full5 gives SIGNOFF
-PASS, and signoff/pending is empty.
+modes, port skew, the clock-path slew at every pin of the tree, routing, DRC,
+LVS, the netlist's structure, the register comparison with the RTL, data-pin
+slew, the static drop, the hand-off views and their comparison with the
+block, and sign-off: run full9 gives SIGNOFF PASS, every own check passes,
+and signoff/pending is empty. Release 1.0 is declared on that run (commit e40edb0).
 
-Open: the project's clock-path slew check fails in run full5 on five
-leaf-buffer inputs of clk_s3 (63.0 ps at SS against 60 ps). All ten leaf
-buffers of that net hang on one wire-cut buffer 13 um west of them; a larger
-buffer there reaches only 60.8 ps, so the net needs a second driver at its
-far sinks. That split is written for the ECO on a side branch and not yet
-through a run. `make signoff` therefore fails, and release 1.0 is not
-declared. The design is one flat level, so flat timing across a hierarchy
+Open: nothing that sign-off or the own checks judge; the known weaknesses
+below stand. The design is one flat level, so flat timing across a hierarchy
 does not apply.
 
 RTL freeze: the RTL was frozen at commit fa887b8, with LANES = 14, a die of
@@ -143,12 +147,23 @@ here; the lane count was chosen against the requirements' 50,000.
 * The tree builder leaves its last level's nets up to 175 um long; the flow
   cuts clock wires afterwards, which adds a stage to some branches only and
   spreads the register arrivals.
-* The clock-path limit held in run full3 with 0.2 ps to spare at SS, and on
-  run full4's new placement it fails on five leaf-buffer inputs (63.0 ps at
-  SS), where one wire-cut buffer drives ten BUFx24 leaf buffers. The cut
-  spreads clk_core's register arrivals over about 100 ps.
-* Setup at SS has 6.8 ps of margin in run full5 (u_solver.coef_cb, whose path
-  the ECO repaired from -1.3 ps); run full3 had 44.2 ps on the older filter.
+* The clock tree leaves one net over the clock-path limit on run full4's
+  placement (a wire-cut buffer 13 um west of ten BUFx24 leaf buffers, 63.0 ps
+  at SS in run full5). The ECO splits it with a buffer at the centroid of its
+  slow sinks, which delays those leaves (by 22 ps at SS in the placement
+  estimate of a session on run full4's database); the cut and the split
+  spread clk_core's register arrivals over about 100 ps. The clock network
+  then reads 54.6 ps at SS in run full9.
+* Setup at SS has 10.0 ps of margin in run full9 (u_solver.result_q[9] to
+  u_solver.coef_cb[15], whose path the ECO repaired from -1.3 ps); run full3
+  had 44.2 ps on the older filter. Hold at FF has 3.2 ps (the address input
+  of the SRAM u_luma1, whose view is typical only).
+* The ECO removes every signal wire and routes again, and the far pins of
+  the heaviest nets move from one re-route to the next: net6221 (99 loads)
+  read 252.1 ps on the flow's route and 268.7 to 348.6 ps after three ECOs
+  (runs full5, full7, full8). The ECO therefore repairs data-pin slew to
+  224 ps, 30% under the limit, and run full9 reads 231.5 ps at worst; a
+  later re-route may move a pin by more than the ratio seen so far (1.38).
 * The swap stage computes its own mean arrival of the port registers, which
   is not sign-off's (it finds 174 of clk_core's against sign-off's 202, and
   reads arrivals without sign-off's derates), so its 40 ps target is set
@@ -156,10 +171,6 @@ here; the lane count was chosen against the requirements' 50,000.
 * The tree step buffers each clock port on a new net, which leaves the port's
   name on the tree's net; the ECO renames the two nets afterwards. A database
   taken before the ECO has the wrong names in its netlist.
-* The integration notes carry run full4's figures. Run full5 differs from
-  it only in the flavour of one leaf clock buffer (clk_core's port skew 55.4
-  against 60.4 ps, setup at FF +252.8 against +250.9 ps, hold at FF +5.5
-  against +5.6 ps); its views were built and compared too (PASS).
 * The proof harness of mutant 98 holds a hand copy of the top's chroma route
   statements rather than reading them from the RTL.
 * The cut platform's extraction rules give 4% more wire capacitance than the
