@@ -59,7 +59,7 @@ and every own check passes, so `make signoff` passes as a whole.
 | scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 450; shift simulation PASS on the routed netlist | full9, own checks |
 | four-state reset | no unknown control output | PASS on the routed netlist | full9, own checks |
 | hand-off views | every model within 1 ps of the block in setup, hold and insertion | PASS at SS, TT and FF | full9 (`make views`) |
-| CI | at most 180 minutes, aim 20 | 22.8 minutes on a clean clone | commit 1e6642c |
+| CI | at most 180 minutes, aim 20 | 21.9 minutes on a clean clone (1,313 s) | commit 4225c8e |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); with `--release` SIGNOFF PASS (30 checks) | full9 |
 
 ## Status
