@@ -147,8 +147,9 @@ PD_VIEWS ?= $(PD_REPOSITORY)/build/views
 PD_VIEW_CORNERS = SS TT FF
 PD_VIEW_THREADS ?= 4
 PD_VIEW_DATABASE = $(addprefix $(PD_RESULTS)/,6_final.odb 6_final.def 6_final.gds 6_final.v)
-PD_VIEW_FILES = $(addprefix $(PD_VIEWS)/,hermon_ccp.gds hermon_ccp.v hermon_ccp_scan_chains.txt \
-  hermon_ccp_func.sdc hermon_ccp_shift.sdc pins.csv stack/make_platform.py stack/CUT.txt)
+PD_VIEW_FILES = $(addprefix $(PD_VIEWS)/,hermon_ccp.gds hermon_ccp.v hermon_ccp.lef hermon_ccp_scan_chains.txt \
+  hermon_ccp_func.sdc hermon_ccp_shift.sdc pins.csv stack/make_platform.py stack/CUT.txt) \
+  $(PD_VIEW_CORNERS:%=$(PD_VIEWS)/hermon_ccp_%.lib)
 
 # Extract with the kit's rules, which sign-off reads
 # The cut copy's rules gave 4% more capacitance on run full1's database (53.8 against 51.8 pF in
@@ -172,10 +173,21 @@ $(PD_VIEWS)/work/%.done: $(PD_VIEW_DATABASE) $(PD_REPOSITORY)/scripts/views_corn
 	@rm -f $@
 	start=$$SECONDS; \
 	VIEWS_CORNER=$* VIEWS_DIR=$(PD_VIEWS) VIEWS_RCX_RULES=$(PD_VIEW_RCX) \
-	  VIEWS_ABSTRACT=$(if $(filter SS,$*),$(PD_VIEWS)/hermon_ccp.lef) \
+	  VIEWS_ABSTRACT=$(if $(filter SS,$*),$(PD_VIEWS)/work/hermon_ccp_raw.lef) \
 	  $(PD_ORFS) NUM_CORES=$(PD_VIEW_THREADS) run RUN_SCRIPT=$(PD_REPOSITORY)/scripts/views_corner.tcl \
 	  RUN_LOG_NAME_STEM=views_$*; \
 	echo "views: corner $* took $$((SECONDS - start)) s" | tee $@
+
+# Write the late and early models of each corner under the sign-off derates
+$(PD_VIEWS)/hermon_ccp_%.lib $(PD_VIEWS)/hermon_ccp_%_early.lib: $(PD_VIEWS)/work/%.done \
+  $(PD_REPOSITORY)/scripts/derate_model.py
+	python3 $(PD_REPOSITORY)/scripts/derate_model.py --corner $* --model $(PD_VIEWS)/work/hermon_ccp_$*_nominal.lib \
+	  --ports $(PD_VIEWS)/work/ports_$*.tsv --late $(PD_VIEWS)/hermon_ccp_$*.lib --early $(PD_VIEWS)/hermon_ccp_$*_early.lib
+
+# Obstruct the abstract over the whole outline but the pins
+$(PD_VIEWS)/hermon_ccp.lef: $(PD_VIEWS)/work/SS.done $(PD_VIEWS)/pins.csv $(PD_REPOSITORY)/scripts/abstract_lef.py
+	python3 $(PD_REPOSITORY)/scripts/abstract_lef.py obstruct --lef $(PD_VIEWS)/work/hermon_ccp_raw.lef \
+	  --pins $(PD_VIEWS)/pins.csv --tech-lef $(PD_PLATFORM)/lef/asap7_tech_1x_201209.lef --out $@
 
 # Copy the GDS once the layer check passes on it and on the DEF
 $(PD_VIEWS)/hermon_ccp.gds: $(PD_RESULTS)/6_final.gds $(PD_RESULTS)/6_final.def

@@ -2,15 +2,11 @@
 # Hand-off views against the routed block
 
 import argparse
-import csv
 import os
 import re
 import sys
 
-# Layers above M7, which no view may name
-REMOVED_LAYERS = {"V7", "M8", "V8", "M9", "V9", "Pad"}
-ROUTING_LAYERS = [f"M{number}" for number in range(1, 8)]
-
+import abstract_lef
 
 def tokens(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -132,20 +128,13 @@ def block_rows(path):
     return rows
 
 
-def compare_corner(corner, model_path, block_path, limits, report):
-    """Compare one corner's model with the block; return the number of failures."""
-    report.append(f"Corner {corner}: {os.path.basename(model_path)} against {os.path.basename(block_path)}")
-    if not os.path.exists(model_path) or not os.path.exists(block_path):
-        report.append(f"  FAIL: {model_path if not os.path.exists(model_path) else block_path} is missing")
-        return 1
-    arcs, capacitance = model_arcs(model_path)
-    rows = block_rows(block_path)
-    loads = {key[1]: value for key, value in rows.items() if key[0] == "load" and key[5] == "nominal"}
+def model_reader(path, loads):
+    """Return the model's arcs and a function giving the model's figure for a block row."""
+    arcs, capacitance = model_arcs(path)
 
-    # Model value of each block figure that the model holds
     # A timer that reads the model adds the output pin's capacitance, which is the block's own
     # wire and pins, to the external load, and so the table is read there.
-    def model_value(kind, port, clock, quantity, edge):
+    def value(kind, port, clock, quantity, edge):
         if kind == "output":
             found = arcs.get(("output", port, clock, "late", edge))
             if found is None:
@@ -153,10 +142,27 @@ def compare_corner(corner, model_path, block_path, limits, report):
             return interpolate(found[0], found[1], loads[port] + capacitance.get(port, 0.0))
         return arcs.get((kind, port, clock, quantity, edge))
 
-    # Limits on model less block: (lowest, highest) in ps, or in percent of the block's figure
+    return arcs, value
+
+
+def compare_corner(corner, paths, block_path, limits, report):
+    """Compare one corner's models with the block; return the number of failures."""
+    report.append(f"Corner {corner}: {', '.join(os.path.basename(path) for path in paths.values())} "
+                  f"against {os.path.basename(block_path)}")
+    missing = [path for path in list(paths.values()) + [block_path] if not os.path.exists(path)]
+    if missing:
+        report.append(f"  FAIL: {' '.join(missing)} missing")
+        return 1
+    rows = block_rows(block_path)
+    loads = {key[1]: value for key, value in rows.items() if key[0] == "load" and key[5] == "nominal"}
+    models = {name: model_reader(path, loads) for name, path in paths.items()}
+    failures = 0
+
+    # Hold write_timing_model's own table to the block without derates
     # The output table is the driver's own table shifted to the routed arrival, which read over a
-    # lumped load came out 0.2% to 3.2% slow in run full1. A model that is slower than the block
+    # lumped load came out 0.2% to 3.2% slow in run full1. A table that is slower than the block
     # is allowed within the percentage, and one that is faster only within the check limit.
+    arcs, model_value = models["raw"]
     check = (-limits["check"], limits["check"])
     classes = [
         ("input setup", "input", ("setup",), check, False),
@@ -164,8 +170,7 @@ def compare_corner(corner, model_path, block_path, limits, report):
         ("clock-to-output, late", "output", ("late",), (-limits["check"], limits["output_pct"]), True),
         ("clock insertion", "clock", ("min", "max"), check, False),
     ]
-    failures = 0
-    report.append(f"  Without derates, as the model is written (limits: {limits['check']:.1f} ps on checks and "
+    report.append(f"  Table of write_timing_model, without derates (limits: {limits['check']:.1f} ps on checks and "
                   f"insertion; clock-to-output at the constraints' load and the pin's own capacitance, "
                   f"{limits['check']:.1f} ps faster to {limits['output_pct']:.1f}% slower):")
     report.append(f"    {'figure':<24}{'items':>6}{'worst model - block':>22}  at")
@@ -180,14 +185,14 @@ def compare_corner(corner, model_path, block_path, limits, report):
             count += 1
             expected = model_value(kind, port, clock, quantity, edge)
             if expected is None:
-                report.append(f"    FAIL: the model has no {label} arc for {port} ({clock}, {quantity} {edge})")
+                report.append(f"    FAIL: the table has no {label} arc for {port} ({clock}, {quantity} {edge})")
                 failures += 1
                 continue
             difference = expected - value
             if worst is None or abs(difference) > abs(worst[0]):
                 worst = (difference, f"{port} {quantity} {edge}")
             if difference < lowest or difference > (highest * value / 100.0 if relative else highest):
-                report.append(f"    FAIL: {label} of {port} ({quantity} {edge}): model {expected:.1f} ps, "
+                report.append(f"    FAIL: {label} of {port} ({quantity} {edge}): table {expected:.1f} ps, "
                               f"block {value:.1f} ps, {difference:+.1f} ps")
                 failures += 1
         if worst is None:
@@ -196,42 +201,68 @@ def compare_corner(corner, model_path, block_path, limits, report):
             continue
         report.append(f"    {label:<24}{count:>6}{worst[0]:>+19.2f} ps  {worst[1]}")
 
-    # Arcs in the model that the block does not show
-    for key in sorted(arcs):
-        kind, port, clock, quantity, edge = key
-        if kind == "output":
-            quantity = "late"
-        if (kind, port, clock, quantity, edge) not in seen:
-            report.append(f"    FAIL: the model has a {kind} arc {port} ({clock}, {quantity} {edge}) "
-                          "that the block does not show")
-            failures += 1
+    # Every model must hold the arcs that the block shows, and nothing else
+    for name in ("raw", "late", "early"):
+        for key in sorted(models[name][0]):
+            kind, port, clock, quantity, edge = key
+            if kind == "output":
+                quantity = "late"
+            if (kind, port, clock, quantity, edge) not in seen:
+                report.append(f"    FAIL: the {name} model has a {kind} arc {port} ({clock}, {quantity} {edge}) "
+                              "that the block does not show")
+                failures += 1
+    if set(models["late"][0]) != set(models["early"][0]):
+        report.append("    FAIL: the late and early models differ in their arcs")
+        failures += 1
 
-    # Differences under the sign-off derates, which the model leaves out
-    report.append("  Against the block under the sign-off derates (5% OCV, 10% on the macros), not judged:")
-    report.append(f"    {'figure':<24}{'items':>6}{'worst model - block':>22}  at")
-    signed = [
-        ("input setup", "input", "setup", "setup"),
-        ("input hold", "input", "hold", "hold"),
-        ("clock-to-output, late", "output", "late", "late"),
-        ("clock-to-output, early", "output", "early", "late"),
-        ("clock insertion, min", "clock", "min", "min"),
-        ("clock insertion, max", "clock", "max", "max"),
+    # Hold each hand-off model to the block under the sign-off derates
+    # An optimistic figure is one that lets the top pass what the block fails: a smaller setup or
+    # hold requirement, a later latest or an earlier earliest output change, a narrower insertion.
+    limit = limits["check"]
+    report.append(f"  Hand-off models against the block under the sign-off derates (5% OCV, 10% on the macros; "
+                  f"limit: optimistic by at most {limit:.1f} ps):")
+    report.append(f"    {'model':<7}{'figure':<24}{'items':>6}{'most optimistic':>17}{'most pessimistic':>18}  at")
+    judged = [
+        ("late", "input setup", "input", "setup", "setup", -1),
+        ("late", "input hold", "input", "hold", "hold", -1),
+        ("late", "clock-to-output, late", "output", "late", "late", -1),
+        ("late", "clock insertion, min", "clock", "min", "min", 1),
+        ("late", "clock insertion, max", "clock", "max", "max", -1),
+        ("early", "input setup", "input", "setup", "setup", -1),
+        ("early", "input hold", "input", "hold", "hold", -1),
+        ("early", "clock-to-output, early", "output", "early", "early", 1),
+        ("early", "clock insertion, min", "clock", "min", "min", 1),
+        ("early", "clock insertion, max", "clock", "max", "max", -1),
     ]
-    for label, kind, quantity, modelled in signed:
-        worst = None
+    for name, label, kind, quantity, modelled, optimistic in judged:
+        model_value = models[name][1]
         count = 0
+        most_optimistic = most_pessimistic = None
         for (row_kind, port, clock, row_quantity, edge, condition), value in sorted(rows.items()):
             if row_kind != kind or row_quantity != quantity or condition != "signoff":
                 continue
             expected = model_value(kind, port, clock, modelled, edge)
             if expected is None:
+                report.append(f"    FAIL: the {name} model has no {label} arc for {port} ({clock}, {edge})")
+                failures += 1
                 continue
             count += 1
-            difference = expected - value
-            if worst is None or abs(difference) > abs(worst[0]):
-                worst = (difference, f"{port} {edge}")
-        if worst is not None:
-            report.append(f"    {label:<24}{count:>6}{worst[0]:>+19.2f} ps  {worst[1]}")
+            optimism = optimistic * (expected - value)
+            item = (optimism, expected - value, f"{port} {edge}")
+            if most_optimistic is None or optimism > most_optimistic[0]:
+                most_optimistic = item
+            if most_pessimistic is None or optimism < most_pessimistic[0]:
+                most_pessimistic = item
+            if optimism > limit:
+                report.append(f"    FAIL: {name} model, {label} of {port} ({edge}): model {expected:.1f} ps, "
+                              f"block {value:.1f} ps, optimistic by {optimism:.1f} ps")
+                failures += 1
+        if count == 0:
+            report.append(f"    FAIL: no {label} figure to hold the {name} model to")
+            failures += 1
+            continue
+        report.append(f"    {name:<7}{label:<24}{count:>6}{most_optimistic[1]:>+14.2f} ps{most_pessimistic[1]:>+15.2f} ps"
+                      f"  {most_optimistic[2]}; {most_pessimistic[2]}")
 
     # Figures at the block edge, under the sign-off derates
     report.append("  At the block edge, under the sign-off derates (ps from the clock port's rising edge):")
@@ -268,100 +299,14 @@ def compare_corner(corner, model_path, block_path, limits, report):
     return failures
 
 
-def lef_shapes(path):
-    """Read the abstract: size, pins with their shapes, and obstruction layers."""
-    with open(path) as handle:
-        text = handle.read()
-    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
-    pins = {}
-    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
-        shapes = set()
-        layer = None
-        for line in match.group(2).splitlines():
-            found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
-            if found:
-                layer = found.group(1)
-            found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
-            if found:
-                shapes.add((layer,) + tuple(round(float(number), 3) for number in found.groups()))
-        pins[match.group(1)] = shapes
-    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
-    blocked = {}
-    if obstruction:
-        layer = None
-        for line in obstruction.group(1).splitlines():
-            found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
-            if found:
-                layer = found.group(1)
-                blocked.setdefault(layer, [])
-            found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
-            if found:
-                blocked[layer].append(tuple(float(number) for number in found.groups()))
-    layers = set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", text, re.M))
-    return (tuple(float(number) for number in size.groups()) if size else None), pins, blocked, layers
-
-
-def compare_abstract(lef_path, pins_path, tech_path, report):
-    """Compare the abstract's pins with the database's and hold its layers to the cut stack."""
-    report.append(f"Abstract: {os.path.basename(lef_path)} against the routed database's pins")
-    for path in (lef_path, pins_path, tech_path):
-        if not os.path.exists(path):
-            report.append(f"  FAIL: {path} is missing")
-            return 1
-    size, pins, blocked, layers = lef_shapes(lef_path)
-    with open(tech_path) as handle:
-        known = set(re.findall(r"^\s*LAYER\s+(\S+)\s*$", handle.read(), re.M))
-    database = {}
-    with open(pins_path) as handle:
-        for row in csv.DictReader(handle):
-            shape = (row["layer"],) + tuple(round(float(row[key]), 3)
-                                            for key in ("x_min", "y_min", "x_max", "y_max"))
-            database.setdefault(row["pin"], set()).add(shape)
-    failures = 0
-
-    # Layers: none above M7, none unknown to the cut stack, every routing layer obstructed
-    for layer in sorted(layers):
-        if layer in REMOVED_LAYERS or layer not in known:
-            report.append(f"  FAIL: layer {layer} is {'removed by the cut' if layer in REMOVED_LAYERS else 'not in the cut technology LEF'}")
-            failures += 1
-    missing = [layer for layer in ROUTING_LAYERS if layer not in blocked]
-    if missing:
-        report.append(f"  FAIL: no obstruction on {' '.join(missing)}")
-        failures += 1
-    routing_blocked = [layer for layer in blocked if re.fullmatch(r"M\d+", layer)]
-    report.append(f"  layers named: {len(layers)}, all in the cut technology LEF; obstructions on "
-                  f"{' '.join(sorted(routing_blocked, key=lambda name: int(name[1:])))}")
-    if size and blocked.get("M1"):
-        extent = blocked["M1"][0]
-        report.append(f"  outline {size[0]} x {size[1]} um; obstruction {extent[0]} to {extent[2]} um "
-                      f"by {extent[1]} to {extent[3]} um")
-
-    # Pins: the same names, layers and rectangles as the database
-    for name in sorted(set(pins) | set(database)):
-        if name not in pins:
-            report.append(f"  FAIL: pin {name} is missing from the abstract")
-            failures += 1
-        elif name not in database:
-            report.append(f"  FAIL: pin {name} is not in the database")
-            failures += 1
-        elif pins[name] != database[name]:
-            extra = sorted(pins[name] - database[name])[:2]
-            lost = sorted(database[name] - pins[name])[:2]
-            report.append(f"  FAIL: pin {name} differs: abstract only {extra}, database only {lost}")
-            failures += 1
-    pin_layers = sorted({shape[0] for shapes in pins.values() for shape in shapes})
-    report.append(f"  pins: {len(pins)} in the abstract, {len(database)} in the database, on "
-                  f"{' '.join(pin_layers)}; {'all' if failures == 0 else 'not all'} shapes equal")
-    report.append("")
-    return failures
-
-
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views with the routed block")
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
-                        help="a Liberty file to compare in place of the corner's view")
+                        help="a late model to compare in place of VIEWS/hermon_ccp_CORNER.lib")
+    parser.add_argument("--early", action="append", default=[], metavar="CORNER=FILE",
+                        help="an early model to compare in place of VIEWS/hermon_ccp_CORNER_early.lib")
     parser.add_argument("--lef", help="abstract to compare in place of VIEWS/hermon_ccp.lef")
     parser.add_argument("--tech-lef", required=True, help="technology LEF of the cut stack")
     parser.add_argument("--check-limit", type=float, default=1.0, help="ps, setup, hold and insertion")
@@ -370,10 +315,14 @@ def main():
     parser.add_argument("--report", help="default: VIEWS/compare.txt")
     arguments = parser.parse_args()
 
-    models = {corner: os.path.join(arguments.views, f"hermon_ccp_{corner}.lib") for corner in arguments.corners}
-    for item in arguments.liberty:
-        corner, _, path = item.partition("=")
-        models[corner] = path
+    models = {corner: {"raw": os.path.join(arguments.views, "work", f"hermon_ccp_{corner}_nominal.lib"),
+                       "late": os.path.join(arguments.views, f"hermon_ccp_{corner}.lib"),
+                       "early": os.path.join(arguments.views, f"hermon_ccp_{corner}_early.lib")}
+              for corner in arguments.corners}
+    for name, items in (("late", arguments.liberty), ("early", arguments.early)):
+        for item in items:
+            corner, _, path = item.partition("=")
+            models[corner][name] = path
     limits = {"check": arguments.check_limit, "output_pct": arguments.output_limit}
     report = ["Hand-off views against the routed block", ""]
     failures = 0
@@ -382,7 +331,7 @@ def main():
         failures += compare_corner(corner, models[corner],
                                    os.path.join(arguments.views, "work", f"ports_{corner}.tsv"), limits, report)
     print("compare_views: abstract", flush=True)
-    failures += compare_abstract(arguments.lef or os.path.join(arguments.views, "hermon_ccp.lef"),
+    failures += abstract_lef.check(arguments.lef or os.path.join(arguments.views, "hermon_ccp.lef"),
                                  os.path.join(arguments.views, "pins.csv"), arguments.tech_lef, report)
     verdict = "PASS" if failures == 0 else f"FAIL, {failures} items"
     report.append(f"compare_views: {verdict}")

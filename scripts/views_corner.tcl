@@ -63,12 +63,18 @@ report_worst_slack -max
 report_worst_slack -min
 progress "func.sdc read without [join $skipped {, }]"
 
-# Write the timing model
-set model $views/hermon_ccp_$corner.lib
+# Write the model's table
+# The installed write_timing_model leaves the derates out and writes one arc per output, its latest
+# change. scripts/derate_model.py moves its arcs to the figures measured below under the derates,
+# and writes the early library beside it.
+file mkdir $views/work
+set model $views/work/hermon_ccp_${corner}_nominal.lib
 write_timing_model -library_name hermon_ccp_$corner -cell_name hermon_ccp $model
-progress "timing model written to $model"
+progress "timing model table written to $model"
 
 # Write the abstract once, in the session that is asked for it
+# Its obstruction stops short of the outline and covers the pins, so scripts/abstract_lef.py
+# writes the one that is handed off.
 if {[info exists ::env(VIEWS_ABSTRACT)] && $::env(VIEWS_ABSTRACT) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_ABSTRACT)
   progress "abstract written to $::env(VIEWS_ABSTRACT)"
@@ -90,7 +96,6 @@ foreach port [all_inputs] {
     lappend inputs $port
   }
 }
-file mkdir $views/work
 set table [open $views/work/ports_$corner.tsv w]
 puts $table "# kind\tport\tclock\tquantity\tedge\tcondition\tps"
 proc row {args} {
@@ -221,7 +226,7 @@ proc measure_clocks {condition} {
   }
 }
 
-# Measure under the sign-off derates, then without them as the model is written
+# Measure under the sign-off derates, then without them as write_timing_model writes its table
 # Timing is brought up to date before any property is read, since OpenSTA crashes on a pin's
 # arrival read from a graph that write_timing_model left stale.
 foreach condition {signoff nominal} {
