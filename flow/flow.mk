@@ -142,10 +142,13 @@ check_floorplan: $(PD_STAMPS)/place.done
 # Hand-off views from the routed database
 # Each corner's Liberty, parasitics and port timing come from an OpenROAD session that loads that
 # corner's Liberty alone, since with several corners loaded the fast view takes the slow
-# clock-to-output. The abstract is written in the SS session.
+# clock-to-output. The abstract is written in the SS session. The corners run side by side, and a
+# top-level session then reads the models of FF and SS as an integrator would.
 PD_VIEWS ?= $(PD_REPOSITORY)/build/views
 PD_VIEW_CORNERS = SS TT FF
+PD_TOP_CORNERS = $(filter FF SS,$(PD_VIEW_CORNERS))
 PD_VIEW_THREADS ?= 4
+PD_VIEW_JOBS ?= 3
 PD_VIEW_DATABASE = $(addprefix $(PD_RESULTS)/,6_final.odb 6_final.def 6_final.gds 6_final.v)
 PD_VIEW_FILES = $(addprefix $(PD_VIEWS)/,hermon_ccp.gds hermon_ccp.v hermon_ccp.lef hermon_ccp_scan_chains.txt \
   hermon_ccp_func.sdc hermon_ccp_shift.sdc pins.csv stack/make_platform.py stack/CUT.txt) \
@@ -158,14 +161,20 @@ PD_VIEW_RCX = $(PD_KIT)/rcx_patterns.rules
 
 .PHONY: views views-build
 views: $(PD_STAMPS)/final.done
-	$(MAKE) --no-print-directory views-build
+	$(MAKE) --no-print-directory -j $(PD_VIEW_JOBS) views-build
 
 # Build the views from the routed database as it stands, and compare them with it
 views-build: $(PD_VIEW_CORNERS:%=$(PD_VIEWS)/work/%.done) $(PD_VIEW_FILES)
-	python3 $(PD_REPOSITORY)/scripts/compare_views.py --views $(PD_VIEWS) --corners $(PD_VIEW_CORNERS) \
-	  --tech-lef $(PD_PLATFORM)/lef/asap7_tech_1x_201209.lef
-	@cd $(PD_VIEWS) && ls -l hermon_ccp* pins.* compare.txt stack
-	@echo "views: $(PD_VIEWS)"
+	rc=0; python3 $(PD_REPOSITORY)/scripts/compare_views.py --views $(PD_VIEWS) --corners $(PD_VIEW_CORNERS) \
+	  --tech-lef $(PD_PLATFORM)/lef/asap7_tech_1x_201209.lef || rc=1; \
+	for corner in $(PD_TOP_CORNERS); do \
+	  TOP_CORNER=$$corner TOP_VIEWS=$(PD_VIEWS) TOP_OUT=$(PD_VIEWS)/work/top_$$corner \
+	    TOP_LIBS="$$(cat $(PD_VIEWS)/work/cells_$$corner.txt)" TOP_MACRO_LIBS="$$(cat $(PD_VIEWS)/work/macros_$$corner.txt)" \
+	    TOP_THREADS=$(PD_VIEW_THREADS) sta -no_init -no_splash -exit $(PD_REPOSITORY)/scripts/top_session.tcl > $(PD_VIEWS)/top_$$corner.txt 2>&1 || rc=1; \
+	  grep -v "reproduced" $(PD_VIEWS)/top_$$corner.txt | tail -n 12; \
+	done; \
+	cd $(PD_VIEWS) && ls -l hermon_ccp* pins.* compare.txt top_*.txt stack; \
+	echo "views: $(PD_VIEWS)"; exit $$rc
 
 $(PD_VIEWS)/work/%.done: $(PD_VIEW_DATABASE) $(PD_REPOSITORY)/scripts/views_corner.tcl \
   $(PD_REPOSITORY)/constraints/func.sdc

@@ -100,15 +100,17 @@ def model_arcs(path):
             kind = timing[2].get("timing_type")
             clock = timing[2].get("related_pin", name)
             for table in timing[3]:
-                edge = {"rise_constraint": "rise", "fall_constraint": "fall",
-                        "cell_rise": "rise", "cell_fall": "fall"}.get(table[0])
+                edge = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise",
+                        "cell_fall": "fall", "rise_transition": "rise", "fall_transition": "fall"}.get(table[0])
                 if edge is None:
                     continue
                 values = numbers(table[2]["values"])
+                axis = numbers(table[2]["index_1"]) if "index_1" in table[2] else None
                 if kind in ("setup_rising", "hold_rising"):
-                    arcs[("input", name, clock, kind.split("_")[0], edge)] = values[0]
+                    arcs[("input", name, clock, kind.split("_")[0], edge)] = values[0] if axis is None else (axis, values)
                 elif kind == "rising_edge":
-                    arcs[("output", name, clock, "late", edge)] = (numbers(table[2]["index_1"]), values)
+                    quantity = "output" if table[0].startswith("cell_") else "slew"
+                    arcs[(quantity, name, clock, "late", edge)] = (axis, values)
                 elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                     arcs[("clock", name, name, kind.split("_")[0], edge)] = values[0]
                 else:
@@ -134,13 +136,18 @@ def model_reader(path, loads):
 
     # A timer that reads the model adds the output pin's capacitance, which is the block's own
     # wire and pins, to the external load, and so the table is read there.
-    def value(kind, port, clock, quantity, edge):
-        if kind == "output":
-            found = arcs.get(("output", port, clock, "late", edge))
+    # The point is an input's transition or an output's load, by default the constraints'.
+    def value(kind, port, clock, quantity, edge, point=None):
+        if kind in ("output", "slew"):
+            found = arcs.get((kind, port, clock, "late", edge))
             if found is None:
                 return None
-            return interpolate(found[0], found[1], loads[port] + capacitance.get(port, 0.0))
-        return arcs.get((kind, port, clock, quantity, edge))
+            load = loads[port] if point is None else point
+            return interpolate(found[0], found[1], load + capacitance.get(port, 0.0))
+        found = arcs.get((kind, port, clock, quantity, edge))
+        if isinstance(found, tuple):
+            return interpolate(found[0], found[1], point or 0.0)
+        return found
 
     return arcs, value
 
@@ -205,6 +212,8 @@ def compare_corner(corner, paths, block_path, limits, report):
     for name in ("raw", "late", "early"):
         for key in sorted(models[name][0]):
             kind, port, clock, quantity, edge = key
+            if kind == "slew":
+                continue
             if kind == "output":
                 quantity = "late"
             if (kind, port, clock, quantity, edge) not in seen:
@@ -218,6 +227,8 @@ def compare_corner(corner, paths, block_path, limits, report):
     # Hold each hand-off model to the block under the sign-off derates
     # An optimistic figure is one that lets the top pass what the block fails: a smaller setup or
     # hold requirement, a later latest or an earlier earliest output change, a narrower insertion.
+    # The inputs are held at every transition measured, the outputs at every load, and an output's
+    # transition either way.
     limit = limits["check"]
     report.append(f"  Hand-off models against the block under the sign-off derates (5% OCV, 10% on the macros; "
                   f"limit: optimistic by at most {limit:.1f} ps):")
@@ -226,11 +237,13 @@ def compare_corner(corner, paths, block_path, limits, report):
         ("late", "input setup", "input", "setup", "setup", -1),
         ("late", "input hold", "input", "hold", "hold", -1),
         ("late", "clock-to-output, late", "output", "late", "late", -1),
+        ("late", "output transition", "slew", "late", "late", 0),
         ("late", "clock insertion, min", "clock", "min", "min", 1),
         ("late", "clock insertion, max", "clock", "max", "max", -1),
         ("early", "input setup", "input", "setup", "setup", -1),
         ("early", "input hold", "input", "hold", "hold", -1),
         ("early", "clock-to-output, early", "output", "early", "early", 1),
+        ("early", "output transition", "slew", "early", "early", 0),
         ("early", "clock insertion, min", "clock", "min", "min", 1),
         ("early", "clock insertion, max", "clock", "max", "max", -1),
     ]
@@ -239,23 +252,26 @@ def compare_corner(corner, paths, block_path, limits, report):
         count = 0
         most_optimistic = most_pessimistic = None
         for (row_kind, port, clock, row_quantity, edge, condition), value in sorted(rows.items()):
+            condition, _, point = condition.partition("/")
             if row_kind != kind or row_quantity != quantity or condition != "signoff":
                 continue
-            expected = model_value(kind, port, clock, modelled, edge)
+            point = float(point) if point else None
+            expected = model_value(kind, port, clock, modelled, edge, point)
             if expected is None:
                 report.append(f"    FAIL: the {name} model has no {label} arc for {port} ({clock}, {edge})")
                 failures += 1
                 continue
             count += 1
-            optimism = optimistic * (expected - value)
-            item = (optimism, expected - value, f"{port} {edge}")
+            optimism = abs(expected - value) if optimistic == 0 else optimistic * (expected - value)
+            unit = "ps" if kind == "input" else "fF"
+            item = (optimism, expected - value, f"{port} {edge}" + (f" at {point:g} {unit}" if point is not None else ""))
             if most_optimistic is None or optimism > most_optimistic[0]:
                 most_optimistic = item
             if most_pessimistic is None or optimism < most_pessimistic[0]:
                 most_pessimistic = item
             if optimism > limit:
-                report.append(f"    FAIL: {name} model, {label} of {port} ({edge}): model {expected:.1f} ps, "
-                              f"block {value:.1f} ps, optimistic by {optimism:.1f} ps")
+                report.append(f"    FAIL: {name} model, {label} of {item[2]}: model {expected:.1f} ps, "
+                              f"block {value:.1f} ps, {'off' if optimistic == 0 else 'optimistic'} by {optimism:.1f} ps")
                 failures += 1
         if count == 0:
             report.append(f"    FAIL: no {label} figure to hold the {name} model to")

@@ -5,23 +5,36 @@ import argparse
 import re
 import sys
 
-# Derate on an output table's change over the load, that of the driving cell
+# Derate on the change of an output's arrival over the load, that of its driving cell
 SLOPE = {"late": 1.05, "early": 0.95}
 
 TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint", "rise_transition", "fall_transition")
 
 
 def read_ports(path):
-    """Read the block's port timing under the sign-off derates: {(kind, port, clock, quantity, edge): ps}."""
+    """Read the block's port timing under the sign-off derates: {(kind, port, clock, quantity, edge): ps},
+    and each input's figures over the input transitions measured: {key: {ps: ps}}."""
     rows = {}
+    sweeps = {}
     with open(path) as handle:
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
             kind, port, clock, quantity, edge, condition, value = line.rstrip("\n").split("\t")
-            if condition == "signoff":
-                rows[(kind, port, clock, quantity, edge)] = float(value)
-    return rows
+            condition, _, point = condition.partition("/")
+            if condition != "signoff":
+                continue
+            key = (kind, port, clock, quantity, edge)
+            if point:
+                sweeps.setdefault(key, {})[float(point)] = float(value)
+            else:
+                rows[key] = float(value)
+
+    # Add the figure of the ideal edge
+    for key, sweep in sweeps.items():
+        if key in rows:
+            sweep[0.0] = rows[key]
+    return rows, sweeps
 
 
 def interpolate(axis, values, load):
@@ -31,11 +44,19 @@ def interpolate(axis, values, load):
     return values[low] + fraction * (values[low + 1] - values[low])
 
 
-def derate(model_path, rows, timing, library_name, comment):
-    """Return the model's text with every arc moved to the block's figure for 'late' or 'early' timing."""
+def indent(line):
+    return line[:len(line) - len(line.lstrip())]
+
+
+def derate(model_path, rows, sweeps, timing, library_name, comment):
+    """Return the model's text with every arc replaced by the block's figures for 'late' or 'early' timing."""
+    axes = {tuple(sorted(sweep)) for key, sweep in sweeps.items() if key[0] == "input"}
+    if len(axes) != 1:
+        return "", set(), [f"the inputs are measured over {len(axes)} different sets of transitions"]
+    transitions = list(axes.pop())
+    index = ", ".join(f"{value:.1f}" for value in transitions)
     lines = []
     pin = related = kind = table = None
-    axis = None
     capacitance = 0.0
     used = set()
     failures = []
@@ -50,6 +71,12 @@ def derate(model_path, rows, timing, library_name, comment):
             line = line.replace(found.group(1), library_name)
         elif stripped.startswith("comment "):
             line = re.sub(r'"[^"]*"', f'"{comment}"', line)
+
+        # Add the template of the setup tables
+        if stripped == 'cell ("hermon_ccp") {':
+            lines += ["  lu_table_template(input_transition) {",
+                      "    variable_1 : constrained_pin_transition;",
+                      f'    index_1("{index}");', "  }", ""]
 
         # Follow the pin, arc and table
         found = re.match(r'pin\("([^"]+)"\) \{', stripped)
@@ -68,45 +95,62 @@ def derate(model_path, rows, timing, library_name, comment):
             kind = found.group(1)
         found = re.match(r"(\w+)\((\w+)\) \{", stripped)
         if found and found.group(1) in TABLES:
-            table, axis = found.group(1), None
-        found = re.match(r'index_1\("([^"]*)"\);', stripped)
-        if found:
-            axis = [float(number) for number in found.group(1).split(",")]
+            table = found.group(1)
+            if kind == "setup_rising":
+                line = line.replace("(scalar)", "(input_transition)")
 
-        # Replace the values of each arc that the block measures
+        # Replace the values of each arc with the block's own
         found = re.match(r'values\("([^"]*)"\);', stripped)
-        if found and table not in ("rise_transition", "fall_transition"):
+        if not found:
+            lines.append(line)
+            continue
+        edge = "rise" if "rise" in table else "fall"
+        if kind in ("setup_rising", "hold_rising"):
+            key = ("input", pin, related, kind.split("_")[0], edge)
+            sweep = sweeps.get(key)
+            if sweep is None or sorted(sweep) != transitions:
+                failures.append(f"the block has no {kind.split('_')[0]} of {pin} ({edge}) at every transition")
+                lines.append(line)
+                continue
+
+            # Give hold its largest requirement over the transitions, which is the ideal edge's
+            # A timer reads a slower edge at the pin than the block sees behind a real driver, since
+            # the model lumps the port wire into the pin capacitance.
+            if kind == "hold_rising":
+                line = line.replace(found.group(1), f"{max(sweep.values()):.5f}")
+            else:
+                lines.append(indent(line) + f'index_1("{index}");')
+                line = line.replace(found.group(1), ",".join(f"{sweep[point]:.5f}" for point in transitions))
+        elif kind == "rising_edge":
+
+            # Move the driver's table to the block's arrival and transition at the constraints' load
+            # The table's change over the load takes the cell derate of the timing.
+            quantity = "output" if table.startswith("cell_") else "slew"
+            key = (quantity, pin, related, timing, edge)
+            load = rows.get(("load", pin, related, "capacitance", "-"))
+            found_index = re.match(r'index_1\("([^"]*)"\);', lines[-1].strip())
+            if key not in rows or load is None or not found_index:
+                failures.append(f"the block has no {quantity} of {pin} ({edge}) at its load")
+                lines.append(line)
+                continue
+            axis = [float(number) for number in found_index.group(1).split(",")]
             values = [float(number) for number in found.group(1).split(",")]
-            edge = "rise" if "rise" in table else "fall"
-            if kind in ("setup_rising", "hold_rising"):
-                key = ("input", pin, related, kind.split("_")[0], edge)
-                shift = None
-            elif kind == "rising_edge":
-                key = ("output", pin, related, timing, edge)
-                load = rows.get(("load", pin, related, "capacitance", "-"))
-                if load is None or axis is None:
-                    failures.append(f"no load or index for output {pin}")
-                    lines.append(line)
-                    continue
-                shift = interpolate(axis, values, load + capacitance)
-            elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                key = ("clock", pin, pin, kind.split("_")[0], edge)
-                shift = None
-            else:
-                failures.append(f"arc {kind} of {pin} is not one that the block measures")
-                lines.append(line)
-                continue
+            anchor = interpolate(axis, values, load + capacitance)
+            scale = SLOPE[timing] if quantity == "output" else 1.0
+            line = line.replace(found.group(1), ",".join(
+                f"{rows[key] + scale * (value - anchor):.5f}" for value in values))
+        elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            key = ("clock", pin, pin, kind.split("_")[0], edge)
             if key not in rows:
-                failures.append(f"the block has no figure for {' '.join(map(str, key))}")
+                failures.append(f"the block has no figure for {' '.join(key)}")
                 lines.append(line)
                 continue
-            used.add(key)
-            target = rows[key]
-            if shift is None:
-                values = [target]
-            else:
-                values = [target + SLOPE[timing] * (value - shift) for value in values]
-            line = line.replace(found.group(1), ",".join(f"{value:.5f}" for value in values))
+            line = line.replace(found.group(1), f"{rows[key]:.5f}")
+        else:
+            failures.append(f"arc {kind} of {pin} is not one that the block measures")
+            lines.append(line)
+            continue
+        used.add(key)
         lines.append(line)
     return "\n".join(lines) + "\n", used, failures
 
@@ -121,24 +165,25 @@ def main():
     arguments = parser.parse_args()
 
     # Write each library from the same arcs
-    rows = read_ports(arguments.ports)
+    rows, sweeps = read_ports(arguments.ports)
     failures = []
     written = {}
     for timing, path, suffix in (("late", arguments.late, ""), ("early", arguments.early, "_early")):
         comment = (f"{timing} arcs at {arguments.corner} under the sign-off derates; generated by "
-                   f"scripts/derate_model.py from the table of write_timing_model")
-        text, used, problems = derate(arguments.model, rows, timing, f"hermon_ccp_{arguments.corner}{suffix}", comment)
+                   f"scripts/derate_model.py from the table of write_timing_model and the block's port timing")
+        text, used, problems = derate(arguments.model, rows, sweeps, timing,
+                                      f"hermon_ccp_{arguments.corner}{suffix}", comment)
         failures += [f"{timing}: {problem}" for problem in problems]
         written[timing] = used
         with open(path, "w") as handle:
             handle.write(text)
-        print(f"derate_model {arguments.corner}: {len(used)} arcs of {timing} timing written to {path}", flush=True)
+        print(f"derate_model {arguments.corner}: {len(used)} tables of {timing} timing written to {path}", flush=True)
 
     # Every checked input and every output must be modelled
-    for kind, quantities in (("input", ("setup", "hold")), ("output", ("late", "early"))):
+    for kind, quantities in (("input", ("setup", "hold")), ("output", ("late", "early")), ("slew", ("late", "early"))):
         for key in rows:
             if key[0] == kind and key[3] in quantities:
-                timing = key[3] if kind == "output" else "late"
+                timing = "late" if kind == "input" else key[3]
                 if key not in written[timing]:
                     failures.append(f"the model has no arc for {' '.join(key)}")
     for failure in failures:

@@ -20,6 +20,14 @@ if {![dict exists $lists $corner]} {
 }
 set libraries [concat $::env([dict get $lists $corner]) $::env(ADDITIONAL_LIBS)]
 
+# List them for the top-level session
+file mkdir $views/work
+foreach {name files} [list cells $::env([dict get $lists $corner]) macros $::env(ADDITIONAL_LIBS)] {
+  set channel [open $views/work/${name}_$corner.txt w]
+  puts $channel [join $files \n]
+  close $channel
+}
+
 # Load the routed database with this corner alone
 foreach library $libraries {
   read_liberty $library
@@ -67,7 +75,6 @@ progress "func.sdc read without [join $skipped {, }]"
 # The installed write_timing_model leaves the derates out and writes one arc per output, its latest
 # change. scripts/derate_model.py moves its arcs to the figures measured below under the derates,
 # and writes the early library beside it.
-file mkdir $views/work
 set model $views/work/hermon_ccp_${corner}_nominal.lib
 write_timing_model -library_name hermon_ccp_$corner -cell_name hermon_ccp $model
 progress "timing model table written to $model"
@@ -105,8 +112,9 @@ proc ps {seconds} {
   format %.3f [sta::time_sta_ui $seconds]
 }
 
-# Setup and hold of each input against each clock
-proc measure_inputs {condition} {
+# Setup and hold of each input against each clock, at the input transition given
+proc measure_inputs {condition {transition 0}} {
+  set_input_transition $transition $::inputs
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set_input_delay 0 -clock $clock $::inputs
@@ -130,16 +138,22 @@ proc measure_inputs {condition} {
               set worst [list $value $latency]
             }
           }
-          if {$worst ne ""} {
+          if {$worst eq ""} {
+            continue
+          }
+          if {$transition == 0} {
             row input [get_full_name $port] $name $quantity $edge $condition [ps [lindex $worst 0]]
             set timing [dict get {setup early hold late} $quantity]
             row register [get_full_name $port] $name $timing $edge $condition [ps [lindex $worst 1]]
+          } else {
+            row input [get_full_name $port] $name $quantity $edge $condition/$transition [ps [lindex $worst 0]]
           }
         }
       }
     }
     unset_input_delay -clock $clock $::inputs
   }
+  set_input_transition 0 $::inputs
 }
 
 # Clock-to-output of each output, and the latency of the register that launches it
@@ -184,6 +198,8 @@ proc measure_outputs {condition} {
     foreach edge {rise fall} {
       row output $name $clock late $edge $condition [get_property $pin arrival_max_$edge]
       row output $name $clock early $edge $condition [get_property $pin arrival_min_$edge]
+      row slew $name $clock late $edge $condition [get_property $pin slew_max_$edge]
+      row slew $name $clock early $edge $condition [get_property $pin slew_min_$edge]
     }
     row load $name $clock capacitance - $condition \
       [format %.3f [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]]
@@ -228,7 +244,10 @@ proc measure_clocks {condition} {
 
 # Measure under the sign-off derates, then without them as write_timing_model writes its table
 # Timing is brought up to date before any property is read, since OpenSTA crashes on a pin's
-# arrival read from a graph that write_timing_model left stale.
+# arrival read from a graph that write_timing_model left stale. Under the derates the inputs are
+# also measured at several transitions (ps), since a real driver's edge slows the block's first
+# cell.
+set input_transitions {20 50 100 200}
 foreach condition {signoff nominal} {
   if {$condition eq "nominal"} {
     unset_timing_derate
@@ -238,6 +257,11 @@ foreach condition {signoff nominal} {
   measure_clocks $condition
   measure_outputs $condition
   measure_inputs $condition
+  if {$condition eq "signoff"} {
+    foreach transition $input_transitions {
+      measure_inputs $condition $transition
+    }
+  }
   progress "port timing measured ($condition)"
 }
 close $table
