@@ -226,9 +226,8 @@ def compare_corner(corner, paths, block_path, limits, report):
 
     # Hold each hand-off model to the block under the sign-off derates
     # An optimistic figure is one that lets the top pass what the block fails: a smaller setup or
-    # hold requirement, a later latest or an earlier earliest output change, a narrower insertion.
-    # The inputs are held at every transition measured, the outputs at every load, and an output's
-    # transition either way.
+    # hold requirement, an earlier latest or a later earliest output change, a narrower insertion.
+    # The inputs are held at every transition measured, and an output's transition either way.
     limit = limits["check"]
     report.append(f"  Hand-off models against the block under the sign-off derates (5% OCV, 10% on the macros; "
                   f"limit: optimistic by at most {limit:.1f} ps):")
