@@ -14,12 +14,15 @@ specification.
 
 This guide tells you how to place the block, connect its clocks, resets,
 supplies and scan, program its ring, and read its views. The figures that a
-run of the flow produces were taken from run full9, the release run, which is
-described in the run record "Release run, run full9". Its sign-off verdict is
-SIGNOFF PASS, and the project's own checks pass too (see Known weaknesses).
-Each section keeps its run figures in one table headed "Figures of run full9",
-so that a later run can replace them as a whole. Figures outside those tables
-are requirements and do not change from run to run.
+run of the flow produces were taken from run full10, the run of release
+1.0.1, which is described in the run record "Hand-off views under the
+sign-off derates, run full10". It signs off the routed database of release
+1.0 (run full9) again with the new views, with the same figures. Its
+sign-off verdict is SIGNOFF PASS, and the project's own checks pass too (see
+Known weaknesses). Each section keeps its run figures in one table headed
+"Figures of run full10", so that a later run can replace them as a whole.
+Figures outside those tables are requirements and do not change from run to
+run.
 
 
 What you receive
@@ -35,11 +38,15 @@ file                            contents
 ==============================  ==========================================================
 hermon_ccp.gds                  the routed block merged with the kit's cells and the
                                 256x64 macros, streamed with the cut stack's layer map
-hermon_ccp.lef                  the abstract: outline, pins on their layers, obstructions
-                                on M1 to M7
-hermon_ccp_SS.lib,              timing models of the func mode at the slow, typical and
-hermon_ccp_TT.lib,              fast corners, library names hermon_ccp_SS, hermon_ccp_TT
-hermon_ccp_FF.lib               and hermon_ccp_FF, cell hermon_ccp
+hermon_ccp.lef                  the abstract: outline, pins on their layers, and M1 to M7
+                                obstructed over the whole outline but the pins
+hermon_ccp_SS.lib,              late timing models of the func mode at the slow, typical
+hermon_ccp_TT.lib,              and fast corners under the sign-off derates, library names
+hermon_ccp_FF.lib               hermon_ccp_SS, hermon_ccp_TT and hermon_ccp_FF, cell
+                                hermon_ccp
+hermon_ccp_SS_early.lib,        the early models of the same corners, with the same cell,
+hermon_ccp_TT_early.lib,        pins and arcs, library names hermon_ccp_SS_early,
+hermon_ccp_FF_early.lib         hermon_ccp_TT_early and hermon_ccp_FF_early
 hermon_ccp.v                    the routed gate-level netlist, scan chains stitched
 hermon_ccp_SS.spef,             the parasitics of the routed design, one file for each
 hermon_ccp_TT.spef,             corner
@@ -52,14 +59,46 @@ pins.csv, pins.rst              every pin shape, and the pin tables of this guid
 stack/make_platform.py,         the M7 stack set-up and the list of what it removed
 stack/CUT.txt
 compare.txt                     the models and the abstract held against the routed block
+top_FF.txt, top_SS.txt          the top-level session on the models and on the flat block
 ==============================  ==========================================================
 
 Each corner is built in an OpenROAD session of its own, which loads only that
 corner's Liberty. The session extracts the parasitics and writes them,
-reads the func mode's constraints, writes the timing model and then measures
-the block's own timing at its ports. The abstract is written in the SS session.
+reads the func mode's constraints, writes the timing model's table and then
+measures the block's own timing at its ports, once under the sign-off derates
+and once without them. The abstract is written in the SS session.
 A session that loads several corners would give the fast model the slow
 clock-to-output, which hides hold misses at the top.
+
+The installed write_timing_model leaves the derates out, and it writes one
+arc for each output, the latest change, which a timer also uses for hold.
+scripts/derate_model.py therefore writes the two hand-off libraries of each
+corner from the arcs of that model and the block's own figures under the
+sign-off derates (5% OCV on cells and nets, 10% on the macros), which the same
+session measures:
+
+====================  ========================================  ===============================
+arc                   late library                              early library
+====================  ========================================  ===============================
+setup at an input     largest setup requirement, by the input   the same
+                      transition (0 to 200 ps)
+hold at an input      largest hold requirement, one value       the same
+clock to output       latest arrival at the pin, by the load    earliest arrival at the pin, by
+                      (0 to 100 fF)                             the load (0 to 100 fF)
+output transition     slowest transition at the pin, by load    fastest transition at the pin,
+                                                                by load
+min_clock_tree_path   earliest register clock pin               the same
+max_clock_tree_path   latest register clock pin                 the same
+====================  ========================================  ===============================
+
+The setup and hold requirements count the late derate on the data path and
+the early derate on the capturing clock path, or the reverse for hold, as
+sign-off does. Hold takes the requirement of an ideal edge, the largest over
+the transitions measured, because a timer that reads the model sees a slower
+edge at the pin than the block sees behind the same driver. The output tables
+are indexed by the pin's capacitance plus your load and hold the arrival and
+transition measured at the pin with that load, so they include the port wire
+inside the block, which stands between the driving cell and your load.
 
 The models are written from the func mode's constraints without their
 set_driving_cell. The timing model generator counts an input's driving cell
@@ -82,59 +121,157 @@ in it and in the routed DEF. The kit has no layout for fakeregfile_64x64, so
 the two register files are empty cells in the GDS. Your merge must allow them
 empty or supply their layout.
 
+Reading the models at the top
+-----------------------------
+
+Read the late model of a corner with ``-max`` and its early model with
+``-min``, after the standard cells of the same corner. OpenSTA links the
+instance to the late model and takes each early arc from the cell of the same
+name in the early model, pairing the arcs by their order, so both files must
+come from the same build. Setup checks and the latest clock-to-output come from
+the late model, and hold checks and the earliest clock-to-output from the early
+model. Both models carry the same setup and hold requirements, so a tool that
+reads one library still gets them, but it would time hold with the latest
+clock-to-output.
+
+The models already hold the block's derates. Apply your own derates to your
+design, and set the cell derate of the block's instance back to 1.0, which
+takes precedence over the design-wide setting. The wires that you route to the
+block's pins keep your net derate. For an instance u_block at FF:
+
+.. code-block:: tcl
+
+   foreach library $ff_cell_libraries {
+     read_liberty $library
+   }
+   read_liberty -max hermon_ccp_FF.lib
+   read_liberty -min hermon_ccp_FF_early.lib
+   read_verilog top.v
+   link_design top
+
+   set_timing_derate -early 0.95 -cell_delay
+   set_timing_derate -late 1.05 -cell_delay
+   set_timing_derate -early 0.95 -net_delay
+   set_timing_derate -late 1.05 -net_delay
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
+   set_timing_derate -late 1.0 -cell_delay [get_cells u_block]
+
+Create clk_core and clk_ring on the clocks that reach the block's clock pins
+and propagate them. The arcs count the block's own clock tree from its clock
+pins. Hold scan_en at 0, as the block's func constraints do. rst_core_n and
+rst_ring_n have a setup check and no hold check, as in the block's
+constraints, which also hold each reset wire to one clk_core period from the
+driving edge whatever the clock latency. The models cannot carry that bound,
+so keep the reset's arrival at the pin well inside it.
+
+``make views`` ends with scripts/top_session.tcl at FF and SS, which does
+this for a small top. A register on the right clock drives each block input
+from its output and captures each block output, with the clocks at top ports
+and scan_en held at 0. The session is run twice in OpenSTA. The first run reads
+the models as above. The second reads the block's routed netlist and the
+corner's SPEF under the instance, with the sign-off derates and the exceptions
+of the func constraints placed inside the block. For each block port it writes
+the worst setup and hold slack of both runs, prints the worst hold path of the
+models in full, and reports how far the models' slack exceeds the flat slack.
+top_FF.txt and top_SS.txt in the views hold its output. The session fails
+when a port is timed in only one of the runs, when a port net of the flat run
+does not carry the capacitance that the block's SPEF gives it, or when the two
+models differ in their arcs.
+
 Checks of the views
 -------------------
 
 ``make views`` ends with scripts/compare_views.py, which writes compare.txt
 and fails the target on any of these:
 
-* a setup, hold or clock insertion figure of a model that differs by more
-  than 1 ps from the routed block's own figure at the same corner, measured
-  without the derates as the model is written
-* a clock-to-output figure of a model that is more than 1 ps faster or more
-  than 5% slower than the block's, at the constraints' 5 fF load and the
-  pin's own capacitance
-* an arc in a model that the block does not show, or a figure of the block
-  that a model lacks
+* a figure of a late or early model that is optimistic by more than 1 ps
+  against the routed block's own figure at the same corner under the sign-off
+  derates, for setup and hold at each input at every input transition
+  measured (0, 20, 50, 100 and 200 ps), the latest clock-to-output (late
+  model) or the earliest (early model) at the constraints' load and the pin's
+  own capacitance, and the clock insertion at the earliest and the latest
+  register clock pin. A smaller setup or hold requirement, an earlier latest
+  or a later earliest change, and a later earliest or an earlier latest
+  insertion count as optimistic. Pessimism is reported with its figure.
+* an output transition of a model that differs by more than 1 ps from the
+  block's at the constraints' load
+* a setup, hold or clock insertion figure of write_timing_model's table that
+  differs by more than 1 ps from the block's own figure without the derates,
+  or a clock-to-output figure of that table that is more than 1 ps faster or
+  more than 5% slower
+* an arc in any model that the block does not show, a figure of the block
+  that a model lacks, or a late and an early model whose arcs differ
 * a pin of the abstract whose layer or rectangles differ from the routed
-  database, or any layer in the abstract that the cut technology LEF does
-  not define or that the cut removed
+  database, or whose shape is not on the edge and layer of the database's pin,
+  any layer in the abstract that the cut technology LEF does not define or
+  that the cut removed, an obstruction that overlaps a pin on its layer, and
+  any part of the outline on M1 to M7 that is neither obstructed nor inside
+  a pin's clearing (the pin grown by the layer's minimum spacing)
+
+The late and early models are written from the same measurement that the
+comparison reads, so the comparison holds the files to that measurement, and
+write_timing_model's table to the block. The top-level session under Reading
+the models at the top times the models against the block's own netlist and
+parasitics in a top and is the independent view of them. Its differences are
+reported, not judged, and are given under What the models leave out.
 
 The comparison was seen to fail on run full1's views, on a model with one
 setup value raised by 200 ps, on the FF model offered as the SS model, on an
 abstract with an M8 obstruction and a pin moved from M4 to M5, and on a
-missing model. These tests were not repeated on run full9's views, which
-pass the comparison.
+missing model. On run full10's views it was seen to fail on the SS model of
+release 1.0 offered as both the late and the early SS model, and on the
+abstract of release 1.0, as the run record "Hand-off views under the sign-off
+derates, run full10" shows.
 
 The project's layer check (scripts/check_layers.py) reads only GDS and DEF
 files and fails on any other file, so the abstract's layers are held to the
 cut stack by the comparison instead.
 
-.. list-table:: Figures of run full9, views
+.. list-table:: Figures of run full10, views
    :header-rows: 1
 
    * - Figure
      - SS
      - TT
      - FF
-   * - model less block, setup and hold at the inputs, without derates
+   * - late and early models less block under the sign-off derates, most
+       optimistic item of any arc
      - 0.00 ps
      - 0.00 ps
      - 0.00 ps
-   * - model less block, clock insertion, without derates
+   * - most pessimistic item, hold at an input at a 200 ps transition
+       (sample_data[35])
+     - +45.0 ps
+     - +39.4 ps
+     - +30.6 ps
+   * - write_timing_model's table less block without derates, setup, hold
+       and insertion
      - 0.00 ps
      - 0.00 ps
      - 0.00 ps
-   * - model less block, clock-to-output, without derates
-     - +1.9 to +14.4 ps
-     - +1.3 to +9.4 ps
-     - +1.0 to +6.7 ps
-   * - time to build the corner's views, 4 threads
-     - 3.7 min
-     - 3.4 min
-     - 3.8 min
+   * - write_timing_model's table less block without derates,
+       clock-to-output (worst, scan_out[3])
+     - +14.4 ps
+     - +9.4 ps
+     - +6.7 ps
+   * - abstract, obstruction rectangles on M1, M2, M3, M6 / M4 / M5 / M7
+     - 1 each / 77 / 91 / 118
+     -
+     -
+   * - abstract, uncovered area of the outline outside the pin clearings
+     - 0 on every layer
+     -
+     -
+   * - time to build the corner's views, 4 threads, three corners side by side
+     - 9.3 min
+     - 8.9 min
+     - 9.0 min
+   * - time of the top-level session (model and flat runs)
+     - 1.3 min
+     -
+     - 1.5 min
    * - time of the whole ``make views-build``
-     - 11.1 min
+     - 12.3 min
      -
      -
 
@@ -170,7 +307,7 @@ extraction rules         metals above M7 and their couplings
 stack/CUT.txt lists each removal that the script made. The layer check reads
 the routed GDS and DEF and fails on any shape on V7 or above.
 
-.. list-table:: Figures of run full9, stack
+.. list-table:: Figures of run full10, stack
    :header-rows: 1
 
    * - Figure
@@ -200,11 +337,11 @@ registered inside the block. Timing was closed with a BUFx2_ASAP7_75t_R
 driving each input and a 5 fF load on each output.
 
 The pin tables below are generated by scripts/pin_table.tcl from the routed
-database of run full9, and ``make views`` writes them as pins.rst with every
+database of run full10, and ``make views`` writes them as pins.rst with every
 shape in pins.csv. Do not edit them by hand. The full list of pins by position
 is in Pin positions, at the end of this guide.
 
-Figures of run full9, pins (generated):
+Figures of run full10, pins (generated):
 
 The die is 320.76 x 80.19 um. Positions are pin centres in um from the south-west corner,
 measured from the south along the west edge and from the west along the north and south edges.
@@ -255,7 +392,7 @@ output. Their skew is sign-off's figure, the largest distance of a port
 register's arrival from the mean, which sign-off measures with a
 BUFx2_ASAP7_75t_R driving the clock port.
 
-.. list-table:: Figures of run full9, clocks (ps)
+.. list-table:: Figures of run full10, clocks (ps)
    :header-rows: 1
 
    * - Figure
@@ -312,7 +449,7 @@ mean arrival to the earliest change at the pin, which your capturing register
 can spend on its own hold time and skew. The figures are measured under the
 sign-off derates, before the hold uncertainty.
 
-.. list-table:: Figures of run full9, hold at the block edge (ps)
+.. list-table:: Figures of run full10, hold at the block edge (ps)
    :header-rows: 1
 
    * - Figure
@@ -438,7 +575,7 @@ bit that it passes on. Your pattern tool must take the polarity of each cell
 from its place in the chain. hermon_ccp_scan_chains.txt lists every chain with
 its clock and length, and its flip-flops in order from scan_in to scan_out.
 
-.. list-table:: Figures of run full9, scan chains
+.. list-table:: Figures of run full10, scan chains
    :header-rows: 1
 
    * - Chains
@@ -491,7 +628,7 @@ power of the sustained workload at the typical corner, with 3 mW for each
 requirements). The drop of your grid up to the strap ends adds to the block's
 drop, so your grid's share of the chip's budget is what the 3% leaves.
 
-.. list-table:: Figures of run full9, power
+.. list-table:: Figures of run full10, power
    :header-rows: 1
 
    * - Figure
@@ -517,22 +654,17 @@ drop, so your grid's share of the chip's budget is what the 3% leaves.
 What the models leave out
 =========================
 
-The timing models are what the routed block shows at their corner, with the
-limits given under Checks of the views. These parts of the block's timing are
-not in them.
+The timing models are what the routed block shows at its pins at their
+corner under the sign-off derates, with the limits given under Checks of the
+views. These parts of the block's timing are not in them.
 
-* The derates. The models are written without the 5% OCV on cells and nets
-  and the 10% on the macros, which sign-off applies. Derate the model's
-  instance in your timing, or allow the margins in the table below.
-* The early clock-to-output. Each output has one table, the latest arrival,
-  which a timer also uses for hold. The earliest change at an output comes
-  much sooner where the output is a register ANDed with the internal reset
-  (sample_ready, desc_ready, pred_valid). For hold at your registers that
-  capture the block's outputs, use the earliest changes under Timing at the
-  block edge, or time the block flat from its netlist and parasitics.
-* The input slew. Setup and hold are single values, measured with an ideal
-  edge at the port. Your driver's transition adds a little delay inside the
-  block that the model does not show.
+* The port wires. A Liberty cell has one capacitance for each pin, so your
+  driver sees the block's port wire as a lumped load, and your capturing
+  register sees the output at the pin as the block times it with the
+  constraints' 5 fF. In the top-level session the flat block gives some
+  ports less slack than the models do, most at the outputs on long wires
+  and in hold (see the table below). Allow that margin in hold at the block's
+  ports, or time those ports flat from the netlist and parasitics.
 * The shift mode. The models are of the func mode, with scan_en held at 0, so
   scan_en has no arc. Time the shift mode flat, with hermon_ccp_shift.sdc.
 * Power and noise. The models carry no power tables and no noise data. The
@@ -540,56 +672,60 @@ not in them.
 * The macros' corners. Both macros have only a typical timing view, which
   every corner reads, so figures that rest on them are estimates.
 
-A timer that reads a model adds the output pin's capacitance, which stands
-for the block's own wire, to your load. Read so, the models' clock-to-output
-is slightly slower than the routed block's (see Figures of run full9, views).
+The abstract obstructs M1 to M7 over the whole outline. On M4, M5 and M7 it
+leaves a clearing around each pin, the pin grown by the layer's minimum
+spacing (24 nm on M4 and M5, 32 nm on M7) and cut at the outline, so your
+router reaches each pin from outside the block. The clearings use the plain
+minimum spacing only, not the wide-metal or end-of-line rules, and the supply
+straps are meant to be continued north and south on M7, not reached from the
+side. The via layers are not obstructed.
 
-The abstract obstructs M1 to M7 over x = 0 to 318.6 um, the extent of the
-block's shapes. The east 2.16 um of the outline holds no shape of the block
-and is left open. Keep your own routing out of it unless your rules allow a
-wire beside the block's cells there.
-
-.. list-table:: Figures of run full9, model less block under the sign-off derates (ps, worst item)
+.. list-table:: Figures of run full10, models against the block and in a top (ps, worst item)
    :header-rows: 1
 
    * - Figure
      - SS
      - TT
      - FF
-   * - setup at the inputs (pred_ready)
-     - -41.8
-     - -30.1
-     - -23.6
-   * - hold at the inputs
-     - -29.3 (sample_data[36])
-     - -21.4 (scan_in[13])
-     - -17.9 (scan_in[13])
-   * - latest clock-to-output (scan_out[12])
-     - -34.5
-     - -26.9
-     - -22.5
-   * - earliest clock-to-output against the model's table
-     - +267.5 (pred_valid)
-     - +208.0 (sample_ready)
-     - +177.3 (sample_ready)
-   * - clock insertion, earliest register
-     - +17.0
-     - +12.5
-     - +10.2
-   * - clock insertion, latest register
-     - -23.7
-     - -17.7
-     - -14.5
+   * - models less block under the sign-off derates, most optimistic item of
+       any arc (compare.txt)
+     - 0.00
+     - 0.00
+     - 0.00
+   * - model slack less flat slack, input hold (top session)
+     - -4.65 (desc_data[5])
+     -
+     - +4.89 (desc_data[5])
+   * - model slack less flat slack, input setup (top session)
+     - +0.30 (sample_data[45])
+     -
+     - +0.06 (desc_valid)
+   * - model slack less flat slack, output hold (top session)
+     - +7.25 (scan_out[14])
+     -
+     - +9.58 (scan_out[6])
+   * - model slack less flat slack, output setup (top session)
+     - -0.50 (scan_out[3])
+     -
+     - -0.15 (scan_out[0])
 
-A negative figure is optimism of the model against sign-off's view of the
-block, and a positive one pessimism. compare.txt gives the same figures for
-every corner of each run.
+A positive figure of the top session is the worst optimism of the models
+against the flat block, and a negative one means that no port is optimistic.
+In hold, 14 of the 40 outputs at FF (15 at SS) and 3 of the 92 inputs at FF
+are optimistic by more than 1 ps. The session was not run at TT.
+
+The models of release 1.0 (run full9) were written without the derates and
+with one clock-to-output arc for each output. Against sign-off's view of the
+block they were optimistic by up to 41.8 ps in setup at SS (pred_ready), 29.3
+ps in hold (sample_data[36]), 34.5 ps in the latest clock-to-output
+(scan_out[12]) and 267.5 ps in the earliest (pred_valid), and their abstract
+left the east 2.16 um of the outline open. Replace such views with these.
 
 
 Known weaknesses
 ================
 
-Run full9 signs off. The verdict line of sign-off in its log is::
+Run full10 signs off. The verdict line of sign-off in its log is::
 
    SIGNOFF PASS hermon_ccp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
@@ -597,11 +733,11 @@ Every check of sign-off that applies passes, among them routing, DRC, LVS,
 the static IR drop, the data-pin slew and the comparison of the netlist with
 the RTL, and setup and hold are met in both modes at every corner. The
 project's own checks pass too. The table gives their lines from the log of
-run full9, and for the clock-path slew the worst pin of each corner from
+run full10, and for the clock-path slew the worst pin of each corner from
 build/clock_slew.txt.
 The shift mode reads the same clock-path slew as the func mode.
 
-.. list-table:: Figures of run full9, project's checks
+.. list-table:: Figures of run full10, project's checks
    :header-rows: 1
    :widths: 30 70
 
@@ -633,7 +769,9 @@ The shift mode reads the same clock-path slew as the func mode.
    * - all of the project's checks
      - ``own-checks: PASS``
 
-These weaknesses were found in the runs up to run full9.
+These weaknesses were found in the runs up to run full10. Run full10
+reuses run full9's routed database, so the figures of the layout below are
+run full9's, and run full10 gives the same.
 
 * Setup at SS has 10.0 ps of margin in run full9, on the path from
   u_solver.result_q[9] to u_solver.coef_cb[15].
@@ -657,6 +795,15 @@ These weaknesses were found in the runs up to run full9.
   limit of 58.8 ps without a derived margin. In run full9 it
   swapped clkbuf_leaf_40_clk_core_regs, and sign-off puts
   u_core_rst_sync.sync_q[1] 55.9 ps after the mean, 2.9 ps inside the limit.
+* In the top-level session of run full10 the models give more hold slack
+  than the flat block at 14 outputs at FF (up to 9.6 ps, scan_out[6]) and at
+  three inputs at FF (up to 4.9 ps, desc_data[5]), as What the models leave
+  out describes. The session reports this and does not judge it.
+* The block's own timing gives the same arrival at an output pin for any
+  load from 0 to 20 fF (scan_out[6] at SS), while the flat run of the
+  top-level session, with the capturing register on the pin, gives an
+  earlier one. The models follow the block's own timing, which sign-off
+  shares.
 
 These weaknesses do not depend on the run.
 
@@ -667,7 +814,7 @@ These weaknesses do not depend on the run.
   control, the flags and every handshake are.
 * The flow's own extraction reads the cut platform's extraction rules, which
   give more capacitance than the kit's rules that sign-off and the views use
-  (see Figures of run full9, stack). The flow's timing is therefore slightly
+  (see Figures of run full10, stack). The flow's timing is therefore slightly
   pessimistic against sign-off.
 
 
@@ -675,7 +822,7 @@ Pin positions
 =============
 
 The tables below are generated by scripts/pin_table.tcl from the routed
-database of run full9 (``make views`` writes them as pins.rst). Replace them
+database of run full10 (``make views`` writes them as pins.rst). Replace them
 as a whole with those of a later run.
 
 North edge, 66 pins:

@@ -18,3 +18,4 @@ full7,9c318c8,"ECO with the clock split over 58 ps on run full4's layout, swap, 
 full8,b7aff34,"as full7 with the placement estimate in the ECO, side by side with full7",14,56571,320.76 x 80.19,53.5,7.4,0.0,3.2,0,0,8055,SIGNOFF FAIL 28 passed (electrical: data-pin slew 337.5 ps at SS on the far pins of net5051); own clock-path slew check PASS 55.1 ps at SS; hold at FF +3.2 ps against +0.6 in full7
 full9,e40edb0,"make signoff THREADS=8 on a clean clone (run full4's route; ECO with clock split over 58 ps, placement estimate, slew repair to 224 ps), release run",14,56602,320.76 x 80.19,53.5,10.0,0.0,3.2,0,0,8063,SIGNOFF PASS 29 passed; make signoff PASS; clock network 54.6 ps at SS; data-pin slew 231.5 ps at SS; port skew 55.9 ps; IR 2.02%
 full9-t4,e40edb0,"as full9 with THREADS=4, side by side",14,56602,320.76 x 80.19,53.5,10.0,0.0,3.2,0,0,8063,SIGNOFF PASS 29 passed; make signoff PASS; every sign-off figure and own-check figure equal to full9's
+full10,311cbbf,"make signoff THREADS=8 on a clean clone with run full9's build (every stage reused to the final one; views with late and early models under the derates, abstract over the outline, top-level session), release 1.0.1",14,56602,320.76 x 80.19,53.5,10.0,0.0,3.2,0,0,8063,SIGNOFF PASS 29 passed; make signoff PASS; compare_views PASS (models optimistic by 0.00 ps at most); top session: model less flat hold up to +9.6 ps (FF; reported)

@@ -7,12 +7,21 @@ fixed-point LDL solver, and applies it to the collocated luma. It is one flat
 block on ASAP7 with the metal stack cut at M7, at 850 MHz, with 56,602
 placed cells after routing (run full9) and eight SRAM macros.
 
+**Release 1.0.1** is release 1.0's layout with new hand-off views, built and
+signed off in run full10: `make signoff` on a clean clone of commit 311cbbf,
+on the routed database of release 1.0, rebuilds the views inside it, and
+gives SIGNOFF PASS with every figure as run full9 recorded it (runs/full10.rst).
+Each corner now has a late and an early timing model under the sign-off
+derates, with setup by input transition, and the abstract obstructs the
+whole outline but the pins. Later commits change only records and documents.
+
 **Release 1.0** is the design of commit e40edb0 as routed and signed off in
 run full9: `make signoff` passes on a clean clone of that commit (SIGNOFF
 PASS with 29 checks, and every own check), and `signoff run
 signoff/hermon_ccp.toml --release` on the same database gives SIGNOFF PASS
-with 30 checks (runs/full9.rst). Later commits change only records and
-documents.
+with 30 checks (runs/full9.rst). Its views left the sign-off derates out of
+the timing models, had no early clock-to-output and left the east 2.16 um of
+the outline unobstructed in the abstract; use release 1.0.1's.
 
 ![Routed layout, run full9](doc/layout.png)
 
@@ -23,14 +32,18 @@ beside the macros.
 
 ## Targets and results
 
-All figures come from run full9 unless a row names another run. Run full9 is
-`make signoff THREADS=8` on a clean clone of commit e40edb0, on the placement,
-clock tree and routing of run full4 (flow from an empty build on commit
-8b2728a, whose RTL and earlier stage inputs equal e40edb0's), with the ECO's
-clock split, wire estimate and slew margin, the swap stage, the final stage,
-the views, sign-off and the own checks run anew (runs/full4.rst,
-runs/full9.rst). Sign-off's verdict is SIGNOFF PASS with 29 checks passing,
-and every own check passes, so `make signoff` passes as a whole.
+All figures come from run full9 unless a row names another run, and run
+full10 (release 1.0.1) gave every sign-off and own-check figure again,
+unchanged. Run full9 is `make signoff THREADS=8` on a clean clone of commit
+e40edb0, on the placement, clock tree and routing of run full4 (flow from an
+empty build on commit 8b2728a, whose RTL and earlier stage inputs equal
+e40edb0's), with the ECO's clock split, wire estimate and slew margin, the
+swap stage, the final stage, the views, sign-off and the own checks run anew
+(runs/full4.rst, runs/full9.rst). Run full10 is `make signoff THREADS=8` on
+a clean clone of commit 311cbbf with run full9's build, which reused every
+stage to the final one and ran the views, sign-off and the own checks anew
+(runs/full10.rst). Sign-off's verdict is SIGNOFF PASS with 29 checks
+passing, and every own check passes, so `make signoff` passes as a whole.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -58,7 +71,8 @@ and every own check passes, so `make signoff` passes as a whole.
 | SLVT share | at most 28% of cells | 8.1% of 56,417 cells | full9, own checks |
 | scan chains | at most 500 flip-flops, one clock each | 16 chains, at most 450; shift simulation PASS on the routed netlist | full9, own checks |
 | four-state reset | no unknown control output | PASS on the routed netlist | full9, own checks |
-| hand-off views | every model within 1 ps of the block in setup, hold and insertion | PASS at SS, TT and FF | full9 (`make views`) |
+| hand-off views | late and early models optimistic by at most 1 ps against the block under the sign-off derates (setup and hold at every input transition, clock-to-output, output transition, insertion); abstract obstructed over the whole outline but the pin clearings | PASS at SS, TT and FF; most optimistic item 0.00 ps | full10 (`make views`) |
+| models in a top (reported) | the models' slack less the flat block's, top-level session at FF and SS | worst +9.6 ps (output hold, scan_out[6], FF), +4.9 ps (input hold, desc_data[5], FF), setup at most +0.3 ps | full10 |
 | CI | at most 180 minutes, aim 20 | 21.9 minutes on a clean clone (1,313 s) | commit 4225c8e |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); with `--release` SIGNOFF PASS (30 checks) | full9 |
 
@@ -72,11 +86,16 @@ equivalent, the M7 stack cut, the constraints by mode, scan, the timing ECO
 and clock-buffer swap stages, setup and hold at every corner and in both
 modes, port skew, the clock-path slew at every pin of the tree, routing, DRC,
 LVS, the netlist's structure, the register comparison with the RTL, data-pin
-slew, the static drop, the hand-off views and their comparison with the
-block, and sign-off: run full9 gives SIGNOFF PASS, every own check passes,
-and signoff/pending is empty. Release 1.0 is declared on that run (commit e40edb0).
+slew, the static drop, the hand-off views (late and early models under the
+sign-off derates, abstract over the whole outline) and their comparison with
+the block, and sign-off: run full9 gives SIGNOFF PASS, every own check
+passes, and signoff/pending is empty. Release 1.0 is declared on that run
+(commit e40edb0), and release 1.0.1, the same layout with the new views, on
+run full10 (commit 311cbbf), which gives the same verdict and figures.
 
-Open: nothing that sign-off or the own checks judge; the known weaknesses
+Open: nothing that sign-off or the own checks judge; the models' difference
+from the flat block in a top is reported by the views' top-level session and
+not judged; the known weaknesses
 below stand. The design is one flat level, so flat timing across a hierarchy
 does not apply.
 
@@ -90,8 +109,8 @@ check's report).
 
 ## Using the repository
 
-You need OpenROAD-flow-scripts (in `$FLOW_HOME`), OpenROAD, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest,
+You need OpenROAD-flow-scripts (in `$FLOW_HOME`), OpenROAD, OpenSTA (`sta`,
+for the views' top-level session), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest,
 and the `signoff` command, which is the project's sign-off. The ASAP7 platform
 is read from the installed flow; `make platform` builds a copy of it with the
 stack cut at M7 under build/.
@@ -104,7 +123,7 @@ stack cut at M7 under build/.
 | `make mutant-proofs` | proves the mutants that survive the bench equivalent at the ports |
 | `make place` | synthesis, floorplan and placement under build/flow |
 | `make final` | clock tree, routing, the timing ECO and GDS |
-| `make views` | hand-off views under build/views, one tool session a corner: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs, the pin table, and their comparison with the routed block |
+| `make views` | hand-off views under build/views, one tool session a corner, side by side: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs, the pin table, their comparison with the routed block, and the top-level session at FF and SS |
 | `make own-checks` | the project's checks on the routed design |
 | `make signoff` | everything above, the feed-point check, the views, the full `signoff run` with `--record`, the clock-path slew check at every corner and mode, and the own checks |
 
@@ -177,12 +196,25 @@ here; the lane count was chosen against the requirements' 50,000.
   kit's (run full4's layout: 52.9 against 50.9 pF). Sign-off, the views and,
   from commit f5429ca on, the ECO read the kit's rules; the flow's own final
   report reads the cut copy.
-* The Liberty models carry late tables only. A timer that reads them for hold
-  takes the late clock-to-output, which is up to 271 ps later than the early
-  one on the handshake outputs at SS (run full4). The integration notes give
-  the early figures.
-* The LEF abstract leaves the east 2.16 um strip of the outline without an
-  obstruction, since it covers only the extent of the block's shapes.
+* The timing models lump each port wire into the pin's capacitance. In the
+  views' top-level session (run full10) the models give up to 9.6 ps more
+  hold slack than the flat block at a register that captures an output on a
+  long wire (scan_out[6] at FF), and 4.9 ps more at an input (desc_data[5]
+  at FF). The session reports these differences and does not judge them; the
+  integration notes tell the integrator to allow them or time those ports
+  flat.
+* The block's own timing, which sign-off and the views share, gives the same
+  arrival at an output pin for any load from 0 to 20 fF (scan_out[6] at SS,
+  seen in a session on release 1.0's database), while the top-level session's
+  flat run, with the capturing register on the pin, gives an earlier one.
+  The models follow the block's own timing.
+* The flat run of the top-level session works round two behaviours of
+  OpenSTA's read of a block's SPEF under an instance: the port nets lose
+  their wire and the coupling capacitors on the port node. It writes the top's
+  nets as near-zero resistors and grounds those capacitors in a copy, and it
+  checks that every port net then carries the block's total capacitance.
+* The abstract's pin clearings use the layer's plain minimum spacing, not the
+  wide-metal or end-of-line spacing, and the via layers are not obstructed.
 * Three mutants survive the bench: each is equivalent at the ports, proved by
   `make mutant-proofs` (two unbounded, one over a block from any start with no
   luma read in flight, with an argument from block to block that is not
