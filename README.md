@@ -73,7 +73,7 @@ passing, and every own check passes, so `make signoff` passes as a whole.
 | four-state reset | no unknown control output | PASS on the routed netlist | full9, own checks |
 | hand-off views | late and early models optimistic by at most 1 ps against the block under the sign-off derates (setup and hold at every input transition, clock-to-output, output transition, insertion); abstract obstructed over the whole outline but the pin clearings | PASS at SS, TT and FF; most optimistic item 0.00 ps | full10 (`make views`) |
 | models in a top (reported) | the models' slack less the flat block's, top-level session at FF and SS | worst +9.6 ps (output hold, scan_out[6], FF), +4.9 ps (input hold, desc_data[5], FF), setup at most +0.3 ps | full10 |
-| CI | at most 180 minutes, aim 20 | 21.9 minutes on a clean clone (1,313 s) | commit 4225c8e |
+| CI | at most 180 minutes, aim 20 | 20.6 minutes on a clean clone (1,237 s) | commit 21050c6 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); with `--release` SIGNOFF PASS (30 checks) | full9 |
 
 ## Status
