@@ -222,6 +222,15 @@ The project's checks:
 The layout picture and the IR map are run full9's (runs/full9.rst), since
 the layout did not change.
 
+After ``make signoff``, ``signoff run signoff/hermon_ccp.toml --release -j 6
+--out build/signoff/release`` ran in the same clone on the same database and
+compared the figures with runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hermon_ccp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 What it decided
 ---------------
 

@@ -10,7 +10,9 @@ placed cells after routing (run full9) and eight SRAM macros.
 **Release 1.0.1** is release 1.0's layout with new hand-off views, built and
 signed off in run full10: `make signoff` on a clean clone of commit 311cbbf,
 on the routed database of release 1.0, rebuilds the views inside it, and
-gives SIGNOFF PASS with every figure as run full9 recorded it (runs/full10.rst).
+gives SIGNOFF PASS with every figure as run full9 recorded it, and `signoff
+run --release` on the same database gives SIGNOFF PASS with 30 checks
+(runs/full10.rst).
 Each corner now has a late and an early timing model under the sign-off
 derates, with setup by input transition, and the abstract obstructs the
 whole outline but the pins. Later commits change only records and documents.
