@@ -6,7 +6,8 @@ The plan of Hermon-CCP was reviewed before design work began, by reviewers who
 had only the requirements and the plan. Each finding was worked through a
 concrete case, and the plan was changed before the RTL was written. Rows R1 to
 R12 come from that review. Rows S1 to S3 come from a second review of the
-reset and crossing changes. Bench runs are named by their plusarg.
+reset and crossing changes. Row C1 records the function change of release
+1.1. Bench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,22 @@ reset and crossing changes. Bench runs are named by their plusarg.
      - The write-out starts only when a coefficient set is free, and that set
        is reserved for the block.
      - +test=small with a long pred_ready stall.
+   * - C1
+     - A 16x16 block with both neighbours (block 2 of the edges vectors)
+       solves to a centre tap of 43.40 for Cb and -43.24 for Cr, beyond the
+       clamp at 32.00 and -32.00 (32,767 and -32,768 in Q10). Release 1.0.1
+       predicted from the clamped set, which put all 256 positions on a rail,
+       Cb at 0 and Cr at 1023, where the unclamped solution predicts 364 to 730
+       and 294 to 657. Under lambda 0 the same block's taps are 124.12 and
+       -124.12.
+     - serious
+     - From release 1.1 a block whose clamp acted takes the default set for
+       both components and predicts 512. It still counts in coef_saturations
+       and not in solver_fallbacks, and its flags carry both saturated and
+       default set used. Release 1.0.1 is built with HERMON_CCP_RELEASE_1_0_1
+       defined.
+     - +test=edges, which expects 512 at every position of the block, one
+       coef_saturations and no solver_fallbacks. The solver unit bench checks
+       the set handed over in both releases. Every mutant of the select term
+       (tests/mutants/run_select_mutant.sh) and the fault
+       tests/faults/saturated_select.patch must fail the bench.

@@ -264,10 +264,16 @@ bits     field               meaning
 25:18    stream_errors       blocks with a beat header that did not match, saturating at 255
 33:26    solver_fallbacks    blocks with neighbours whose solve failed on a pivot of 0 or less,
                              saturating at 255
-41:34    coef_saturations    blocks not on the default set whose coefficients were clamped,
-                             saturating at 255
+41:34    coef_saturations    blocks with neighbours and no failed pivot whose coefficients were
+                             clamped, saturating at 255. From release 1.1 such a block predicts
+                             from the default set.
 47:42    desc_errors         descriptors with a width or height code of 3, saturating at 63
 =======  ==================  ==================================================================
+
+A block counted in coef_saturations predicts 512 for both components at every
+position from release 1.1 on, since it takes the default set (Hermon-CCP
+specification, Coefficients). Release 1.0.1 predicts it from the clamped
+coefficients, which can put every prediction of the block at 0 or 1023.
 
 The status word reflects the counters at a clk_core edge at most 16 clk_ring
 cycles before the update that loads it, once both domains have been out of

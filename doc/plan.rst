@@ -191,11 +191,16 @@ bias tap to 20 bits.
 
 The default set has c[0] to c[5] equal to 0 and c[6] equal to 1024, which
 predicts 512. Both components use it when the block has no available
-neighbours (above_avail and left_avail both 0) or when fail is 1. A block on
-the default set does not count as saturated. A failed pivot on a block with
-neighbours counts as a solver fallback, and a saturated block that is not on
-the default set counts as a coefficient saturation. The status counters are
-listed in Hermon-CCP interface, Status.
+neighbours (above_avail and left_avail both 0), when fail is 1, or when the
+block is saturated. A failed pivot on a block with neighbours counts as a
+solver fallback. A saturated block with neighbours and without a failed pivot
+counts as a coefficient saturation, and not as a fallback. A block without
+neighbours or with a failed pivot is not counted as saturated, whatever its
+clamps did. The status counters are listed in Hermon-CCP interface, Status.
+
+A saturated block takes the default set from release 1.1 on, because a
+clamped set is no fit of the template. Releases 1.0 and 1.0.1 predict such a
+block from the clamped set (see Changes by release).
 
 Filter
 ------
@@ -603,6 +608,13 @@ die of 320.76 x 80.19 um, a core of 316.44 x 75.87 um and a starting
 utilization of 52.2% (run full1). Later RTL changes need a reason from a
 report, a review or a failing test, written in the commit.
 
+Release 1.1 adds one term, clamp_seen_q, to the hand-over select of
+ccp_solver, which then loads the default set also when a clamp acted. It is
+built as a functional ECO on the routed layout of release 1.0.1. The RTL
+keeps release 1.0.1's select behind the define HERMON_CCP_RELEASE_1_0_1, with
+which synthesis gives release 1.0.1's netlist cell for cell; without the
+define the RTL is release 1.1.
+
 
 Floorplan
 =========
@@ -791,3 +803,61 @@ starts and ends at its west side. The 15 clk_core chains then cross between
 branches at 4 links in all, the only scan-input paths whose hold depends on
 the skew between branches. A chain never ends on a crossing receiver, such as
 a synchronizer's first stage.
+
+
+Changes by release
+==================
+
+Release 1.0 is the first release. Release 1.0.1 keeps its layout and its
+function and changes only the hand-off views (the timing models and the
+abstract).
+
+Release 1.1 changes the function for a saturated block, which now predicts
+from the default set for both components, as a block with a failed pivot
+does. It still counts as a coefficient saturation and not as a solver
+fallback. The ports, the ring register map, the latencies, the handshakes and
+every status counter keep their meaning, and a block whose clamps do not act
+predicts as before.
+
+A clamped set is no fit of the template. The other taps and the bias were
+solved against the clamped tap's full value, and once that tap is cut to its
+limit nothing balances the part that was cut off. The prediction is then off
+by that part times the luma and can run to a clip limit. The saturating block
+of the edges test case is built that way. Its chroma follows the centre tap
+alone, with a slope of 127.75 chroma code values per code value of downsampled
+luma, which takes the values 60, 64 and 68. The centre tap solves to 124.12
+(127097 in Q10) at lambda 0 and to 43.40 (44437) at the reset lambda, against
+a clamp at 32767, just under 32. With the clamped set, the unclipped Cb
+prediction of that block lies between -320 and -45 at the reset lambda and
+near -5,400 at lambda 0, so every Cb prediction is 0 and every Cr prediction
+1023. The default set predicts 512.
+
+The table lists every block of the test cases whose prediction differs
+between the releases. For each release it gives the mean absolute error of
+the prediction against the block's own chroma over the block's W x H
+positions, in 10-bit code values. The block's own chroma is what the vector
+generator synthesizes for the block region, and the stream does not carry
+it.
+
+===========  =====  =====  ==========  ========  ========  ========  ======  ======
+case         block  size   neighbours  lambda    Cb 1.0.1  Cr 1.0.1  Cb 1.1  Cr 1.1
+===========  =====  =====  ==========  ========  ========  ========  ======  ======
+edges        2      16x16  both        0x001000  512.00    512.00    347.32  347.64
+edges_l0     2      16x16  both        0x000000  512.00    512.00    347.32  347.64
+all changed  2                                   512.00    512.00    347.32  347.64
+===========  =====  =====  ==========  ========  ========  ========  ======  ======
+
+Only one block content saturates in the test cases. It is block 2 of the
+edges case, and the edges_l0 case repeats it at lambda 0. No other block is
+counted as saturated, and the other 104 of the 106 blocks predict the same in
+both releases. The default set is closer on this block, whose chroma takes
+only three values (near 0, 512 and 1023), but the table rests on that one
+constructed block and says nothing about ordinary content. You can repeat it
+with ``python3 model/measure_saturation.py``, which made it on the test
+vectors of commit 80f8e22. Their descriptors, beats and lambdas are those of
+release 1.1.
+
+The test vectors of release 1.1 are in tests/cases. The predictions,
+coefficients and flags of release 1.0.1 are in tests/cases/release_1_0_1, and
+the testbenches read them when they are built with HERMON_CCP_RELEASE_1_0_1
+defined.

@@ -24,6 +24,10 @@ COEF_LIMIT = 1 << 15
 BIAS_COEF_LIMIT = 1 << 19
 DEFAULT_COEFFICIENTS = (0, 0, 0, 0, 0, 0, 1024)
 
+# Saturated block on the default set, by release
+RELEASES = {"1.0.1": False, "1.1": True}
+CURRENT_RELEASE = "1.1"
+
 
 # Integer arithmetic
 
@@ -331,8 +335,9 @@ def recip_mul(value, reciprocal, multiply=None):
 
 # Solver
 
-def solve(sums, lam, use_default=0):
+def solve(sums, lam, use_default=0, release=CURRENT_RELEASE):
     assert 0 <= lam < (1 << 24)
+    saturated_default = RELEASES[release]
     multiply = Multiplier()
     matrix, cb_vector, cr_vector = unpack_sums(sums)
     regularized = [[matrix[i][j] + (lam if i == j else 0) for j in range(7)] for i in range(7)]
@@ -387,7 +392,9 @@ def solve(sums, lam, use_default=0):
                 saturated = 1
         vectors.append({"z": forward, "w": scaled, "x": solution, "c": coefficients})
 
-    default_used = int(bool(use_default) or fail)
+    # Choose the coefficient set
+    counted_saturation = int(bool(saturated) and not use_default and not fail)
+    default_used = int(bool(use_default or fail or (saturated_default and counted_saturation)))
     if default_used:
         cb_coef = list(DEFAULT_COEFFICIENTS)
         cr_coef = list(DEFAULT_COEFFICIENTS)
@@ -397,13 +404,13 @@ def solve(sums, lam, use_default=0):
     flags = 0
     if fail and not use_default:
         flags |= FLAG_FALLBACK
-    if saturated and not default_used:
+    if counted_saturation:
         flags |= FLAG_SATURATED
     if default_used:
         flags |= FLAG_DEFAULT
     return {
         "Ah": regularized, "E": upper, "L": lower, "D": pivots, "R": reciprocals,
-        "fail": fail, "saturated": saturated, "cb": vectors[0], "cr": vectors[1],
+        "fail": fail, "saturated": saturated, "release": release, "cb": vectors[0], "cr": vectors[1],
         "coef_cb": cb_coef, "coef_cr": cr_coef, "flags": flags,
         "multiplications": multiply.count,
     }
@@ -520,7 +527,7 @@ def ring_copies(edges, updates, requests=(), announce=False):
 
 # Whole block
 
-def run_block(descriptor, beats, lam):
+def run_block(descriptor, beats, lam, release=CURRENT_RELEASE):
     fields = decode_descriptor(descriptor)
     width = fields["width"]
     height = fields["height"]
@@ -529,7 +536,7 @@ def run_block(descriptor, beats, lam):
     sums = accumulate(ld, stream["cb"], stream["cr"], width, height,
                       fields["above"], fields["left"])
     use_default = int(not fields["above"] and not fields["left"])
-    solver = solve(sums, lam, use_default)
+    solver = solve(sums, lam, use_default, release)
     predictions = filter_block(ld, solver["coef_cb"], solver["coef_cr"], width, height)
     flags = solver["flags"] | (FLAG_STREAM_ERROR if stream["stream_error"] else 0)
     return {

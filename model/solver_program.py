@@ -694,7 +694,9 @@ class Machine:
 
             # Hand-over
             if word["finish"]:
-                default = int(bool(self.use_default) or fail)
+                counted_saturation = int(bool(saturated) and not self.use_default and not fail)
+                default = int(bool(self.use_default) or bool(fail)
+                              or (model.RELEASES[model.CURRENT_RELEASE] and bool(counted_saturation)))
                 sets = coefficients
                 if default:
                     sets = [list(model.DEFAULT_COEFFICIENTS), list(model.DEFAULT_COEFFICIENTS)]
@@ -703,7 +705,7 @@ class Machine:
                 flags = 0
                 if fail and not self.use_default:
                     flags |= model.FLAG_FALLBACK
-                if saturated and not default:
+                if counted_saturation:
                     flags |= model.FLAG_SATURATED
                 if default:
                     flags |= model.FLAG_DEFAULT

@@ -13,6 +13,7 @@ import ccp_model as model
 import gen_cases
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+RELEASE_DIRECTORY = os.path.join(CASE_DIRECTORY, "release_1_0_1")
 SHAPES = [(width, height) for width in model.SIZES for height in model.SIZES]
 
 # Measured worst case 4.51 ulp below the exact value, at most 0.96 ulp above
@@ -295,21 +296,70 @@ def test_flat_block_regularized():
     assert set(result["predictions"]) == {(700, 200)}
 
 
-def test_saturation():
+def saturated_result(release=None):
     block = gen_cases.saturating_block(gen_cases.Source(10), 16, 16)
-    result = model.run_block(gen_cases.descriptor(block), gen_cases.block_beats(block),
-                             model.RESET_LAMBDA)
-    assert result["flags"] == model.FLAG_SATURATED
+    arguments = (gen_cases.descriptor(block), gen_cases.block_beats(block), model.RESET_LAMBDA)
+    if release is None:
+        return model.run_block(*arguments)
+    return model.run_block(*arguments, release=release)
+
+
+def test_saturation_clamps():
+    result = saturated_result("1.0.1")
     limits = {model.COEF_LIMIT - 1, -model.COEF_LIMIT}
-    assert result["coef_cb"][0] in limits and result["coef_cr"][0] in limits
+    assert result["solver"]["saturated"] == 1 and result["solver"]["fail"] == 0
+    assert result["solver"]["cb"]["c"][0] in limits and result["solver"]["cr"]["c"][0] in limits
 
 
-def test_saturation_not_counted_on_fallback():
+def test_saturation_release_1_1_default_set():
+    default = list(model.DEFAULT_COEFFICIENTS)
+    for result in (saturated_result(), saturated_result("1.1")):
+        assert result["flags"] == model.FLAG_SATURATED | model.FLAG_DEFAULT
+        assert result["coef_cb"] == default and result["coef_cr"] == default
+        assert set(result["predictions"]) == {(512, 512)}
+
+
+def test_saturation_release_1_0_1_clamped_set():
+    result = saturated_result("1.0.1")
+    assert result["flags"] == model.FLAG_SATURATED
+    assert result["coef_cb"] == result["solver"]["cb"]["c"]
+    assert result["coef_cr"] == result["solver"]["cr"]["c"]
+    assert result["coef_cb"] != list(model.DEFAULT_COEFFICIENTS)
+
+
+def test_releases_agree_without_saturation():
+    source = gen_cases.Source(14)
+    for above, left in ((1, 1), (1, 0), (0, 1), (0, 0)):
+        block = gen_cases.video_block(source, 8, 8, above, left)
+        arguments = (gen_cases.descriptor(block), gen_cases.block_beats(block), model.RESET_LAMBDA)
+        current = model.run_block(*arguments, release="1.1")
+        earlier = model.run_block(*arguments, release="1.0.1")
+        assert current["solver"]["saturated"] == 0
+        for key in ("flags", "coef_cb", "coef_cr", "pred_words"):
+            assert current[key] == earlier[key], key
+
+
+def test_unknown_release():
+    with pytest.raises(KeyError):
+        model.solve([0] * 42, model.RESET_LAMBDA, release="1.2")
+
+
+@pytest.mark.parametrize("release", ["1.0.1", "1.1"])
+def test_saturation_not_counted_on_fallback(release):
     sums = [0] * 42
     sums[28 + 6] = (1 << 28) - 1
-    result = model.solve(sums, 0)
+    result = model.solve(sums, 0, release=release)
     assert result["fail"] == 1 and result["saturated"] == 1
     assert result["flags"] == model.FLAG_FALLBACK | model.FLAG_DEFAULT
+
+
+@pytest.mark.parametrize("release", ["1.0.1", "1.1"])
+def test_saturation_not_counted_without_neighbours(release):
+    # Solve the saturating block's own sums as if the descriptor had no neighbours
+    sums = saturated_result()["sums"]
+    result = model.solve(sums, model.RESET_LAMBDA, use_default=1, release=release)
+    assert result["saturated"] == 1
+    assert result["flags"] == model.FLAG_DEFAULT
 
 
 # Filter and packing
@@ -446,39 +496,49 @@ def test_ring_update_held_high():
 
 # Generated cases
 
-def read_hex(name, suffix):
-    path = os.path.join(CASE_DIRECTORY, "%s.%s.hex" % (name, suffix))
+CASE_NAMES = ["workload16", "sizes", "small", "edges", "edges_l0", "cfg_a", "cfg_b", "malformed", "random"]
+RELEASE_FILES = {"1.1": (CASE_DIRECTORY, gen_cases.HEADER_LINE),
+                 "1.0.1": (RELEASE_DIRECTORY, gen_cases.RELEASE_HEADER_LINE)}
+
+
+def read_lines(path, header):
     with open(path) as handle:
         lines = handle.read().splitlines()
-    assert lines[0] == gen_cases.HEADER_LINE
-    return [int(line, 16) for line in lines[1:]]
+    assert lines[0] == header
+    return lines[1:]
 
 
-def case_names():
-    with open(os.path.join(CASE_DIRECTORY, "cases.txt")) as handle:
-        lines = handle.read().splitlines()
-    assert lines[0] == gen_cases.HEADER_LINE
-    return [line.split()[0] for line in lines[1:]]
+def read_hex(name, suffix, release="1.1"):
+    directory, header = RELEASE_FILES[release]
+    return [int(line, 16) for line in read_lines(os.path.join(directory, "%s.%s.hex" % (name, suffix)), header)]
 
 
 def test_case_list():
-    assert case_names() == ["workload16", "sizes", "small", "edges", "edges_l0",
-                            "cfg_a", "cfg_b", "malformed", "random"]
+    for directory, header in RELEASE_FILES.values():
+        lines = read_lines(os.path.join(directory, "cases.txt"), header)
+        assert [line.split()[0] for line in lines] == CASE_NAMES
 
 
-@pytest.mark.parametrize("name", ["workload16", "sizes", "small", "edges", "edges_l0",
-                                  "cfg_a", "cfg_b", "malformed", "random"])
-def test_case_files_match_model(name):
+def test_release_case_lists_agree():
+    current = read_lines(os.path.join(CASE_DIRECTORY, "cases.txt"), gen_cases.HEADER_LINE)
+    earlier = read_lines(os.path.join(RELEASE_DIRECTORY, "cases.txt"), gen_cases.RELEASE_HEADER_LINE)
+    assert current == earlier
+
+
+@pytest.mark.parametrize("release", ["1.1", "1.0.1"])
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_files_match_model(name, release):
     descriptors = read_hex(name, "desc")
     beats = read_hex(name, "beats")
     lambdas = read_hex(name, "lambda")
-    expected = {suffix: read_hex(name, suffix) for suffix in ("pred", "sums", "coef", "luma", "flags")}
+    expected = {suffix: read_hex(name, suffix) for suffix in ("sums", "luma")}
+    expected.update({suffix: read_hex(name, suffix, release) for suffix in ("pred", "coef", "flags")})
     produced = {suffix: [] for suffix in expected}
     position = 0
     for descriptor, lam in zip(descriptors, lambdas):
         fields = model.decode_descriptor(descriptor)
         count = model.beat_count(fields["width"], fields["height"])
-        result = model.run_block(descriptor, beats[position:position + count], lam)
+        result = model.run_block(descriptor, beats[position:position + count], lam, release)
         position += count
         produced["pred"] += result["pred_words"]
         produced["sums"] += result["sums"]

@@ -389,7 +389,12 @@ module ccp_solver (
           coef_cr_q[115:96] <= coefficient;
         end
       end
+      // Select the default set, from release 1.1 for a saturated block too (specification, Changes by release)
+`ifdef HERMON_CCP_RELEASE_1_0_1
       if (finish && (use_default_q || fail_q)) begin
+`else
+      if (finish && (use_default_q || fail_q || clamp_seen_q)) begin
+`endif
         coef_cb_q <= DEFAULT_SET;
         coef_cr_q <= DEFAULT_SET;
       end

@@ -20,6 +20,17 @@ module hermon_ccp_tb;
   localparam logic [19:0] DEFAULT_PRED = {10'd512, 10'd512};
   localparam real FOREVER = 1.0e18;
 
+  // Release under test, from the define that the RTL reads
+`ifdef HERMON_CCP_RELEASE_1_0_1
+  localparam string RELEASE = "1.0.1";
+  localparam string EXPECT_FOLDER = "/release_1_0_1";
+  localparam bit SATURATED_DEFAULT = 1'b0;
+`else
+  localparam string RELEASE = "1.1";
+  localparam string EXPECT_FOLDER = "";
+  localparam bit SATURATED_DEFAULT = 1'b1;
+`endif
+
   // Ports
   logic        clk_core;
   logic        clk_ring;
@@ -42,6 +53,15 @@ module hermon_ccp_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // Scan inputs at the design; a gate netlist run holds them at 0, since there the chains really shift
+`ifdef HERMON_CCP_BENCH_SCAN_HELD
+  wire        scan_en_pin = 1'b0;
+  wire [15:0] scan_in_pin = 16'h0;
+`else
+  wire        scan_en_pin = scan_en;
+  wire [15:0] scan_in_pin = scan_in;
+`endif
+
   hermon_ccp dut (
     .clk_core    (clk_core),
     .clk_ring    (clk_ring),
@@ -60,14 +80,15 @@ module hermon_ccp_tb;
     .ring_out    (ring_out),
     .ring_shift  (ring_shift),
     .ring_update (ring_update),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
+    .scan_en     (scan_en_pin),
+    .scan_in     (scan_in_pin),
     .scan_out    (scan_out)
   );
 
   // Run settings
   string test_name;
   string case_dir;
+  string expect_dir;
   int    seed;
   real   core_period;
   real   ring_offset;
@@ -146,7 +167,7 @@ module hermon_ccp_tb;
       $display("BENCH PASS");
     end
     else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors, %0d blocks with wrong predictions", errors, blocks_mismatched);
     end
     $finish;
   endtask
@@ -175,10 +196,13 @@ module hermon_ccp_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     case_dir = "tests/cases";
     void'($value$plusargs("cases=%s", case_dir));
+    expect_dir = {case_dir, EXPECT_FOLDER};
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($urandom(seed));
     ring_offset = real'((seed * 7919 + 3) % 9973) / 1000.0;
     note($sformatf("test %s, seed %0d, clk_core %0.3f ns, clk_ring %0.1f ns offset by %0.3f ns",
                    test_name, seed, core_period, RING_PERIOD, ring_offset));
+    note($sformatf("release %s: stimulus from %s, predictions and flags from %s", RELEASE, case_dir, expect_dir));
 
     // Start clocks and hold both resets
     run_clocks();

@@ -65,6 +65,8 @@ longint moment_edge;
 
 // Block check
 bit block_failed;
+int block_mismatches;
+int blocks_mismatched;
 bit option_ok   [2];
 int option_slot [2];
 int option_used [2];
@@ -186,6 +188,8 @@ task automatic initialize_bench();
   moment_found = 0;
   moment_edge = 0;
   block_failed = 0;
+  block_mismatches = 0;
+  blocks_mismatched = 0;
   option_ok[0] = 0;
   option_ok[1] = 0;
   option_slot[0] = -1;
@@ -306,6 +310,7 @@ function automatic void core_reset_entered();
   beat_index = 0;
   pred_index = 0;
   block_failed = 0;
+  block_mismatches = 0;
   sample_flush = 1;
   desc_flush = 1;
   sample_gap = 0;
@@ -400,6 +405,7 @@ function automatic void start_block(input int entry);
   option_slot[0] = plan_slot[entry];
   option_slot[1] = plan_alt[entry];
   block_failed = 0;
+  block_mismatches = 0;
   if (beat_ptr <= entry)
     fail($sformatf("prediction of plan entry %0d before all its beats were accepted", entry));
   plan_first_pred[entry] = cycle;
@@ -450,6 +456,8 @@ function automatic void commit_pred();
         any = 1;
     end
   end
+  if (!any)
+    block_mismatches++;
   if (!any && !block_failed) begin
     block_failed = 1;
     width = size_of(plan_desc[entry][1:0]);
@@ -471,6 +479,7 @@ endfunction
 function automatic void complete_block(input int entry);
   int matched;
   logic [3:0] flags;
+  string expected_set;
   matched = option_ok[0] ? option_slot[0] : option_slot[1];
   if (block_failed || matched < 0)
     matched = plan_slot[entry];
@@ -478,6 +487,13 @@ function automatic void complete_block(input int entry);
   if (plan_alt[entry] >= 0)
     option_used[matched == plan_slot[entry] ? 0 : 1]++;
   flags = entry_flags(entry, matched);
+  if (block_mismatches > 0) begin
+    blocks_mismatched++;
+    expected_set = plan_default[entry] ? "the default set" : "the vectors";
+    note($sformatf("mismatch summary: plan entry %0d (%s block %0d): %0d of %0d predictions differ from %s",
+                   entry, slot_name[plan_slot[entry]], plan_block[entry], block_mismatches,
+                   preds_of(plan_desc[entry]), expected_set));
+  end
   done_time[done_count % PLAN_DEPTH] = $realtime;
   done_count++;
   if (flags[3] && model_stream_errors < 255)
@@ -489,6 +505,7 @@ function automatic void complete_block(input int entry);
   pred_ptr++;
   pred_index = 0;
   block_failed = 0;
+  block_mismatches = 0;
 endfunction
 
 // Follow the core ports just before each clk_core edge

@@ -1,5 +1,8 @@
 // Test sequences, one per run
 
+// Edges block 2 saturates under lambda 0 and 0x001000
+localparam int EDGES_SATURATING = 2;
+
 // Simulated time allowed for each run
 function automatic real watchdog_for(input string name);
   case (name)
@@ -607,6 +610,22 @@ task automatic test_ring_update();
   ring_read_status(ring_lambda, status);
 endtask
 
+// Check the fallback and saturation counters against a case's own count
+function automatic void expect_counters(input logic [47:0] status, input int fallbacks, input int saturations,
+                                        input string what);
+  if (status[33:26] != fallbacks || status[41:34] != saturations)
+    fail($sformatf("%s: solver_fallbacks %0d and coef_saturations %0d, expected %0d and %0d",
+                   what, status[33:26], status[41:34], fallbacks, saturations));
+endfunction
+
+// Append every block of an edges case under the release's rule for the saturating block
+function automatic void plan_edges(input int slot);
+  if (!slot_flags[slot][EDGES_SATURATING][1])
+    fail($sformatf("vectors: %s block %0d is not saturated", slot_name[slot], EDGES_SATURATING));
+  for (int b = 0; b < slot_blocks[slot]; b++)
+    plan_add_release(slot, b);
+endfunction
+
 // 11: flat template, failed and zero pivots, no neighbours, saturation and a one-edge core reset
 task automatic test_edges();
   logic [47:0] status;
@@ -616,13 +635,16 @@ task automatic test_edges();
   load_case(1, "edges_l0");
   load_case(2, "small");
   traffic_eager();
-  plan_blocks(0, 0, slot_blocks[0]);
+
+  // The saturating block counts as a saturation and not as a fallback, whatever set it predicts from
+  plan_edges(0);
   wait_idle(30000, "edges");
   ring_read_status(ring_lambda, status);
+  expect_counters(status, 0, 1, "edges");
 
-  // Time the saturating block (edges block 2) from its last beat to its first prediction
+  // Time the saturating block from its last beat to its first prediction
   first = plan_len;
-  plan_add(0, 2);
+  plan_add_release(0, EDGES_SATURATING);
   wait_idle(30000, "saturating block");
   lead = plan_first_pred[first] - plan_last_beat[first];
   note($sformatf("saturating block: first prediction %0d cycles after its last beat", lead));
@@ -632,7 +654,7 @@ task automatic test_edges();
   // register, so the next solved block (edges block 3) must count no saturation
   for (longint ahead = 4; ahead < 84; ahead++) begin
     first = plan_len;
-    plan_add(0, 2);
+    plan_add_release(0, EDGES_SATURATING);
     wait_beats(first + 1, 0, 20000);
     sample_enable = 0;
     desc_enable = 0;
@@ -651,7 +673,7 @@ task automatic test_edges();
 
   // Lambda 0 makes the flat block's pivot fail
   write_lambda(24'h0);
-  plan_blocks(1, 0, slot_blocks[1]);
+  plan_edges(1);
   wait_idle(30000, "edges with lambda 0");
   ring_read_status(ring_lambda, status);
 
@@ -659,9 +681,10 @@ task automatic test_edges();
   pulse_core_reset(8, random_phase());
   wait_answer(2000);
   ring_read_status(ring_lambda, status);
-  plan_blocks(1, 0, slot_blocks[1]);
+  plan_edges(1);
   wait_idle(30000, "edges with lambda 0 after a core reset");
   ring_read_status(ring_lambda, status);
+  expect_counters(status, 1, 1, "edges with lambda 0");
 
   // A pivot of exactly 0 fails like a negative one. With lambda 0x11 the last pivot of
   // small block 9 is 0 and the others positive, so it falls back to the default set.
@@ -966,7 +989,8 @@ task automatic test_ring_guard();
   load_case(GUARD_EDGES, "edges");
   load_case(GUARD_EDGES_L0, "edges_l0");
   traffic_eager();
-  error_limit = 100;
+  if (error_limit < 100)
+    error_limit = 100;
   trials_failed = 0;
   trials_failed_list = "";
 

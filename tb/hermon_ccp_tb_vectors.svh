@@ -60,8 +60,8 @@ function automatic bit desc_error_of(input logic [31:0] descriptor);
   return descriptor[1:0] == 2'd3 || descriptor[3:2] == 2'd3;
 endfunction
 
-// Find a case in the index
-task automatic find_case(input string name, output int blocks, output logic [23:0] lambda);
+// Find a case in the index of a folder
+task automatic find_case(input string folder, input string name, output int blocks, output logic [23:0] lambda);
   int handle;
   int fields;
   string line;
@@ -70,9 +70,9 @@ task automatic find_case(input string name, output int blocks, output logic [23:
   logic [23:0] value;
   blocks = -1;
   lambda = 24'h0;
-  handle = $fopen({case_dir, "/cases.txt"}, "r");
+  handle = $fopen({folder, "/cases.txt"}, "r");
   if (handle == 0) begin
-    fail({"cannot open ", case_dir, "/cases.txt"});
+    fail({"cannot open ", folder, "/cases.txt"});
     return;
   end
   while (!$feof(handle) && blocks < 0) begin
@@ -87,8 +87,28 @@ task automatic find_case(input string name, output int blocks, output logic [23:
   end
   $fclose(handle);
   if (blocks < 0)
-    fail({"case ", name, " is not listed in cases.txt"});
+    fail({"case ", name, " is not listed in ", folder, "/cases.txt"});
 endtask
+
+// Check a saturated block's expectations against the release: from release 1.1 it takes the
+// default set, so it predicts 512 for both components and also carries the default flag
+function automatic void check_saturated(input string name, input int block, input logic [3:0] flags,
+                                        input int pred_base, input int preds);
+  logic [2:0] wanted;
+  int moved;
+  wanted = SATURATED_DEFAULT ? 3'b110 : 3'b010;
+  if (flags[2:0] != wanted)
+    fail($sformatf("vectors: %s block %0d is saturated with flags %b, release %s gives %b",
+                   name, block, flags, RELEASE, wanted));
+  moved = 0;
+  for (int i = 0; i < preds; i++)
+    moved += load_preds[pred_base + i][19:0] != DEFAULT_PRED;
+  if (SATURATED_DEFAULT && moved != 0)
+    fail($sformatf("vectors: saturated %s block %0d predicts other than 512 at %0d of %0d positions",
+                   name, block, moved, preds));
+  if (!SATURATED_DEFAULT && moved == 0)
+    fail($sformatf("vectors: saturated %s block %0d predicts only 512, not from its clamped set", name, block));
+endfunction
 
 // Load one case into a slot
 task automatic load_case(input int slot, input string name);
@@ -96,13 +116,25 @@ task automatic load_case(input int slot, input string name);
   logic [23:0] listed_lambda;
   int beat_total;
   int pred_total;
+  int expect_blocks;
+  logic [23:0] expect_lambda;
   string stem;
-  find_case(name, blocks, listed_lambda);
+  string expect_stem;
+  find_case(case_dir, name, blocks, listed_lambda);
   if (blocks <= 0 || blocks > BLOCK_DEPTH) begin
     fail($sformatf("case %s has %0d blocks", name, blocks));
     return;
   end
   stem = {case_dir, "/", name};
+  expect_stem = {expect_dir, "/", name};
+
+  // Expectations of another release must list the same case
+  if (expect_dir != case_dir) begin
+    find_case(expect_dir, name, expect_blocks, expect_lambda);
+    if (expect_blocks != blocks || expect_lambda != listed_lambda)
+      fail($sformatf("case %s: %0d blocks with lambda %h in %s, %0d with %h in %s", name,
+                     blocks, listed_lambda, case_dir, expect_blocks, expect_lambda, expect_dir));
+  end
 
   // Mark every line as unfilled
   foreach (load_beats[i]) load_beats[i] = {1'b1, 64'h0};
@@ -113,7 +145,7 @@ task automatic load_case(input int slot, input string name);
 
   // Read the files
   $readmemh({stem, ".desc.hex"}, load_desc);
-  $readmemh({stem, ".flags.hex"}, load_flags);
+  $readmemh({expect_stem, ".flags.hex"}, load_flags);
   $readmemh({stem, ".lambda.hex"}, load_lambda);
   if (load_desc[blocks - 1][32] || !load_desc[blocks][32])
     fail({name, ".desc.hex does not hold one line a block"});
@@ -141,7 +173,7 @@ task automatic load_case(input int slot, input string name);
     return;
   end
   $readmemh({stem, ".beats.hex"}, load_beats);
-  $readmemh({stem, ".pred.hex"}, load_preds);
+  $readmemh({expect_stem, ".pred.hex"}, load_preds);
   if (load_beats[beat_total - 1][64] || !load_beats[beat_total][64])
     fail($sformatf("%s.beats.hex does not hold %0d beats", name, beat_total));
   if (load_preds[pred_total - 1][20] || !load_preds[pred_total][20])
@@ -150,6 +182,11 @@ task automatic load_case(input int slot, input string name);
     slot_beats[slot][i] = load_beats[i][63:0];
   for (int i = 0; i < pred_total; i++)
     slot_preds[slot][i] = load_preds[i][19:0];
+
+  // Hold every saturated block to the release's rule
+  for (int b = 0; b < blocks; b++)
+    if (slot_flags[slot][b][1])
+      check_saturated(name, b, slot_flags[slot][b], slot_pred_base[slot][b], preds_of(slot_desc[slot][b]));
   slot_name[slot] = name;
   slot_blocks[slot] = blocks;
   note($sformatf("loaded %s: %0d blocks, %0d beats, %0d predictions, lambda %h",
@@ -183,6 +220,14 @@ function automatic void plan_add_default(input int slot, input int block, input 
   plan_add(slot, block);
   plan_default[plan_len - 1] = 1;
   plan_flags[plan_len - 1] = flags;
+endfunction
+
+// Append a block; from release 1.1 a saturated block must come out on the default set
+function automatic void plan_add_release(input int slot, input int block);
+  if (SATURATED_DEFAULT && slot_flags[slot][block][1])
+    plan_add_default(slot, block, {slot_flags[slot][block][3], 3'b110});
+  else
+    plan_add(slot, block);
 endfunction
 
 // Append a run of blocks of one slot

@@ -1,13 +1,27 @@
 #!/usr/bin/env bash
 # Top-level testbench runs
+#
+# usage: tb/run_bench.sh [DEFINE ...]
+# HERMON_CCP_RELEASE_1_0_1, as an argument or in BENCH_DEFINES, builds release 1.0.1 in place of 1.1.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
 period_ns=1.176
 limit_seconds=40
 cd "$root"
+
+# Collect the defines
+read -r -a defines <<< "${BENCH_DEFINES:-}"
+defines+=("$@")
+define_flags=()
+label=""
+for define in "${defines[@]}"; do
+  define_flags+=("+define+$define")
+  label="${label}_$define"
+done
+build=${BENCH_BUILD:-$root/build/bench}${label:+/${label#_}}
 mkdir -p "$build"
+echo "bench: defines ${defines[*]:-none}, build in $build"
 
 # Model the clock gate cell by its function; the kit's Verilog relies on timing checks
 cat > "$build/cells.sv" <<'SV'
@@ -28,6 +42,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-4}" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --x-initial unique --x-assign unique \
     --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    "${define_flags[@]}" \
     --top-module hermon_ccp_tb -Itb --Mdir "$build/obj" -o bench \
     "$build/cells.sv" rtl/*.sv sim/*.sv tb/hermon_ccp_tb.sv > "$build/build.log" 2>&1; then
   grep -m 5 "%Error" "$build/build.log" || tail -20 "$build/build.log"

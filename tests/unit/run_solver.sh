@@ -1,19 +1,24 @@
 #!/usr/bin/env bash
 # Solver unit bench
+#
+# usage: tests/unit/run_solver.sh [CASES]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-cases=${1:-$root/tests/cases}
+cases=$(cd "${1:-$root/tests/cases}" && pwd)
 out=$root/build/solver
 mkdir -p "$out"
 
 # Refuse to pass without vectors
-if [ ! -f "$cases/cases.txt" ]; then
-  echo "FAIL run_solver: no $cases/cases.txt"
-  exit 1
-fi
+for folder in "$cases" "$cases/release_1_0_1"; do
+  if [ ! -f "$folder/cases.txt" ]; then
+    echo "FAIL run_solver: no $folder/cases.txt"
+    exit 1
+  fi
+done
 
-# Walk the program on every block and check the ROM against the schedule
+# Walk the program on every block of release 1.1 and check the ROM against the schedule
+# The result register's trace does not depend on the release, which only changes the set handed over.
 echo "run_solver: program walk"
 python3 "$root/model/solver_program.py" --cases "$cases" --out "$out" | tee "$out/program.log"
 length=$(awk '$1 == "P" { print $2 }' "$out/program.log")
@@ -22,30 +27,49 @@ if [ -z "$length" ]; then
   exit 1
 fi
 
-# Lint the unit, upper bank bits and low rounding bits are dropped by design
+# Lint the unit in both releases, upper bank bits and low rounding bits are dropped by design
 sources=("$root/rtl/ccp_solver.sv" "$root/rtl/ccp_solver_seq.sv" "$root/rtl/ccp_solver_prog.sv" "$root/rtl/ccp_recip_rom.sv")
-echo "run_solver: lint"
-verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module ccp_solver "${sources[@]}" || {
-  echo "FAIL run_solver: lint"
-  exit 1
+for define in "" "+define+HERMON_CCP_RELEASE_1_0_1"; do
+  echo "run_solver: lint ${define:-release 1.1}"
+  verilator --lint-only -Wall -Wno-UNUSEDSIGNAL $define --top-module ccp_solver "${sources[@]}" || {
+    echo "FAIL run_solver: lint"
+    exit 1
+  }
+done
+
+# Build and run one release; arguments: name, define
+run_release() {
+  local name=$1 define=$2
+  local area=$out/$name
+  rm -rf "$area"
+  mkdir -p "$area"
+
+  # Build the bench on THREADS jobs, 4 unless set
+  echo "run_solver: release $name, building in $area/obj"
+  if ! verilator --binary --timing -j "${THREADS:-4}" $define \
+      --top-module solver_tb --Mdir "$area/obj" -o solver_tb \
+      "${sources[@]}" "$root/tests/unit/solver_tb.sv" > "$area/build.log" 2>&1; then
+    tail -20 "$area/build.log"
+    echo "FAIL run_solver: release $name, build"
+    return 1
+  fi
+
+  # Run every case
+  echo "run_solver: release $name, run with P = $length, log $area/run.log"
+  "$area/obj/solver_tb" +cases="$cases" +traces="$out" +length="$length" +seed=${SEED:-1} > "$area/run.log" 2>&1 || true
+  grep -E "^(ERROR|FIGURE|PASS|FAIL)|saturated" "$area/run.log" | head -40 || true
+  if ! grep -q "^PASS solver_tb" "$area/run.log"; then
+    echo "FAIL run_solver: release $name"
+    return 1
+  fi
+  echo "run_solver: release $name PASS"
 }
 
-# Build the bench on THREADS jobs, 4 unless set
-echo "run_solver: building in $out/obj"
-verilator --binary --timing -j "${THREADS:-4}" \
-  --top-module solver_tb --Mdir "$out/obj" -o solver_tb \
-  "${sources[@]}" "$root/tests/unit/solver_tb.sv" > "$out/build.log" 2>&1 || {
-  cat "$out/build.log"
-  echo "FAIL run_solver: build"
-  exit 1
-}
-
-# Run every case
-log=$out/run.log
-echo "run_solver: run with P = $length, log $log"
-"$out/obj/solver_tb" +cases="$cases" +traces="$out" +length="$length" +seed=${SEED:-1} > "$log" 2>&1 || true
-grep -E "^(ERROR|FIGURE|PASS|FAIL)" "$log" | head -40 || true
-if ! grep -q "^PASS solver_tb" "$log"; then
+# Run both releases, each to its end
+failed=0
+run_release 1.1 "" || failed=1
+run_release 1.0.1 "+define+HERMON_CCP_RELEASE_1_0_1" || failed=1
+if [ $failed -ne 0 ]; then
   echo "FAIL run_solver"
   exit 1
 fi

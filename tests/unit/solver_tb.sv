@@ -6,6 +6,18 @@ module solver_tb;
   localparam int MAX_TRACE = 256;
   localparam int SUMS = 42;
   localparam logic [48:0] TRACE_END = 49'h1_0000_0000_0000;
+  localparam logic [115:0] DEFAULT_SET = {20'd1024, 96'd0};
+
+  // Release under test, from the define that the RTL reads
+`ifdef HERMON_CCP_RELEASE_1_0_1
+  localparam string RELEASE = "1.0.1";
+  localparam string EXPECT_FOLDER = "/release_1_0_1";
+  localparam bit SATURATED_DEFAULT = 1'b0;
+`else
+  localparam string RELEASE = "1.1";
+  localparam string EXPECT_FOLDER = "";
+  localparam bit SATURATED_DEFAULT = 1'b1;
+`endif
 
   // Unit ports
   logic         clk;
@@ -84,12 +96,14 @@ module solver_tb;
   int    length;
   int    errors;
   int    checked_blocks;
+  int    saturated_blocks;
   int    trace_per_block;
   int    trace_base;
   int    trace_index;
   bit    in_block;
   bit    valid_seen;
   string cases_dir;
+  string expect_dir;
   string trace_dir;
 
   initial begin
@@ -189,6 +203,34 @@ module solver_tb;
                got_fallback, got_saturated, want_flags);
       errors++;
     end
+
+    // A saturated block hands over the default set from release 1.1 and its clamped set before;
+    // either way it pulses saturated and not fallback
+    if (want_flags[1]) begin
+      saturated_blocks++;
+      if (!got_saturated || got_fallback) begin
+        $display("ERROR %s block %0d: saturated block gave fallback %0d saturated %0d", name, block,
+                 got_fallback, got_saturated);
+        errors++;
+      end
+      if (want_flags[2] != SATURATED_DEFAULT) begin
+        $display("ERROR %s block %0d: vectors give flags %h for a saturated block in release %s", name, block,
+                 want_flags, RELEASE);
+        errors++;
+      end
+      if (SATURATED_DEFAULT && (coef_cb != DEFAULT_SET || coef_cr != DEFAULT_SET)) begin
+        $display("ERROR %s block %0d: saturated block handed over %h %h, not the default set", name, block,
+                 coef_cb, coef_cr);
+        errors++;
+      end
+      if (!SATURATED_DEFAULT && coef_cb == DEFAULT_SET && coef_cr == DEFAULT_SET) begin
+        $display("ERROR %s block %0d: saturated block handed over the default set, not its clamped set", name,
+                 block);
+        errors++;
+      end
+      $display("solver_tb: %s block %0d saturated, handed over %s", name, block,
+               coef_cb == DEFAULT_SET && coef_cr == DEFAULT_SET ? "the default set" : "its clamped set");
+    end
     if (trace_index != trace_per_block) begin
       $display("ERROR %s block %0d: %0d of %0d trace points seen", name, block, trace_index, trace_per_block);
       errors++;
@@ -204,15 +246,17 @@ module solver_tb;
   // Run every case listed in cases.txt
   task automatic run_case(string name, int blocks);
     string base;
+    string expect_base;
     int    lines;
 
     base = {cases_dir, "/", name};
+    expect_base = {expect_dir, "/", name};
     for (int i = 0; i < MAX_TRACE * MAX_BLOCKS; i++) begin
       trace_file[i] = TRACE_END;
     end
     $readmemh({base, ".sums.hex"}, sums_file);
-    $readmemh({base, ".coef.hex"}, coef_file);
-    $readmemh({base, ".flags.hex"}, flags_file);
+    $readmemh({expect_base, ".coef.hex"}, coef_file);
+    $readmemh({expect_base, ".flags.hex"}, flags_file);
     $readmemh({base, ".lambda.hex"}, lambda_file);
     $readmemh({base, ".desc.hex"}, desc_file);
     $readmemh({trace_dir, "/", name, ".trace.hex"}, trace_file);
@@ -243,6 +287,8 @@ module solver_tb;
     string name;
 
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    expect_dir = {cases_dir, EXPECT_FOLDER};
+    $display("solver_tb: release %s, sums from %s, coefficients and flags from %s", RELEASE, cases_dir, expect_dir);
     if (!$value$plusargs("traces=%s", trace_dir)) trace_dir = "build/solver";
     if (!$value$plusargs("length=%d", length)) begin
       $display("FAIL solver_tb: no +length");
@@ -258,6 +304,7 @@ module solver_tb;
     end
     errors = 0;
     checked_blocks = 0;
+    saturated_blocks = 0;
     cycle = 0;
     in_block = 1'b0;
     start = 1'b0;
@@ -284,10 +331,17 @@ module solver_tb;
     $fclose(handle);
 
     $display("FIGURE solver_cycles %0d", length);
+
+    // A run without a saturated block would leave the release's rule unchecked
+    if (saturated_blocks == 0) begin
+      $display("ERROR no saturated block in the vectors");
+      errors++;
+    end
     if (errors == 0 && checked_blocks > 0) begin
-      $display("PASS solver_tb: %0d blocks", checked_blocks);
+      $display("PASS solver_tb: %0d blocks, %0d of them saturated, release %s", checked_blocks, saturated_blocks,
+               RELEASE);
     end else begin
-      $display("FAIL solver_tb: %0d errors in %0d blocks", errors, checked_blocks);
+      $display("FAIL solver_tb: %0d errors in %0d blocks, release %s", errors, checked_blocks, RELEASE);
     end
     $finish;
   end
