@@ -20,6 +20,9 @@ PD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PD_REPOSITORY)/flow/config.mk WORK_HOME=$(PD_WORK) \
   RTL_FILES="$(PD_RTL)" DONT_USE_CELLS="$(PD_DONT_USE)"
 
+# The flow's stages build release 1.0.1's logic, the base on whose routed layout release 1.1 is an ECO
+PD_BASE_DEFINES = -DHERMON_CCP_RELEASE_1_0_1
+
 # Stage inputs, by content
 PD_PLATFORM_INPUTS = $(PD_REPOSITORY)/flow/platform/make_platform.py \
   $(wildcard $(PD_KIT)/*.mk $(PD_KIT)/*.tcl $(PD_KIT)/*.rules $(PD_KIT)/lef/*.lef \
@@ -27,10 +30,26 @@ PD_PLATFORM_INPUTS = $(PD_REPOSITORY)/flow/platform/make_platform.py \
 PD_SYNTH_INPUTS = $(PD_RTL) $(PD_REPOSITORY)/flow/config.mk $(PD_REPOSITORY)/flow/derate.tcl $(PD_REPOSITORY)/flow/synth_names.tcl \
   $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
 PD_FLOORPLAN_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk regions.tcl outline.tcl \
-  scan_replace.tcl pins.tcl macros.tcl pdn.tcl)
+  scan_replace.tcl pins.tcl macros.tcl pdn.tcl derate.tcl) $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
 PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk scan_stitch.tcl place_report.tcl)
 
-.PHONY: platform synth floorplan place cts route eco swap final check_floorplan pd_force
+.PHONY: platform synth floorplan place cts route eco swap base final check_floorplan pd_force
+
+# The release that final, views, own-checks and sign-off build: 1.1 (default) or 1.0.1
+# Release 1.0.1 is the flow's own layout (results variant base); release 1.1 is that layout with the
+# patch eco/release_1_1.eco (variant release_1_1).
+RELEASE ?= 1.1
+PD_RELEASES = 1.0.1 1.1
+ifeq ($(filter $(RELEASE),$(PD_RELEASES)),)
+$(error RELEASE must be one of $(PD_RELEASES), not '$(RELEASE)')
+endif
+PD_VARIANT = $(if $(filter 1.0.1,$(RELEASE)),base,release_1_1)
+PD_R11_STAMPS = $(PD_STAMPS)/release_1_1
+PD_R11_RESULTS = $(PD_WORK)/results/asap7/hermon_ccp/release_1_1
+PD_ORFS_R11 = $(PD_ORFS) FLOW_VARIANT=release_1_1
+PD_FINAL = $(PD_WORK)/results/asap7/hermon_ccp/$(PD_VARIANT)
+PD_FINAL_DONE = $(if $(filter 1.0.1,$(RELEASE)),$(PD_STAMPS)/final.done,$(addprefix $(PD_R11_STAMPS)/,final.done timing.done synth.done))
+PD_ORFS_FINAL = $(PD_ORFS) FLOW_VARIANT=$(PD_VARIANT)
 
 platform: $(PD_PLATFORM_STAMPS)/platform.done
 synth: $(PD_STAMPS)/synth.done
@@ -40,7 +59,8 @@ cts: $(PD_STAMPS)/cts.done
 route: $(PD_STAMPS)/route.done
 eco: $(PD_STAMPS)/eco.done
 swap: $(PD_STAMPS)/swap.done
-final: $(PD_STAMPS)/final.done
+base: $(PD_STAMPS)/final.done
+final: $(PD_FINAL_DONE)
 
 # Write the hash of a stage's inputs, touching the file only when the hash changes
 # $(1): hash file, $(2): input files, $(3): settings
@@ -50,14 +70,25 @@ define pd_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
+# Write the sum of a netlist's cells and connections, without its source attributes
+# $(1): netlist, $(2): sum file, touched only when the sum changes
+define pd_netlist_sum
+	@sed -e 's/(\* src = "[^"]*" \*)//g' $(1) | grep -v '^ *$$' | sha256sum > $(2).new
+	@if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); echo "flow: netlist $(notdir $(1)) changed"; fi
+endef
+
 $(PD_PLATFORM_STAMPS)/platform.hash: pd_force
 	$(call pd_hash,$@,$(PD_PLATFORM_INPUTS),$(PD_KIT))
 
 $(PD_STAMPS)/synth.hash: pd_force $(PD_PLATFORM_STAMPS)/platform.done
-	$(call pd_hash,$@,$(PD_SYNTH_INPUTS) $(PD_PLATFORM_STAMPS)/platform.done,$(PD_DONT_USE))
+	$(call pd_hash,$@,$(PD_SYNTH_INPUTS) $(PD_PLATFORM_STAMPS)/platform.done,$(PD_DONT_USE) $(PD_BASE_DEFINES))
 
+# The floorplan reads the synthesized netlist's logic, not the RTL's text
+# A change to the RTL that synthesis maps to the same cells and connections (a comment, or release
+# 1.1's select term, which the base's define leaves out) then reruns synthesis alone. The netlist's
+# source attributes, which carry line numbers, are left out of its sum.
 $(PD_STAMPS)/floorplan.hash: pd_force $(PD_STAMPS)/synth.done
-	$(call pd_hash,$@,$(PD_FLOORPLAN_INPUTS) $(PD_STAMPS)/synth.done,)
+	$(call pd_hash,$@,$(PD_FLOORPLAN_INPUTS) $(PD_STAMPS)/netlist.sum $(PD_PLATFORM_STAMPS)/platform.done,)
 
 $(PD_STAMPS)/place.hash: pd_force $(PD_STAMPS)/floorplan.done
 	$(call pd_hash,$@,$(PD_PLACE_INPUTS) $(PD_STAMPS)/floorplan.done,)
@@ -92,10 +123,11 @@ $(PD_PLATFORM_STAMPS)/platform.done: $(PD_PLATFORM_STAMPS)/platform.hash $(if $(
 $(PD_STAMPS)/synth.done: $(PD_STAMPS)/synth.hash $(PD_PLATFORM_STAMPS)/platform.done $(if $(wildcard $(PD_RESULTS)/1_synth.odb),,pd_force)
 	@test -n "$(PD_RTL)" || { echo "flow: no RTL in rtl/*.sv"; exit 1; }
 	$(PD_ORFS) clean_synth
-	$(PD_ORFS) synth
+	$(PD_ORFS) VERILOG_DEFINES="$(PD_BASE_DEFINES)" synth
+	$(call pd_netlist_sum,$(PD_RESULTS)/1_2_yosys.v,$(PD_STAMPS)/netlist.sum)
 	cp $< $@
 
-$(PD_STAMPS)/floorplan.done: $(PD_STAMPS)/floorplan.hash $(PD_STAMPS)/synth.done $(if $(wildcard $(PD_RESULTS)/2_floorplan.odb),,pd_force)
+$(PD_STAMPS)/floorplan.done: $(PD_STAMPS)/floorplan.hash $(if $(wildcard $(PD_RESULTS)/2_floorplan.odb),,pd_force)
 	$(PD_ORFS) do-floorplan
 	cp $< $@
 
@@ -134,6 +166,77 @@ $(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/swap.done $(if $(w
 	$(PD_ORFS) do-gds
 	cp $< $@
 
+# Release 1.1
+# Synthesis of release 1.1's RTL: not laid out, but the netlist that sign-off's equivalence check
+# holds the patched layout to
+$(PD_R11_STAMPS)/synth.hash: pd_force $(PD_PLATFORM_STAMPS)/platform.done
+	$(call pd_hash,$@,$(PD_SYNTH_INPUTS) $(PD_PLATFORM_STAMPS)/platform.done,$(PD_DONT_USE))
+
+$(PD_R11_STAMPS)/synth.done: $(PD_R11_STAMPS)/synth.hash $(PD_PLATFORM_STAMPS)/platform.done $(if $(wildcard $(PD_R11_RESULTS)/1_2_yosys.v),,pd_force)
+	$(PD_ORFS_R11) clean_synth
+	$(PD_ORFS_R11) synth
+	cp $< $@
+
+# The patch on the base's routed database: reads the base's 6_final.odb, writes 5_route.odb
+# The stage times itself and the finish below, from the base database to the GDS.
+PD_R11_ECO_INPUTS = $(addprefix $(PD_REPOSITORY)/,flow/config.mk eco/release_1_1.eco eco/release_1_1.reroutes eco/apply.tcl)
+PD_R11_TIMES = $(PD_R11_RESULTS)/stage_times.txt
+
+$(PD_R11_STAMPS)/eco.hash: pd_force $(PD_STAMPS)/final.done
+	$(call pd_hash,$@,$(PD_R11_ECO_INPUTS) $(PD_STAMPS)/final.done,$(PD_DONT_USE))
+
+$(PD_R11_STAMPS)/eco.done: $(PD_R11_STAMPS)/eco.hash $(if $(wildcard $(PD_R11_RESULTS)/5_route.odb),,pd_force)
+	@mkdir -p $(PD_R11_RESULTS)
+	rm -f $(PD_R11_RESULTS)/5_route.odb
+	start=$$(date +%s); \
+	ECO_BASE_ODB=$(PD_RESULTS)/6_final.odb ECO_BASE_SDC=$(PD_RESULTS)/6_final.sdc \
+	  ECO_PATCH=$(PD_REPOSITORY)/eco/release_1_1.eco ECO_REROUTES=$(PD_REPOSITORY)/eco/release_1_1.reroutes \
+	  $(PD_ORFS_R11) run RUN_SCRIPT=$(PD_REPOSITORY)/eco/apply.tcl RUN_LOG_NAME_STEM=5_6_eco; \
+	echo "eco $$(( $$(date +%s) - start )) s" > $(PD_R11_TIMES)
+	test -s $(PD_R11_RESULTS)/5_route.odb
+	cp $(PD_RESULTS)/scan_chains.txt $(PD_R11_RESULTS)/scan_chains.txt
+	cp $< $@
+
+$(PD_R11_STAMPS)/final.hash: pd_force $(PD_R11_STAMPS)/eco.done
+	$(call pd_hash,$@,$(PD_FINAL_INPUTS) $(PD_R11_STAMPS)/eco.done,)
+
+$(PD_R11_STAMPS)/final.done: $(PD_R11_STAMPS)/final.hash $(if $(wildcard $(PD_R11_RESULTS)/6_final.gds),,pd_force)
+	rm -f $(PD_R11_RESULTS)/6_final.gds
+	start=$$(date +%s); \
+	$(PD_ORFS_R11) do-finish; \
+	$(PD_ORFS_R11) do-gds; \
+	echo "finish $$(( $$(date +%s) - start )) s" >> $(PD_R11_TIMES)
+	test -s $(PD_R11_RESULTS)/6_final.gds
+	@awk '{ total += $$2; print "release 1.1: " $$0 } END { print "release 1.1: base database to GDS " total " s" }' $(PD_R11_TIMES)
+	cp $< $@
+
+# Time the patched database at each corner in both modes, with the kit's extraction
+# A path through a patch cell that misses fails the stage; the patch is then mended by its own cells.
+# The wires are extracted once, and the six sessions run three at a time.
+PD_R11_TIMING = $(foreach corner,SS TT FF,$(foreach mode,func shift,$(PD_R11_STAMPS)/timing_$(corner)_$(mode).txt))
+PD_R11_SPEF = $(PD_R11_RESULTS)/5_6_eco.spef
+PD_R11_TIMING_INPUTS = $(PD_R11_SPEF) $(PD_REPOSITORY)/eco/timing.tcl \
+  $(addprefix $(PD_REPOSITORY)/constraints/,func.sdc shift.sdc)
+
+$(PD_R11_SPEF): $(PD_R11_STAMPS)/final.done $(PD_REPOSITORY)/eco/extract.tcl
+	rm -f $@
+	ECO_RCX_RULES=$(PD_KIT)/rcx_patterns.rules ECO_SPEF=$@ \
+	  $(PD_ORFS_R11) run RUN_SCRIPT=$(PD_REPOSITORY)/eco/extract.tcl RUN_LOG_NAME_STEM=5_7_extract
+	test -s $@
+
+$(PD_R11_STAMPS)/timing.done: $(PD_R11_TIMING_INPUTS)
+	$(MAKE) --no-print-directory -j 3 $(PD_R11_TIMING)
+	cat $(PD_R11_TIMING) | tee $(PD_R11_RESULTS)/eco_timing.txt
+	test "$$(grep -c ': PASS$$' $(PD_R11_RESULTS)/eco_timing.txt)" -eq 6
+	touch $@
+
+$(PD_R11_STAMPS)/timing_%.txt: $(PD_R11_TIMING_INPUTS)
+	ECO_TIMING_CORNER=$(word 1,$(subst _, ,$*)) ECO_TIMING_MODE=$(word 2,$(subst _, ,$*)) \
+	  ECO_TIMING_SPEF=$(PD_R11_RESULTS)/5_6_eco.spef ECO_TIMING_CELLS="eco_select_keep eco_select" \
+	  $(PD_ORFS_R11) NUM_CORES=2 run RUN_SCRIPT=$(PD_REPOSITORY)/eco/timing.tcl RUN_LOG_NAME_STEM=5_7_timing_$* \
+	  > $@.log 2>&1 || echo "eco timing $*: FAIL, the session stopped" >> $@.log
+	grep "^eco timing" $@.log > $@ || echo "eco timing $*: FAIL, no report in $@.log" > $@
+
 # Hold the placed design and the flow settings to the floorplan and scan targets
 check_floorplan: $(PD_STAMPS)/place.done
 	CHECK_RESULTS=$(PD_RESULTS) CHECK_CONFIG=$(PD_REPOSITORY)/flow/config.mk \
@@ -144,12 +247,12 @@ check_floorplan: $(PD_STAMPS)/place.done
 # corner's Liberty alone, since with several corners loaded the fast view takes the slow
 # clock-to-output. The abstract is written in the SS session. The corners run side by side, and a
 # top-level session then reads the models of FF and SS as an integrator would.
-PD_VIEWS ?= $(PD_REPOSITORY)/build/views
+PD_VIEWS ?= $(PD_REPOSITORY)/build/views/$(RELEASE)
 PD_VIEW_CORNERS = SS TT FF
 PD_TOP_CORNERS = $(filter FF SS,$(PD_VIEW_CORNERS))
 PD_VIEW_THREADS ?= 4
 PD_VIEW_JOBS ?= 3
-PD_VIEW_DATABASE = $(addprefix $(PD_RESULTS)/,6_final.odb 6_final.def 6_final.gds 6_final.v)
+PD_VIEW_DATABASE = $(addprefix $(PD_FINAL)/,6_final.odb 6_final.def 6_final.gds 6_final.v)
 PD_VIEW_FILES = $(addprefix $(PD_VIEWS)/,hermon_ccp.gds hermon_ccp.v hermon_ccp.lef hermon_ccp_scan_chains.txt \
   hermon_ccp_func.sdc hermon_ccp_shift.sdc pins.csv stack/make_platform.py stack/CUT.txt) \
   $(PD_VIEW_CORNERS:%=$(PD_VIEWS)/hermon_ccp_%.lib)
@@ -160,7 +263,7 @@ PD_VIEW_FILES = $(addprefix $(PD_VIEWS)/,hermon_ccp.gds hermon_ccp.v hermon_ccp.
 PD_VIEW_RCX = $(PD_KIT)/rcx_patterns.rules
 
 .PHONY: views views-build
-views: $(PD_STAMPS)/final.done
+views: $(PD_FINAL_DONE)
 	$(MAKE) --no-print-directory -j $(PD_VIEW_JOBS) views-build
 
 # Build the views from the routed database as it stands, and compare them with it
@@ -183,7 +286,7 @@ $(PD_VIEWS)/work/%.done: $(PD_VIEW_DATABASE) $(PD_REPOSITORY)/scripts/views_corn
 	start=$$SECONDS; \
 	VIEWS_CORNER=$* VIEWS_DIR=$(PD_VIEWS) VIEWS_RCX_RULES=$(PD_VIEW_RCX) \
 	  VIEWS_ABSTRACT=$(if $(filter SS,$*),$(PD_VIEWS)/work/hermon_ccp_raw.lef) \
-	  $(PD_ORFS) NUM_CORES=$(PD_VIEW_THREADS) run RUN_SCRIPT=$(PD_REPOSITORY)/scripts/views_corner.tcl \
+	  $(PD_ORFS_FINAL) NUM_CORES=$(PD_VIEW_THREADS) run RUN_SCRIPT=$(PD_REPOSITORY)/scripts/views_corner.tcl \
 	  RUN_LOG_NAME_STEM=views_$*; \
 	echo "views: corner $* took $$((SECONDS - start)) s" | tee $@
 
@@ -199,16 +302,16 @@ $(PD_VIEWS)/hermon_ccp.lef: $(PD_VIEWS)/work/SS.done $(PD_VIEWS)/pins.csv $(PD_R
 	  --pins $(PD_VIEWS)/pins.csv --tech-lef $(PD_PLATFORM)/lef/asap7_tech_1x_201209.lef --out $@
 
 # Copy the GDS once the layer check passes on it and on the DEF
-$(PD_VIEWS)/hermon_ccp.gds: $(PD_RESULTS)/6_final.gds $(PD_RESULTS)/6_final.def
+$(PD_VIEWS)/hermon_ccp.gds: $(PD_FINAL)/6_final.gds $(PD_FINAL)/6_final.def
 	@mkdir -p $(@D)
 	python3 $(PD_REPOSITORY)/scripts/check_layers.py $^
 	cp $< $@
 
-$(PD_VIEWS)/hermon_ccp.v: $(PD_RESULTS)/6_final.v
+$(PD_VIEWS)/hermon_ccp.v: $(PD_FINAL)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(PD_VIEWS)/hermon_ccp_scan_chains.txt: $(PD_RESULTS)/scan_chains.txt
+$(PD_VIEWS)/hermon_ccp_scan_chains.txt: $(PD_FINAL)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -217,7 +320,7 @@ $(PD_VIEWS)/hermon_ccp_%.sdc: $(PD_REPOSITORY)/constraints/%.sdc
 	cp $< $@
 
 # Write the pin table, which the integration notes carry
-$(PD_VIEWS)/pins.csv: $(PD_RESULTS)/6_final.odb $(PD_REPOSITORY)/scripts/pin_table.tcl
+$(PD_VIEWS)/pins.csv: $(PD_FINAL)/6_final.odb $(PD_REPOSITORY)/scripts/pin_table.tcl
 	@mkdir -p $(@D)
 	PIN_TABLE_ODB=$< PIN_TABLE_DIR=$(@D) openroad -no_init -no_splash -exit $(PD_REPOSITORY)/scripts/pin_table.tcl
 

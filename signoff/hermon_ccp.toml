@@ -1,13 +1,12 @@
 # Hermon-CCP sign-off configuration
 
-include = ["signoff/hermon_ccp.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
+# The release signed off: "1.1" (default) or "1.0.1" (signoff run ... -D release=1.0.1); its file
+# names the design, the built files and, for release 1.1, the frozen base
+include = ["signoff/hermon_ccp.limits.toml", "signoff/power_sources.toml", "signoff/release-$release.toml"]
 patience = 4
 
-[files]
-synth = "build/flow/results/asap7/hermon_ccp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/hermon_ccp/base/6_final.odb"
-gds = "build/flow/results/asap7/hermon_ccp/base/6_final.gds"
+[vars]
+release = "1.1"
 
 # Reduced stack built by flow/platform/make_platform.py
 [platform]
