@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/hermon_ccp.toml
 THREADS ?= 8
 
-.PHONY: help test model cases unit bench fourstate mutant-proofs function early-check own-checks power-sources signoff clean
+.PHONY: help test model cases unit bench fourstate mutant-proofs select-mutants function early-check own-checks power-sources signoff clean
 
 help:
 	@echo "make test       CI checks: model, unit benches, signoff function group, flow to global placement, early sign-off"
@@ -48,6 +48,11 @@ function:
 # Proofs that the mutants which survive the bench change nothing at the ports
 mutant-proofs:
 	bash tests/mutants/run_proofs.sh
+
+# Mutants of release 1.1's select term, each of which the bench must fail (five bench builds, about
+# 16 minutes; not part of make test)
+select-mutants:
+	bash tests/mutants/run_select_mutant.sh
 
 # Four-state reset simulation of the RTL
 fourstate:
