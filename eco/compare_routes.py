@@ -178,9 +178,14 @@ def main():
     lines.append("listed nets whose new route equals the base's: %d" % same)
     for key in sorted(set(allowed) - covered):
         failures.append("listed %s matches no net of the base" % key)
-    lines.append("nets rerouted by the allowed list: %s" % ", ".join(
-        "%s %d" % (key, sum(1 for name in router_moved if allowed_key(name, base_nets[name][0], allowed) == key))
-        for key in sorted(used)))
+    counts = {}
+    for name in router_moved:
+        key = allowed_key(name, base_nets[name][0], allowed)
+        if key:
+            counts[key if key.startswith("pin:") else "named entries"] = counts.get(
+                key if key.startswith("pin:") else "named entries", 0) + 1
+    lines.append("nets rerouted by the allowed lists: %s" % ", ".join(
+        "%s %d" % (key, count) for key, count in sorted(counts.items())))
     lines.append("nets rerouted in all: %d" % (len(new_nets) + len(pins_changed) + len(router_moved)))
 
     verdict = "FAIL, " + "; ".join(failures) if failures else "PASS"

@@ -24,8 +24,9 @@ source $::env(PLATFORM_DIR)/derate.tcl
 set_propagated_clock [all_clocks]
 
 # Report the block's worst slack and the worst paths through each patch cell
+# The timer's slacks are in the constraints' unit, ps
 proc ps {value} {
-  format %.1f [sta::time_sta_ui $value]
+  format %.1f $value
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
