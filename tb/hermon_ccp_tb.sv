@@ -20,16 +20,8 @@ module hermon_ccp_tb;
   localparam logic [19:0] DEFAULT_PRED = {10'd512, 10'd512};
   localparam real FOREVER = 1.0e18;
 
-  // Release under test, from the define that the RTL reads
-`ifdef HERMON_CCP_RELEASE_1_0_1
-  localparam string RELEASE = "1.0.1";
-  localparam string EXPECT_FOLDER = "/release_1_0_1";
-  localparam bit SATURATED_DEFAULT = 1'b0;
-`else
-  localparam string RELEASE = "1.1";
-  localparam string EXPECT_FOLDER = "";
-  localparam bit SATURATED_DEFAULT = 1'b1;
-`endif
+  // Release under test
+  `include "hermon_ccp_release.svh"
 
   // Ports
   logic        clk_core;

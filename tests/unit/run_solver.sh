@@ -47,7 +47,7 @@ run_release() {
   # Build the bench on THREADS jobs, 4 unless set
   echo "run_solver: release $name, building in $area/obj"
   if ! verilator --binary --timing -j "${THREADS:-4}" $define \
-      --top-module solver_tb --Mdir "$area/obj" -o solver_tb \
+      --top-module solver_tb -I"$root/tb" --Mdir "$area/obj" -o solver_tb \
       "${sources[@]}" "$root/tests/unit/solver_tb.sv" > "$area/build.log" 2>&1; then
     tail -20 "$area/build.log"
     echo "FAIL run_solver: release $name, build"

@@ -8,16 +8,8 @@ module solver_tb;
   localparam logic [48:0] TRACE_END = 49'h1_0000_0000_0000;
   localparam logic [115:0] DEFAULT_SET = {20'd1024, 96'd0};
 
-  // Release under test, from the define that the RTL reads
-`ifdef HERMON_CCP_RELEASE_1_0_1
-  localparam string RELEASE = "1.0.1";
-  localparam string EXPECT_FOLDER = "/release_1_0_1";
-  localparam bit SATURATED_DEFAULT = 1'b0;
-`else
-  localparam string RELEASE = "1.1";
-  localparam string EXPECT_FOLDER = "";
-  localparam bit SATURATED_DEFAULT = 1'b1;
-`endif
+  // Release under test
+  `include "hermon_ccp_release.svh"
 
   // Unit ports
   logic         clk;
