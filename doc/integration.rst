@@ -13,23 +13,97 @@ specified in Hermon-CCP interface, and the design in Hermon-CCP
 specification.
 
 This guide tells you how to place the block, connect its clocks, resets,
-supplies and scan, program its ring, and read its views. The figures that a
-run of the flow produces were taken from run full10, the run of release
-1.0.1, which is described in the run record "Hand-off views under the
-sign-off derates, run full10". It signs off the routed database of release
-1.0 (run full9) again with the new views, with the same figures. Its
+supplies and scan, program its ring, and read its views. The current release
+is 1.1, built in run full11 as a functional ECO on the routed layout of
+release 1.0.1; the section Changes in release 1.1 says what changed for you.
+The figures that a run of the flow produces were taken from run full10, the
+run of release 1.0.1, which is described in the run record "Hand-off views
+under the sign-off derates, run full10". It signs off the routed database of
+release 1.0 (run full9) again with the new views, with the same figures. Its
 sign-off verdict is SIGNOFF PASS, and the project's own checks pass too (see
 Known weaknesses). Each section keeps its run figures in one table headed
 "Figures of run full10", so that a later run can replace them as a whole.
-Figures outside those tables are requirements and do not change from run to
-run.
+Release 1.1's views move those figures by at most 2 ps, as Changes in release
+1.1 lists; its sign-off figures are in the run record "Release 1.1, a
+functional ECO on release 1.0.1's layout, run full11". Figures outside those
+tables are requirements and do not change from run to run.
+
+
+Changes in release 1.1
+======================
+
+Function. A block whose coefficient clamp acts (Hermon-CCP specification,
+Coefficients) now predicts from the default set for both components, 512 at
+every position, as a block with a failed pivot does. It still counts in the
+status field coef_saturations and not in solver_fallbacks (Hermon-CCP
+interface, Status). Every other block predicts as in release 1.0.1, and the
+ports, the ring's register map, the latencies and the handshakes are
+unchanged. Hermon-CCP specification, Changes by release, gives the reason and
+the blocks of the test vectors that change.
+
+Layout. The release is release 1.0.1's routed database with one gate of the
+solver replaced by two: an AOI21 out, an AND3x1 and a NOR2x1 in, placed in
+the sites of three fill cells beside their pins. No other cell moved or
+changed size, and the clock tree's cells are unchanged. The pins, their
+shapes, layers and order, the outline, the power grid and the M7 straps are
+the same, and so is the abstract: release 1.1's LEF and pin table are equal
+byte for byte to release 1.0.1's (runs full10 and full11). The
+detailed router routed the patch's 6 nets, the 165 scan-enable nets and 42
+more nets again (run full11 lists them). The GDS, netlist and SPEF are
+release 1.1's.
+
+Models. The port timing that the views measure under the sign-off derates
+moved by at most 2 ps against release 1.0.1's (scripts/compare_releases.py
+on the views of runs full10 and full11), since the router moved parts of the
+clock trunks:
+
+.. list-table:: Largest change of the port timing, release 1.1 less release 1.0.1 (ps)
+   :header-rows: 1
+
+   * - quantity
+     - SS
+     - TT
+     - FF
+   * - clock insertion (mean register)
+     - +0.60
+     - +0.57
+     - +0.56
+   * - input setup
+     - -1.97
+     - -1.63
+     - -1.48
+   * - input hold
+     - +1.58
+     - +1.15
+     - +1.09
+   * - clock-to-output, late
+     - +1.67
+     - +1.37
+     - +1.23
+   * - clock-to-output, early
+     - +1.56
+     - +1.25
+     - +1.13
+   * - output transition
+     - +0.61
+     - +0.60
+     - +0.59
+
+compare_views passes on release 1.1's late and early models at every corner,
+most optimistic item 0.00 ps, as for release 1.0.1. In the top-level session
+the models' differences from the flat block are those of release 1.0.1 within
+0.01 ps: output hold +9.58 ps at scan_out[6] and input hold +4.90 ps at
+desc_data[5] at FF, output hold +7.25 ps at scan_out[14] at SS, setup within
++0.30 ps. Read release 1.1's libraries as the section Reading the models at
+the top describes; nothing else in this guide changes.
 
 
 What you receive
 ================
 
-``make views`` builds the hand-off views under build/views from the routed
-database, after the flow has reached it. ``make views-build`` builds them from
+``make views`` builds the hand-off views of release 1.1 under build/views/1.1
+from the routed database, after the flow has reached it; ``make views
+RELEASE=1.0.1`` builds release 1.0.1's under build/views/1.0.1. ``make views-build`` builds them from
 the routed database as it stands, without running the flow first. Both accept
 ``PD_WORK`` (the flow's work folder) and ``PD_VIEWS`` (the output folder).
 
@@ -724,6 +798,15 @@ left the east 2.16 um of the outline open. Replace such views with these.
 
 Known weaknesses
 ================
+
+Release 1.1 (run full11) signs off: SIGNOFF PASS with 30 checks, frozen
+against release 1.0.1's database among them, and 31 with ``--release``. The own
+checks read the same clock-path slew as run full10's table below. Its worst
+data-pin slew is 242.8 ps at SS, on an SE pin of a scan-enable net that the
+ECO routed again (231.5 ps in release 1.0.1, limit 320 ps), and its hold at
+FF +3.1 ps (+3.2 ps). Besides the patch's 6 nets, the ECO routed the 165
+scan-enable nets and 42 nets that the router's repair moved, among them parts
+of the clock trunks; the run record lists them.
 
 Run full10 signs off. The verdict line of sign-off in its log is::
 

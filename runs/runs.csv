@@ -19,3 +19,6 @@ full8,b7aff34,"as full7 with the placement estimate in the ECO, side by side wit
 full9,e40edb0,"make signoff THREADS=8 on a clean clone (run full4's route; ECO with clock split over 58 ps, placement estimate, slew repair to 224 ps), release run",14,56602,320.76 x 80.19,53.5,10.0,0.0,3.2,0,0,8063,SIGNOFF PASS 29 passed; make signoff PASS; clock network 54.6 ps at SS; data-pin slew 231.5 ps at SS; port skew 55.9 ps; IR 2.02%
 full9-t4,e40edb0,"as full9 with THREADS=4, side by side",14,56602,320.76 x 80.19,53.5,10.0,0.0,3.2,0,0,8063,SIGNOFF PASS 29 passed; make signoff PASS; every sign-off figure and own-check figure equal to full9's
 full10,311cbbf,"make signoff THREADS=8 on a clean clone with run full9's build (every stage reused to the final one; views with late and early models under the derates, abstract over the outline, top-level session), release 1.0.1",14,56602,320.76 x 80.19,53.5,10.0,0.0,3.2,0,0,8063,SIGNOFF PASS 29 passed; make signoff PASS; compare_views PASS (models optimistic by 0.00 ps at most); top session: model less flat hold up to +9.6 ps (FF; reported)
+full11a,1da1f55,"release 1.1: base rebuilt from an empty build (equal byte for byte to full10's database), synthesis of release 1.1, patch stage on the base's routed database, finish, views, sign-off, own checks",14,56603,320.76 x 80.19,53.5,10.7,0.0,3.1,0,0,8063,SIGNOFF FAIL 29 passed; failed frozen only (except list named fill cells); own-checks PASS; ECO stage base database to GDS 1290 s; nets rerouted 212 (sign-off)
+full11,3888940,"make signoff THREADS=8 on full11a's build (every stage reused, patch timing rerun), release 1.1",14,56603,320.76 x 80.19,53.5,10.7,0.0,3.1,0,0,8063,SIGNOFF PASS 30 passed; frozen PASS (cells added 2 removed 1 resized 0 moved 0 nets rerouted 212); --release SIGNOFF PASS 31 passed
+full11-base,1da1f55,"make signoff RELEASE=1.0.1 THREADS=6 on a copy of the base's stages, release 1.0.1 from this checkout",14,56602,320.76 x 80.19,53.5,10.0,0.0,3.2,0,0,8063,SIGNOFF PASS 30 passed; make signoff PASS; every report.json figure equal to full10's but the RTL simulation's run time
