@@ -21,7 +21,8 @@ outline stay. This record covers four runs on one build folder:
 * Run full11: ``make signoff THREADS=8`` on commit 3888940, which lists only
   the removed gate under the exceptions and corrects the unit of the patch
   timing report, on the same build: every stage reused, SIGNOFF PASS with
-  30 checks (record not applicable), frozen passing, and every own check.
+  30 checks (record not applicable), frozen passing, and every own check
+  (2,807 s).
 * Run full11-release: ``signoff run signoff/hermon_ccp.toml --release -j 6``
   on the same database: SIGNOFF PASS with 31 checks, record 17 of 17 within
   2% of runs/signoff.csv as run full11a wrote it (2,261 s).

@@ -96,7 +96,7 @@ layout with new views (runs/full9.rst, runs/full10.rst).
 | ECO stage, base database to GDS (project target) | under 20 minutes at 8 threads; no start cell moved; only the nets whose pins the patch changes rerouted, besides listed ones | 1,290 s (21.5 minutes, missed); 0 cells moved; 6 nets changed by the patch, 165 scan-enable nets and 42 router-moved nets listed | full11a |
 | hand-off views | late and early models optimistic by at most 1 ps against the block under the sign-off derates (setup and hold at every input transition, clock-to-output, output transition, insertion); abstract obstructed over the whole outline but the pin clearings | PASS at SS, TT and FF; most optimistic item 0.00 ps; port timing within 2 ps of release 1.0.1's | full11a (`make views`) |
 | models in a top (reported) | the models' slack less the flat block's, top-level session at FF and SS | worst +9.6 ps (output hold, scan_out[6], FF), +4.9 ps (input hold, desc_data[5], FF), setup at most +0.3 ps | full11a |
-| CI | at most 180 minutes, aim 20 | 20.6 minutes on a clean clone (1,237 s) | commit 21050c6 |
+| CI | at most 180 minutes, aim 20 | 20.2 minutes on a clean clone (1,209 s) | commit d81f01f |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, frozen among them); with `--release` SIGNOFF PASS (31 checks) | full11 |
 
 ## Status
