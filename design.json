@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.052,
+      "target_ns": 1.052
     },
     {
       "port": "clk_ring",

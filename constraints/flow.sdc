@@ -17,8 +17,8 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 
 # Leave scan_en's setup to sign-off
 # scan_en is a constant in func mode and has 60% of a 10 ns period in shift mode, where sign-off times
-# it. Timed here against the 1176 ps clk_core, its fan-out to every scan flip-flop would drive setup
-# repair, and across to clk_ring it would meet the crossings' 1176 ps bound, neither of which exists.
+# it. Timed here against the 1052 ps clk_core, its fan-out to every scan flip-flop would drive setup
+# repair, and across to clk_ring it would meet the crossings' 1052 ps bound, neither of which exists.
 set_false_path -setup -from [get_ports scan_en]
 
 # Clock-path slew

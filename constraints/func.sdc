@@ -1,7 +1,7 @@
 # Hermon-CCP functional mode (ps, fF)
 
 # Clocks
-set core_period 1176
+set core_period 1052
 set ring_period 10000
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period $ring_period [get_ports clk_ring]

@@ -2,7 +2,7 @@
 
 # Clocks: both shift at 100 MHz
 set shift_period 10000
-set bound 1176
+set bound 1052
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
 create_clock -name clk_ring -period $shift_period [get_ports clk_ring]
 set_clock_uncertainty -setup 35 [all_clocks]

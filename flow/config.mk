@@ -9,7 +9,7 @@ export VERILOG_FILES = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard $(FLOW_R
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FLOW_REPOSITORY)/constraints/flow.sdc
 export CONSTRAINTS_DIR = $(FLOW_REPOSITORY)/constraints
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_CLOCK_PERIOD_IN_PS = 1052
 
 # Platform: the kit with the stack cut at M7, built by flow/platform/make_platform.py
 export PLATFORM = asap7

@@ -20,8 +20,8 @@ PD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PD_REPOSITORY)/flow/config.mk WORK_HOME=$(PD_WORK) \
   RTL_FILES="$(PD_RTL)" DONT_USE_CELLS="$(PD_DONT_USE)"
 
-# The flow's stages build release 1.0.1's logic, the base on whose routed layout release 1.1 is an ECO
-PD_BASE_DEFINES = -DHERMON_CCP_RELEASE_1_0_1
+# Release 2.0 is laid out from its own RTL, with no release define
+PD_BASE_DEFINES =
 
 # Stage inputs, by content
 PD_PLATFORM_INPUTS = $(PD_REPOSITORY)/flow/platform/make_platform.py \

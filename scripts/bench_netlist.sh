@@ -9,7 +9,7 @@ NETLIST="${1:?usage: scripts/bench_netlist.sh NETLIST.v [DEFINE ...]}"
 shift
 LIBERTY="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM"
 OUT=${BENCH_BUILD:-build/bench_netlist}
-PERIOD_NS=1.176
+PERIOD_NS=1.052
 RUN_SECONDS=3600
 mkdir -p "$OUT"
 

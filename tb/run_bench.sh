@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-period_ns=1.176
+period_ns=1.052
 limit_seconds=40
 cd "$root"
 
