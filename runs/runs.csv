@@ -22,3 +22,6 @@ full10,311cbbf,"make signoff THREADS=8 on a clean clone with run full9's build (
 full11a,1da1f55,"release 1.1: base rebuilt from an empty build (equal byte for byte to full10's database), synthesis of release 1.1, patch stage on the base's routed database, finish, views, sign-off, own checks",14,56603,320.76 x 80.19,53.5,10.7,0.0,3.1,0,0,8063,SIGNOFF FAIL 29 passed; failed frozen only (except list named fill cells); own-checks PASS; ECO stage base database to GDS 1290 s; nets rerouted 212 (sign-off)
 full11,3888940,"make signoff THREADS=8 on full11a's build (every stage reused, patch timing rerun), release 1.1",14,56603,320.76 x 80.19,53.5,10.7,0.0,3.1,0,0,8063,SIGNOFF PASS 30 passed; frozen PASS (cells added 2 removed 1 resized 0 moved 0 nets rerouted 212); --release SIGNOFF PASS 31 passed
 full11-base,1da1f55,"make signoff RELEASE=1.0.1 THREADS=6 on a copy of the base's stages, release 1.0.1 from this checkout",14,56602,320.76 x 80.19,53.5,10.0,0.0,3.2,0,0,8063,SIGNOFF PASS 30 passed; make signoff PASS; every report.json figure equal to full10's but the RTL simulation's run time
+trial20-place,7d3d72a,placement at 1.052 ns (ideal clocks),14,,320.76 x 80.19,52,26.3,0.0,,,n/a,12665,release 1.1 RTL synthesized and placed at the grade's period; no failing endpoint
+trial20-cts,7d3d72a,clock tree of release 1.1 and its repair at 1.052 ns,14,,320.76 x 80.19,52,-17.5,-114.0,,,n/a,,13 failing endpoints all from pred_ready (port budget)
+trial20-full11,3888940,release 1.1's routed layout timed at 1.052 ns (sign-off SPEF),14,56603,320.76 x 80.19,53.5,-113.3,-17660.7,,0,0,8063,376 failing endpoints; hand-over path result_q to coef_cb worst
