@@ -49,7 +49,7 @@ function:
 mutant-proofs:
 	bash tests/mutants/run_proofs.sh
 
-# Mutants of release 1.1's select term, each of which the bench must fail (five bench builds, about
+# Mutants of the hand-over select term, each of which the bench must fail (five bench builds, about
 # 16 minutes; not part of make test)
 select-mutants:
 	bash tests/mutants/run_select_mutant.sh
@@ -79,7 +79,7 @@ early-check: place
 	@mkdir -p $(TEST_LOGS)
 	@echo "early-check: signoff --early and check_floorplan, logs $(TEST_LOGS)/early_signoff.log and early_floorplan.log"
 	@rc=0; \
-	signoff run $(SIGNOFF_CONFIG) -D release=1.0.1 --early $(PD_RESULTS)/3_place.odb -j $(TEST_EARLY_THREADS) --out $(BUILD)/signoff/early \
+	signoff run $(SIGNOFF_CONFIG) --early $(PD_RESULTS)/3_place.odb -j $(TEST_EARLY_THREADS) --out $(BUILD)/signoff/early \
 	  > $(TEST_LOGS)/early_signoff.log 2>&1 & early=$$!; \
 	$(MAKE) --no-print-directory check_floorplan > $(TEST_LOGS)/early_floorplan.log 2>&1 || rc=1; \
 	$(MAKE) --no-print-directory place-report > $(TEST_LOGS)/place_report.log 2>&1 || \
@@ -135,8 +135,6 @@ own-checks: final
 	CHECK_ODB=$(PD_FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl || rc=1; \
 	$(PD_ORFS_FINAL) run RUN_SCRIPT=$(PD_REPOSITORY)/scripts/final_figures.tcl RUN_LOG_NAME_STEM=6_figures || rc=1; \
 	$(MAKE) --no-print-directory check_floorplan || rc=1; \
-	$(if $(filter 1.1,$(RELEASE)),python3 eco/compare_routes.py --base $(PD_RESULTS)/6_final.def --eco $(PD_FINAL)/6_final.def \
-	  --allowed eco/release_1_1.reroutes --allowed eco/release_1_1.moved --out $(BUILD)/eco_routes.txt || rc=1;) \
 	if [ $$rc -ne 0 ]; then echo "own-checks: FAIL"; else echo "own-checks: PASS"; fi; exit $$rc
 
 # Feed points of the static drop analysis, written from the routed database's M7 straps
@@ -147,16 +145,14 @@ power-sources: final
 	  echo "power-sources: FAIL, signoff/power_sources.toml differs from $(BUILD)/power_sources.toml"; exit 1; }
 	@echo "power-sources: PASS, signoff/power_sources.toml matches the routed straps"
 
-# Full rebuild and sign-off of RELEASE (1.1 unless given)
+# Full rebuild and sign-off
 # The views and their comparison run first but do not stop sign-off when they fail. The clock-path
-# slew check reads the extracted parasitics that sign-off writes, so it runs after it. Only release
-# 1.1's figures are recorded in runs/signoff.csv.
-PD_SIGNOFF_OUT = $(BUILD)/signoff/hermon_ccp-$(RELEASE)
+# slew check reads the extracted parasitics that sign-off writes, so it runs after it.
+PD_SIGNOFF_OUT = $(BUILD)/signoff/hermon_ccp
 signoff: final power-sources
 	rc=0; $(MAKE) --no-print-directory place-report || rc=1; \
 	$(MAKE) --no-print-directory views || rc=1; \
-	signoff run $(SIGNOFF_CONFIG) -D release=$(RELEASE) -j $(THREADS) --out $(PD_SIGNOFF_OUT) \
-	  $(if $(filter 1.1,$(RELEASE)),--record) || rc=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(PD_SIGNOFF_OUT) --record || rc=$$?; \
 	CHECK_ODB=$(PD_FINAL)/6_final.odb CHECK_PARASITICS=$(PD_SIGNOFF_OUT)/parasitics \
 	  CHECK_REPORT=$(BUILD)/clock_slew.txt bash scripts/check_clock_slew.sh || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; exit $$rc

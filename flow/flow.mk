@@ -20,8 +20,6 @@ PD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PD_REPOSITORY)/flow/config.mk WORK_HOME=$(PD_WORK) \
   RTL_FILES="$(PD_RTL)" DONT_USE_CELLS="$(PD_DONT_USE)"
 
-# Release 2.0 is laid out from its own RTL, with no release define
-PD_BASE_DEFINES =
 
 # Stage inputs, by content
 PD_PLATFORM_INPUTS = $(PD_REPOSITORY)/flow/platform/make_platform.py \
@@ -33,23 +31,13 @@ PD_FLOORPLAN_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk regions.tcl o
   scan_replace.tcl pins.tcl macros.tcl pdn.tcl derate.tcl) $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
 PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk scan_stitch.tcl place_report.tcl)
 
-.PHONY: platform synth floorplan place cts route eco swap base final check_floorplan pd_force
+.PHONY: platform synth floorplan place cts route eco swap final check_floorplan pd_force
 
-# The release that final, views, own-checks and sign-off build: 1.1 (default) or 1.0.1
-# Release 1.0.1 is the flow's own layout (results variant base); release 1.1 is that layout with the
-# patch eco/release_1_1.eco (variant release_1_1).
-RELEASE ?= 1.1
-PD_RELEASES = 1.0.1 1.1
-ifeq ($(filter $(RELEASE),$(PD_RELEASES)),)
-$(error RELEASE must be one of $(PD_RELEASES), not '$(RELEASE)')
-endif
-PD_VARIANT = $(if $(filter 1.0.1,$(RELEASE)),base,release_1_1)
-PD_R11_STAMPS = $(PD_STAMPS)/release_1_1
-PD_R11_RESULTS = $(PD_WORK)/results/asap7/hermon_ccp/release_1_1
-PD_ORFS_R11 = $(PD_ORFS) FLOW_VARIANT=release_1_1
-PD_FINAL = $(PD_WORK)/results/asap7/hermon_ccp/$(PD_VARIANT)
-PD_FINAL_DONE = $(if $(filter 1.0.1,$(RELEASE)),$(PD_STAMPS)/final.done,$(addprefix $(PD_R11_STAMPS)/,final.done timing.done synth.done))
-PD_ORFS_FINAL = $(PD_ORFS) FLOW_VARIANT=$(PD_VARIANT)
+# The release that this checkout builds, and the folders of its results
+RELEASE := 2.0
+PD_FINAL = $(PD_RESULTS)
+PD_FINAL_DONE = $(PD_STAMPS)/final.done
+PD_ORFS_FINAL = $(PD_ORFS)
 
 platform: $(PD_PLATFORM_STAMPS)/platform.done
 synth: $(PD_STAMPS)/synth.done
@@ -59,7 +47,6 @@ cts: $(PD_STAMPS)/cts.done
 route: $(PD_STAMPS)/route.done
 eco: $(PD_STAMPS)/eco.done
 swap: $(PD_STAMPS)/swap.done
-base: $(PD_STAMPS)/final.done
 final: $(PD_FINAL_DONE)
 
 # Write the hash of a stage's inputs, touching the file only when the hash changes
@@ -81,11 +68,11 @@ $(PD_PLATFORM_STAMPS)/platform.hash: pd_force
 	$(call pd_hash,$@,$(PD_PLATFORM_INPUTS),$(PD_KIT))
 
 $(PD_STAMPS)/synth.hash: pd_force $(PD_PLATFORM_STAMPS)/platform.done
-	$(call pd_hash,$@,$(PD_SYNTH_INPUTS) $(PD_PLATFORM_STAMPS)/platform.done,$(PD_DONT_USE) $(PD_BASE_DEFINES))
+	$(call pd_hash,$@,$(PD_SYNTH_INPUTS) $(PD_PLATFORM_STAMPS)/platform.done,$(PD_DONT_USE))
 
 # The floorplan reads the synthesized netlist's logic, not the RTL's text
-# A change to the RTL that synthesis maps to the same cells and connections (a comment, or release
-# 1.1's select term, which the base's define leaves out) then reruns synthesis alone. The netlist's
+# A change to the RTL that synthesis maps to the same cells and connections (a comment, say) then
+# reruns synthesis alone. The netlist's
 # source attributes, which carry line numbers, are left out of its sum.
 $(PD_STAMPS)/floorplan.hash: pd_force $(PD_STAMPS)/synth.done
 	$(call pd_hash,$@,$(PD_FLOORPLAN_INPUTS) $(PD_STAMPS)/netlist.sum $(PD_PLATFORM_STAMPS)/platform.done,)
@@ -123,7 +110,7 @@ $(PD_PLATFORM_STAMPS)/platform.done: $(PD_PLATFORM_STAMPS)/platform.hash $(if $(
 $(PD_STAMPS)/synth.done: $(PD_STAMPS)/synth.hash $(PD_PLATFORM_STAMPS)/platform.done $(if $(wildcard $(PD_RESULTS)/1_synth.odb),,pd_force)
 	@test -n "$(PD_RTL)" || { echo "flow: no RTL in rtl/*.sv"; exit 1; }
 	$(PD_ORFS) clean_synth
-	$(PD_ORFS) VERILOG_DEFINES="$(PD_BASE_DEFINES)" synth
+	$(PD_ORFS) synth
 	$(call pd_netlist_sum,$(PD_RESULTS)/1_2_yosys.v,$(PD_STAMPS)/netlist.sum)
 	cp $< $@
 
@@ -165,77 +152,6 @@ $(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/swap.done $(if $(w
 	$(PD_ORFS) do-finish
 	$(PD_ORFS) do-gds
 	cp $< $@
-
-# Release 1.1
-# Synthesis of release 1.1's RTL: not laid out, but the netlist that sign-off's equivalence check
-# holds the patched layout to
-$(PD_R11_STAMPS)/synth.hash: pd_force $(PD_PLATFORM_STAMPS)/platform.done
-	$(call pd_hash,$@,$(PD_SYNTH_INPUTS) $(PD_PLATFORM_STAMPS)/platform.done,$(PD_DONT_USE))
-
-$(PD_R11_STAMPS)/synth.done: $(PD_R11_STAMPS)/synth.hash $(PD_PLATFORM_STAMPS)/platform.done $(if $(wildcard $(PD_R11_RESULTS)/1_2_yosys.v),,pd_force)
-	$(PD_ORFS_R11) clean_synth
-	$(PD_ORFS_R11) synth
-	cp $< $@
-
-# The patch on the base's routed database: reads the base's 6_final.odb, writes 5_route.odb
-# The stage times itself and the finish below, from the base database to the GDS.
-PD_R11_ECO_INPUTS = $(addprefix $(PD_REPOSITORY)/,flow/config.mk eco/release_1_1.eco eco/release_1_1.reroutes eco/apply.tcl)
-PD_R11_TIMES = $(PD_R11_RESULTS)/stage_times.txt
-
-$(PD_R11_STAMPS)/eco.hash: pd_force $(PD_STAMPS)/final.done
-	$(call pd_hash,$@,$(PD_R11_ECO_INPUTS) $(PD_STAMPS)/final.done,$(PD_DONT_USE))
-
-$(PD_R11_STAMPS)/eco.done: $(PD_R11_STAMPS)/eco.hash $(if $(wildcard $(PD_R11_RESULTS)/5_route.odb),,pd_force)
-	@mkdir -p $(PD_R11_RESULTS)
-	rm -f $(PD_R11_RESULTS)/5_route.odb
-	start=$$(date +%s); \
-	ECO_BASE_ODB=$(PD_RESULTS)/6_final.odb ECO_BASE_SDC=$(PD_RESULTS)/6_final.sdc \
-	  ECO_PATCH=$(PD_REPOSITORY)/eco/release_1_1.eco ECO_REROUTES=$(PD_REPOSITORY)/eco/release_1_1.reroutes \
-	  $(PD_ORFS_R11) run RUN_SCRIPT=$(PD_REPOSITORY)/eco/apply.tcl RUN_LOG_NAME_STEM=5_6_eco; \
-	echo "eco $$(( $$(date +%s) - start )) s" > $(PD_R11_TIMES)
-	test -s $(PD_R11_RESULTS)/5_route.odb
-	cp $(PD_RESULTS)/scan_chains.txt $(PD_R11_RESULTS)/scan_chains.txt
-	cp $< $@
-
-$(PD_R11_STAMPS)/final.hash: pd_force $(PD_R11_STAMPS)/eco.done
-	$(call pd_hash,$@,$(PD_FINAL_INPUTS) $(PD_R11_STAMPS)/eco.done,)
-
-$(PD_R11_STAMPS)/final.done: $(PD_R11_STAMPS)/final.hash $(if $(wildcard $(PD_R11_RESULTS)/6_final.gds),,pd_force)
-	rm -f $(PD_R11_RESULTS)/6_final.gds
-	start=$$(date +%s); \
-	$(PD_ORFS_R11) do-finish; \
-	$(PD_ORFS_R11) do-gds; \
-	echo "finish $$(( $$(date +%s) - start )) s" >> $(PD_R11_TIMES)
-	test -s $(PD_R11_RESULTS)/6_final.gds
-	@awk '{ total += $$2; print "release 1.1: " $$0 } END { print "release 1.1: base database to GDS " total " s" }' $(PD_R11_TIMES)
-	cp $< $@
-
-# Time the patched database at each corner in both modes, with the kit's extraction
-# A path through a patch cell that misses fails the stage; the patch is then mended by its own cells.
-# The wires are extracted once, and the six sessions run three at a time.
-PD_R11_TIMING = $(foreach corner,SS TT FF,$(foreach mode,func shift,$(PD_R11_STAMPS)/timing_$(corner)_$(mode).txt))
-PD_R11_SPEF = $(PD_R11_RESULTS)/5_6_eco.spef
-PD_R11_TIMING_INPUTS = $(PD_R11_SPEF) $(PD_REPOSITORY)/eco/timing.tcl \
-  $(addprefix $(PD_REPOSITORY)/constraints/,func.sdc shift.sdc)
-
-$(PD_R11_SPEF): $(PD_R11_STAMPS)/final.done $(PD_REPOSITORY)/eco/extract.tcl
-	rm -f $@
-	ECO_RCX_RULES=$(PD_KIT)/rcx_patterns.rules ECO_SPEF=$@ \
-	  $(PD_ORFS_R11) run RUN_SCRIPT=$(PD_REPOSITORY)/eco/extract.tcl RUN_LOG_NAME_STEM=5_7_extract
-	test -s $@
-
-$(PD_R11_STAMPS)/timing.done: $(PD_R11_TIMING_INPUTS)
-	$(MAKE) --no-print-directory -j 3 $(PD_R11_TIMING)
-	cat $(PD_R11_TIMING) | tee $(PD_R11_RESULTS)/eco_timing.txt
-	test "$$(grep -c ': PASS$$' $(PD_R11_RESULTS)/eco_timing.txt)" -eq 6
-	touch $@
-
-$(PD_R11_STAMPS)/timing_%.txt: $(PD_R11_TIMING_INPUTS)
-	ECO_TIMING_CORNER=$(word 1,$(subst _, ,$*)) ECO_TIMING_MODE=$(word 2,$(subst _, ,$*)) \
-	  ECO_TIMING_SPEF=$(PD_R11_RESULTS)/5_6_eco.spef ECO_TIMING_CELLS="eco_select_keep eco_select" \
-	  $(PD_ORFS_R11) NUM_CORES=2 run RUN_SCRIPT=$(PD_REPOSITORY)/eco/timing.tcl RUN_LOG_NAME_STEM=5_7_timing_$* \
-	  > $@.log 2>&1 || echo "eco timing $*: FAIL, the session stopped" >> $@.log
-	grep "^eco timing" $@.log > $@ || echo "eco timing $*: FAIL, no report in $@.log" > $@
 
 # Hold the placed design and the flow settings to the floorplan and scan targets
 check_floorplan: $(PD_STAMPS)/place.done

@@ -1,12 +1,20 @@
 # Hermon-CCP sign-off configuration
 
-# The release signed off: "1.1" (default) or "1.0.1" (signoff run ... -D release=1.0.1); its file
-# names the design, the built files and, for release 1.1, the frozen base
-include = ["signoff/hermon_ccp.limits.toml", "signoff/power_sources.toml", "signoff/release-$release.toml"]
+include = ["signoff/hermon_ccp.limits.toml", "signoff/power_sources.toml"]
+design = "design.json"
 patience = 4
 
-[vars]
-release = "1.1"
+# Routed layout and the netlist of synthesis
+[files]
+synth = "build/flow/results/asap7/hermon_ccp/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/hermon_ccp/base/6_final.odb"
+gds = "build/flow/results/asap7/hermon_ccp/base/6_final.gds"
+
+# Release 2.0 grade: clk_core at 950.6 MHz
+# The specification's limit of 1.176 ns stays the ceiling; this goal fails a slower build.
+[[goal]]
+figure = "period_ns"
+max = 1.0526
 
 # Reduced stack built by flow/platform/make_platform.py
 [platform]
@@ -58,6 +66,11 @@ reason = "the descriptor's tag (bits 13:6) is carried with the block and reporte
 patch = "tests/faults/fourstate_count_unreset.patch"
 command = "bash scripts/fourstate.sh rtl"
 says = "FOURSTATE FAIL"
+
+# The bench must catch the hand-over select when a saturated block keeps its clamped set
+[[fault]]
+patch = "tests/faults/saturated_select.patch"
+fails = "bench"
 
 # Crossings between clk_core and clk_ring, and the asynchronous resets
 [[crossing]]
