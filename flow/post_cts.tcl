@@ -1,10 +1,5 @@
 # Clock tree completion and repair
 
-# Hang each macro's clock pins on the register tree
-# Each macro gets a buffer of its own beside its pins, fed through a small tap buffer beside the
-# nearest register-tree leaf, so it arrives like a leaf plus one stage. Fed straight from the net ahead
-# of the leaf, the buffer's input wire crossed to the macro and its input slew reached 184 ps at the
-# slow corner (run full1); hung on a leaf's own net, the macros came 60 ps after the registers.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -27,79 +22,6 @@ proc clock_root {net} {
     set net [[$driver findITerm A] getNet]
   }
   return ""
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]] && [clock_root [[$inst findITerm Y] getNet]] eq "clk_core"} {
-    lappend leaves $inst
-  }
-}
-if {[llength $leaves] == 0} {
-  error "post_cts: no leaf buffer of the clk_core register tree"
-}
-set macro_pins [dict create]
-foreach pin $::macro_clock_pins {
-  lassign $pin inst_name mterm_name net_name
-  if {$net_name ne "clk_core"} {
-    error "post_cts: $inst_name/$mterm_name was on $net_name, not on clk_core"
-  }
-  dict lappend macro_pins $inst_name $mterm_name
-}
-set clock_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set tap_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set hung 0
-dict for {inst_name mterm_names} $macro_pins {
-  set inst [$block findInst $inst_name]
-  set x 0.0
-  set y 0.0
-  foreach mterm_name $mterm_names {
-    set box [[$inst findITerm $mterm_name] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $mterm_names]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $mterm_names]}]
-  }
-  set nearest ""
-  set distance 1e30
-  foreach leaf $leaves {
-    set location [$leaf getLocation]
-    set d [expr {abs([lindex $location 0] / $dbu - $x) + abs([lindex $location 1] / $dbu - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $leaf
-    }
-  }
-  set feed [[$nearest findITerm A] getNet]
-
-  # Tap the leaf's input net 2 um from the leaf
-  set leaf_location [$nearest getLocation]
-  set tap [odb::dbInst_create $block $tap_buffer clkbuf_tap_$hung]
-  $tap setLocation [expr {[lindex $leaf_location 0] + int(2.0 * $dbu)}] [lindex $leaf_location 1]
-  $tap setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block clk_tap_$hung]
-  $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $feed
-  [$tap findITerm Y] connect $tap_net
-
-  # Place the buffer 4 um outside the macro edge with the pins
-  # It is made with odb, since insert_buffer stops on the tree step's parasitics (EST-0104).
-  set body [$inst getBBox]
-  if {$x - [$body xMin] / $dbu < [$body xMax] / $dbu - $x} {
-    set buffer_x [expr {[$body xMin] / $dbu - 4.0}]
-  } else {
-    set buffer_x [expr {[$body xMax] / $dbu + 4.0}]
-  }
-  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_macro_$hung]
-  $buffer setLocation [expr {int($buffer_x * $dbu)}] [expr {int($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_macro_$hung]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
-  [$buffer findITerm Y] connect $net
-  foreach mterm_name $mterm_names {
-    [$inst findITerm $mterm_name] connect $net
-  }
-  puts "post_cts: $inst_name ($mterm_names) on clkbuf_macro_$hung, tapped beside [$nearest getName], [format %.1f $distance] um away"
-  incr hung
 }
 
 # Buffer each clock port at its pin
@@ -133,6 +55,9 @@ global_connect
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 45
 detailed_placement
+
+# Even out the groups below the trunk's taps
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Count the port budgets from the built tree
 # at_mean_arrival reads register arrivals only once the tree exists, so the SDC is read again.

@@ -25,3 +25,6 @@ if {[llength $::macro_clock_pins] == 0} {
   error "pre_cts: no macro clock pin found"
 }
 puts "pre_cts: [llength $::macro_clock_pins] macro clock pins taken off for the tree"
+
+# Build the trunk and the groups below its taps
+source [file join [file dirname [info script]] clock_trunk.tcl]

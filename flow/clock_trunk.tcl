@@ -1,0 +1,245 @@
+# Clock trunk along the long axis
+
+# Split clk_core's registers into regions across the core, feed each region from a tap buffer at its
+# centre, and drive the taps from the west pin through a binary trunk in which every tap lies behind
+# the same buffers and the same length of wire. Below each tap, one cell starts each group of at most
+# group_limit registers: a clone of the group's clock gate, or a buffer for free-running registers.
+# The tree builder then builds only the nets below those cells. flow/clock_balance.tcl evens out the
+# groups once their trees exist.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / $dbu}]
+set core_east [expr {[$core xMax] / $dbu}]
+set trunk_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+
+# Regions: 2^levels across the core, about 40 um wide
+set trunk_levels 3
+set region_count [expr {1 << $trunk_levels}]
+set region_width [expr {($core_east - $core_west) / $region_count}]
+set group_limit 250
+set gated_limit 400
+set gated_least 60
+set gate_reach 1
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set free_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+# Place a clock cell with its input on a net and its output on a new net
+# ORFS sources this file inside a procedure, so the procedures below read the block themselves.
+proc clock_cell {master name x y input} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Find the region of a point
+set ::clock_trunk_regions [list $core_west $region_width $region_count]
+proc region_of {x} {
+  lassign $::clock_trunk_regions core_west region_width region_count
+  return [expr {max(0, min($region_count - 1, int(($x - $core_west) / $region_width)))}]
+}
+
+# Find the centre of a pin
+proc pin_centre {iterm} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Cut a list of pins into groups of at most limit, south to north
+proc cut_groups {iterms limit} {
+  set count [expr {int(ceil([llength $iterms] / double($limit)))}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [pin_centre $iterm] 1]}]]
+  set size [expr {int(ceil([llength $sorted] / double(max(1, $count))))}]
+  set groups {}
+  for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+    lappend groups [lmap item [lrange $sorted $start [expr {$start + $size - 1}]] {lindex $item 0}]
+  }
+  return $groups
+}
+
+# Collect clk_core's sinks: registers by region, and clock gates
+set root_net [$block findNet clk_core]
+if {$root_net eq "NULL"} {
+  error "clock_trunk: no net clk_core"
+}
+set free_sinks [lrepeat $region_count {}]
+set gates {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    continue
+  }
+  set region [region_of [lindex [pin_centre $iterm] 0]]
+  lset free_sinks $region [concat [lindex $free_sinks $region] [list $iterm]]
+}
+
+# Build the trunk: from the west pin to the centre, then halve the span at each level
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set centre_x [expr {($core_west + $core_east) / 2.0}]
+set feed_step 80.0
+set feed_count [expr {int(ceil(($centre_x - $core_west) / $feed_step)) + 1}]
+set net $root_net
+for {set step 0} {$step < $feed_count} {incr step} {
+  set x [expr {$core_west + 1.0 + $step * ($centre_x - $core_west - 1.0) / ($feed_count - 1)}]
+  set y [expr {$pin_y + ($trunk_y - $pin_y) * $step / ($feed_count - 1)}]
+  set net [clock_cell $trunk_master clk_trunk_feed_$step $x $y $net]
+}
+set level_nodes [list [list $centre_x $net]]
+set span [expr {$core_east - $core_west}]
+for {set level 1} {$level <= $trunk_levels} {incr level} {
+  set span [expr {$span / 2.0}]
+  set next {}
+  foreach node $level_nodes {
+    lassign $node x net
+    foreach side {-1 1} {
+      set child_x [expr {$x + $side * $span / 2.0}]
+      set index [llength $next]
+      lappend next [list $child_x [clock_cell $trunk_master clk_trunk_${level}_$index $child_x $trunk_y $net]]
+    }
+  }
+  set level_nodes $next
+}
+puts "clock_trunk: $feed_count feed buffers, the last at the centre at [format %.1f $centre_x] um, $trunk_levels levels, $region_count taps"
+
+# Feed each group of free registers from a buffer on its region's tap
+# The tree builder drops all but one clock gate from a net that it builds, so the tap nets hold only
+# the cells that start groups, and stay as written here.
+set tree_nets {}
+set ::clock_groups {}
+for {set region 0} {$region < $region_count} {incr region} {
+  lassign [lindex $level_nodes $region] tap_x tap_net
+  set index 0
+  foreach group [cut_groups [lindex $free_sinks $region] $group_limit] {
+    set name clk_free_${region}_$index
+    set free_net [clock_cell $free_master $name [expr {$tap_x - 2.0}] $trunk_y $tap_net]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $free_net
+    }
+    lappend tree_nets [$free_net getName]
+    lappend ::clock_groups $name
+    puts "clock_trunk: $name in region $region, [llength $group] registers"
+    incr index
+  }
+}
+
+# Clone each clock gate into every group of its registers
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set by_region [dict create]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend by_region [region_of [lindex [pin_centre $iterm] 0]] $iterm
+    }
+  }
+
+  # Join a region that holds few of the gate's registers, or lies far from the gate, to the nearest
+  # region that takes a clone
+  # A clone far from the gate's enable logic met its enable 100 ps late at the slow corner (placed
+  # trial at 1.052 ns, clones up to 160 um from the gate).
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_region [region_of [expr {$gate_x / $dbu}]]
+  set large [lmap {region members} $by_region {
+    expr {[llength $members] >= $gated_least && abs($region - $gate_region) <= $gate_reach ? $region : [continue]}
+  }]
+  if {[llength $large] == 0} {
+    set large [list $gate_region]
+  }
+  dict for {region members} $by_region {
+    if {$region in $large} {
+      continue
+    }
+    set nearest [lindex [lsort -integer -stride 2 -index 0 [concat {*}[lmap other $large {list [expr {abs($other - $region)}] $other}]]] 1]
+    dict lappend by_region $nearest {*}$members
+    dict unset by_region $region
+  }
+  set first 1
+  dict for {region members} $by_region {
+    lassign [lindex $level_nodes $region] tap_x tap_net
+    set index 0
+    foreach group [cut_groups $members $gated_limit] {
+      if {$first} {
+        set clone $gate
+        set clone_net $gated_net
+        set first 0
+      } else {
+        set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_${region}_$index]
+        foreach pin {ENA SE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set clone_net [odb::dbNet_create $block [$gated_net getName]_${region}_$index]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+      }
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      [$clone findITerm CLK] disconnect
+      [$clone findITerm CLK] connect $tap_net
+      $clone setLocation [expr {int(($tap_x + 2.0) * $dbu)}] [expr {int($trunk_y * $dbu)}]
+      $clone setPlacementStatus PLACED
+      lappend tree_nets [$clone_net getName]
+      lappend ::clock_groups [$clone getName]
+      puts "clock_trunk: [$clone getName] in region $region, [llength $group] registers"
+      incr index
+    }
+  }
+}
+
+# Feed each macro from a buffer beside its clock pins, on its region's tap
+# The macros' clock pins were taken off clk_core in pre_cts.tcl.
+set macro_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set macro_pins [dict create]
+foreach pin $::macro_clock_pins {
+  lassign $pin inst_name mterm_name net_name
+  if {$net_name ne "clk_core"} {
+    error "clock_trunk: $inst_name/$mterm_name was on $net_name, not on clk_core"
+  }
+  dict lappend macro_pins $inst_name $mterm_name
+}
+set index 0
+dict for {inst_name mterm_names} $macro_pins {
+  set inst [$block findInst $inst_name]
+  set x 0.0
+  set y 0.0
+  foreach mterm_name $mterm_names {
+    lassign [pin_centre [$inst findITerm $mterm_name]] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $mterm_names]}]
+    set y [expr {$y + $pin_y / [llength $mterm_names]}]
+  }
+
+  # Place the buffer 4 um outside the macro edge with the pins
+  set body [$inst getBBox]
+  if {$x - [$body xMin] / $dbu < [$body xMax] / $dbu - $x} {
+    set buffer_x [expr {[$body xMin] / $dbu - 4.0 - [$macro_master getWidth] / $dbu}]
+  } else {
+    set buffer_x [expr {[$body xMax] / $dbu + 4.0}]
+  }
+  set tap_net [lindex $level_nodes [region_of $buffer_x] 1]
+  set name clkbuf_macro_$index
+  set net [clock_cell $macro_master $name $buffer_x $y $tap_net]
+  foreach mterm_name $mterm_names {
+    [$inst findITerm $mterm_name] connect $net
+  }
+  lappend ::clock_groups $name
+  puts "clock_trunk: $inst_name ($mterm_names) on $name in region [region_of $buffer_x]"
+  incr index
+}
+
+# Give the tree builder only the nets below the groups' cells, and clk_ring
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [concat $tree_nets clk_ring]]
+puts "clock_trunk: [llength $::clock_groups] groups, [llength $tree_nets] nets for the tree builder"
