@@ -6,8 +6,9 @@ Hermon-CCP is the convolutional cross-component chroma predictor of one video
 decoder pipe. For each 10-bit 4:2:0 chroma block of 4, 8 or 16 samples a side,
 it fits a seven-tap filter to the reconstructed neighbours by least squares and
 applies that filter to the collocated luma. The block is closed as one flat
-level on ASAP7 with the metal stack cut at M7, at 850 MHz, with about 50,000
-standard cells and eight SRAM macros.
+level on ASAP7 with the metal stack cut at M7, with about 50,000 standard
+cells and eight SRAM macros. Release 2.0 runs clk_core at 950.6 MHz (1052 ps);
+releases 1.0.1 and 1.1 ran it at 850 MHz.
 
 You drive the block with three streams on clk_core. A 32-bit descriptor link
 gives the size of each block and the neighbours that are available. A 64-bit
@@ -228,6 +229,11 @@ sum bits that rounding drops. Sign-off compares the netlist with the RTL
 register by register, and a register that synthesis removes as a constant or
 a copy leaves its RTL readers unmatched.
 
+The fourth stage adds the three rows and holds bits 31:10 of each sum. The
+clip to 0 to 1023 is applied as the pair enters the output FIFO. Each of the
+14 taps selects its coefficient set by its own copy of the stage-2 set bit, so
+that no single register drives all 232 set multiplexers.
+
 
 Block pipeline
 ==============
@@ -244,7 +250,7 @@ S1 load         ccp_unpack                unpack beats, downsample luma, write o
 S2 accumulate   ccp_regress, ccp_accum    build the regressor at 228 template        684 + fill at 14 lanes,
                                           positions, accumulate 42 sums, write       456 + fill at 21 lanes,
                                           them to a matrix bank                      then 42 for the write-out
-S3 solve        ccp_solver                regularize, decompose, solve both          304, fixed, at most 720
+S3 solve        ccp_solver                regularize, decompose, solve both          358, fixed, at most 720
                                           vectors, hand 14 coefficients to S4
 S4 filter       ccp_filter                rebuild the regressor at each block        256 + fill
                                           position, filter, round, clip, emit
@@ -262,8 +268,8 @@ The write-out and S3 share one loop. The lanes cannot take a new block until
 they have written out the last one, and the write-out of block n waits for S3
 to finish block n-1. S3 therefore repeats every P + 42 cycles at most, and S2
 every 684 + fill + 42 cycles at 14 lanes. With P at most 720 the interval is at
-most 762 cycles, against the target of 800. At 850 MHz, 800 cycles a block give
-1.06 million 16x16 blocks a second. 8K video at 30 frames a second has
+most 762 cycles, against the target of 800. At 850 MHz, the requirement's
+clock, 800 cycles a block give 1.06 million 16x16 blocks a second. 8K video at 30 frames a second has
 3840 x 2160 chroma samples a frame, which is 32,400 blocks a frame or 972,000
 blocks a second. The target leaves 9% of margin. S1 needs 484 cycles and S4
 about 270 cycles at 16x16, and neither limits the rate. Smaller blocks take
@@ -292,6 +298,17 @@ when its input is complete and the memory that it writes is free.
    n-1. S4 has a four-entry output FIFO that absorbs pred_ready stalls, and it
    stops while the FIFO is full.
 
+S4 reports a finished block one cycle after the block's last prediction was
+transferred, from a register, so pred_ready reaches no scheduling logic and
+no status counter. The next block therefore starts in S4 one cycle later than
+in release 1.1, and blocks_done counts one cycle later. S4 releases its luma
+bank and its coefficient set when its last read is done and the block's last
+position is past the taps, which does not depend on pred_ready. The FIFO is
+the port register and three entries behind it. Every prediction is written
+behind the port register, which refills from the oldest entry, or from the
+incoming prediction when the FIFO is empty. pred_ready only selects whether
+the port register loads and whether the read count advances.
+
 Because the write-out of block n begins only once S3 is idle and a coefficient
 set is reserved, nothing can hold S3 after it starts, for any mix of block
 sizes and any back-pressure. Without the reservation, a long pred_ready stall
@@ -305,47 +322,70 @@ Solver
 ======
 
 The solver has one pipelined 32 x 32 multiplier, a 64-bit accumulate stage, a
-shift and saturate stage, a 64-entry seed table, a fixed program in
+shift stage, a saturate stage, a 64-entry seed table, a fixed program in
 ccp_solver_prog and a register file of 16 entries of 32 bits. Values that live
 long are kept in the block's matrix bank, over sums that have been consumed.
 
 Pipeline and distances
 ----------------------
 
-The multiplier recodes its operand into radix-4 Booth digits and reduces the
-partial products in carry-save adders over two stages. The third stage adds
-the product to the running sum, or to the start value on the first term of a
-sum, and the fourth shifts the sum right by 14 + q and saturates it into the
-result register. The start value holds the rounding constant, so the last
-stage only truncates. A single stage for the 64-bit add and the shift measured
-about 1.3 ns at the slow corner, which is why they are apart. The table follows
-an instruction issued in cycle c.
+Operand b is recoded into radix-4 Booth digits as it is loaded into its
+operand register, and the multiplier reduces the partial products in
+carry-save adders over two stages. The third stage adds the product to the
+running sum, or to the start value on the first term of a sum. The fourth
+shifts the sum right by 14 + q and flags an overflow from the sum bits above
+the result's sign, and the fifth saturates the value into the result register.
+The start value holds the rounding constant, so the shift only truncates. The
+multiplier reads only its operand registers. A result reaches them from the
+saturate stage in the cycle in which it is written into the result register.
+The table follows an instruction issued in cycle c.
 
 =======  ========================================  ==========================================
-cycle    forwarded result                          result through the bank
+cycle    result through an operand register        result through the bank
 =======  ========================================  ==========================================
 c        first multiplier stage                    first multiplier stage
 c+1      second multiplier stage                   second multiplier stage
 c+2      accumulate                                accumulate
-c+3      shift and saturate into the result        shift and saturate into the result
-         register                                  register
-c+4      dependent instruction is issued with      write presented, word written at the end
-         the result register forwarded
-c+5                                                read of the same address presented
-c+6                                                read word captured beside the macro pins
-c+7                                                capture register loaded into the operand
+c+3      shift                                     shift
+c+4      saturate into the result register and     saturate into the result register
+         into an operand register
+c+5      dependent instruction is issued           write presented, word written at the end
+c+6                                                read of the same address presented
+c+7                                                read word captured beside the macro pins
+c+8                                                capture register loaded into the operand
                                                    register
-c+8                                                dependent instruction is issued
+c+9                                                dependent instruction is issued
 =======  ========================================  ==========================================
 
-The forward distance is therefore 4 cycles and the bank distance 8. An operand
-register can also load the result register at distance 5, and the register
-file at distance 6 or more. The mantissa of a new pivot is ready at distance 6
-and its seed estimate at distance 7. A run of products into one sum is issued
-one a cycle, since the accumulate stage feeds its own input. A serial program
-that waited for the bank on each of the 203 dependent multiplications would
-take about 1,600 cycles, which is why the dependent chain is kept in the
-result and register paths.
+The distances from the issue of a producer to the issue of its consumer are
+listed below for each operand source. A run of products into one sum is
+issued one a cycle, since the accumulate stage feeds its own input. A serial
+program that waited for the bank on each of the 203 dependent multiplications
+would take about 1,800 cycles, which is why the dependent chain is kept in the
+operand and register paths.
+
+==================================  ==================
+operand source                      distance in cycles
+==================================  ==================
+forward from the saturate stage     exactly 5
+result register                     exactly 6
+register file                       7 or more
+matrix bank                         9 or more
+mantissa of a new pivot             8 or more
+seed estimate of a new pivot        9 or more
+==================================  ==================
+
+The seed stage counts the leading zeros of every result while it stands in
+the result register, and shifts a pivot's mantissa into place in the next
+cycle. The table is read in the cycle after that.
+
+The program rounds each solution to Q10 in the datapath. An instruction
+multiplies x[i] by the unit operand 2^16 from the start value 2^21 and shifts
+the sum by 22 (q = 8), which gives rshr(x[i], 6) exactly. The conversion stage
+holds that result for one cycle, then clamps it to its field, writes it into
+the coefficient set and notes whether the clamp acted (clamp_seen_q). The
+hand-over decision, finish, comes in the cycle after the last clamp, so a
+clamp on the last converted coefficient still selects the default set.
 
 Program rules
 -------------
@@ -365,8 +405,8 @@ list obeys three rules.
 
 Besides the 203 multiplications, 61 instructions bring values into the
 accumulator through the multiplier (each sum, lambda and each scaled value
-times 65536). The program is bound by its issue slots rather than by the
-dependent chain.
+times 65536), and 14 round the solutions to Q10. The program is bound by its
+issue slots rather than by the dependent chain.
 
 Program listing
 ---------------
@@ -375,9 +415,16 @@ model/solver_program.py schedules the program, writes its listing with every
 instruction, operand source and distance into build/solver/program.lst,
 encodes it into the generated ROM rtl/ccp_solver_prog.sv, and walks the
 encoded words cycle by cycle against the reference model. It fails when an
-operand is read early, when a cycle has a second bank read or write, when the
-ROM differs from the schedule or when the length exceeds 720. The program
-takes 304 cycles.
+operand is read early, when a cycle has a second bank read or write, when a
+seed or conversion stage takes another value than its own, when the ROM
+differs from the schedule or when the length exceeds 720.
+
+The scheduler places the ready task with the longest path to the hand-over
+first. A task that has waited 32 cycles behind others goes first, and a value
+without a bank address keeps its register file entry from its result until
+its last reader is placed. Without these two rules the register file can fill
+around a value that only a register can hold, and the schedule stalls. The
+program takes 358 cycles and uses 14 of the 16 register file entries.
 
 
 Memories and bank rotation
@@ -430,7 +477,7 @@ Clocks, resets and modes
 ===========  ================================  ====================================
 clock        frequency                         drives
 ===========  ================================  ====================================
-clk_core     850 MHz (1176 ps)                 everything but the ring
+clk_core     950.6 MHz (1052 ps)               everything but the ring
 clk_ring     100 MHz, asynchronous to          the configuration ring
              clk_core
 ===========  ================================  ====================================
@@ -445,31 +492,27 @@ while the reset is asserted. scan_en drives the gates' test enables.
 Clock trees
 -----------
 
-The tree builder runs on the placed design with the macros' clock pins taken
-off clk_core and with clock wires estimated on M5 (about 19 ohm/um) rather
-than at the platform's 51 ohm/um, which made the builder over-compensate the
-long branches. clk_ring has a tree of its own. After the tree:
+clk_core's tree is built for the long outline. A trunk of BUFx24 buffers
+runs from the west pin to the centre of the core and then halves its span at
+each of three levels, so that eight tap buffers at the centres of eight
+regions, each about 40 um wide, lie behind the same buffers and the same
+length of wire. Below each tap, one cell starts each group of registers: a
+BUFx4f for up to 250 free-running registers, or a clone of a stage's clock
+gate for up to 400 of its registers. A gate is cloned only into its own
+region and the regions next to it, and registers of a gate that lie further
+away join the nearest clone, since a clone far from the gate's enable logic
+met its enable 100 ps late at the slow corner (runs/clock_trunk.rst). Each
+macro gets a BUFx24 beside its clock pins on its region's tap. The tree
+builder then builds only the nets below the groups' first cells, with clock
+wires estimated on M5 (about 19 ohm/um) rather than at the platform's
+51 ohm/um. clk_ring has a tree of its own.
 
-* Each macro gets a BUFx24 beside its clock pins, fed by a BUFx4f tap beside
-  the nearest register-tree leaf buffer, so that it arrives like a leaf plus
-  one stage and no wire of the tree crosses to it from a branch point.
-* Each clock port gets a BUFx12f at its pin, which takes over the wire to the
-  root buffer from the port's driver.
-* Clock wires longer than 45 um are cut by buffers. The builder leaves its
-  last level's nets 95 to 175 um long, and their far loads met up to 190 ps.
-  With the cut at 45 um, run full3 read at most 59.8 ps on every
-  clock-network pin at SS, 54.0 ps at TT and 54.5 ps at FF; with the cut at
-  60 um, run full2 read 73.1 ps at SS on a leaf-buffer input, and 19 pins
-  over 60 ps (runs/clock_tree.rst).
-* After routing, the timing ECO splits each clock net whose worst sink reads
-  over 58 ps on its extraction: a BUFx12f SLVT at the centroid of the net's
-  sinks over 53 ps takes them over. On run full4's placement one net
-  qualified, ten BUFx24 leaf buffers of clk_s3 on one wire-cut buffer 13 um
-  west of them (63.0 ps at SS in run full5). In run full9, the release run,
-  every clock-network pin reads at most 54.6 ps at SS, 51.9 ps at TT and
-  53.3 ps at FF, and sign-off's clock-pin slew is 26.5 ps at TT. A net under
-  58 ps is left alone: splitting one at 56.3 ps delayed the leaf of the
-  slowest setup path by 10 ps in run full6.
+A group of many registers gets more levels than a small one. After the tree,
+each group's mean arrival at the slow corner is measured, and the early
+groups are delayed at their input by BUFx2 buffers, in up to four rounds,
+until every group lies within a few ps of the latest. Each clock port gets a
+BUFx12f at its pin, and clock wires longer than 45 um are cut by buffers
+before the groups are evened out.
 
 The flow SDC limits clock-path slew to 60 ps, sign-off's clock-pin bar at the
 typical corner, at every corner: on the pins near that bar the wire sets the
@@ -477,9 +520,10 @@ slew, and the slow corner read 1.00 to 1.09 times the typical one (run full1).
 The limit does not steer the tree builder; the cut does. make signoff reads
 the slew at every clock-network pin of the routed layout at each corner and
 mode (scripts/check_clock_slew.sh) and fails where one is over. The flow
-reports the arrival of each branch after the tree
-(reports/4_clock_branches.txt). The experiments that chose the cut and the
-taps are in runs/clock_tree.rst.
+reports the arrival of each group after the tree
+(reports/4_clock_branches.txt). The experiments that chose the trunk are in
+runs/clock_trunk.rst, and those of release 1.1's tree in
+runs/clock_tree.rst.
 
 Resets
 ------
@@ -490,8 +534,18 @@ clock. Both assertion and release pass through the two flip-flops. The
 internal reset (core_reset or ring_reset) is a register output and no pin has
 an asynchronous path to any flag or register. All other registers reset
 synchronously. The handshake flags sample_ready, desc_ready and pred_valid are
-each their register ANDed with the inverted internal reset. They fall at the
-clock edge at which the internal reset rises.
+each their register ANDed with an inverted copy of the internal reset. They
+fall at the clock edge at which the internal reset rises, and rise at the edge
+at which it falls.
+
+The core's synchronizer has four second-stage flip-flops, all fed from its
+first stage, so they hold the same value after every edge. The first drives
+core_reset and its fan-out tree. Each of the other three stands beside one
+flag's AND gate, so that a flag, which has only its port budget at 1.052 ns,
+takes its reset from a register and not from the end of the tree. The copies
+are separate processes marked keep, since synthesis would otherwise merge
+equal flip-flops into one. Like the synchronizer itself, they are outside the
+scan chains.
 
 The minimum length of a reset follows from the steps that it must complete.
 
@@ -557,8 +611,8 @@ inside the guard, which lost a configuration without a trace at the ports.
 The core completes its copy within 6 core cycles of the ring edge (up to two
 cycles to synchronize, one to detect, two to copy and one for a late-resolving
 first stage). Keeping those six core periods within one ring period sets the
-clock ratio that Hermon-CCP interface, Ports, requires. At 850 MHz and 100 MHz
-the copy takes at most 7.1 ns of the 80 ns guard.
+clock ratio that Hermon-CCP interface, Ports, requires. At 950.6 MHz and
+100 MHz the copy takes at most 6.3 ns of the 80 ns guard (7.1 ns at 850 MHz).
 
 A toggle alone cannot survive a reset of one side, since after a one-sided
 reset the outcome would depend on the parity of past updates (Design review,
@@ -596,8 +650,8 @@ may be in flight on the ring side. Without the hold-off, the core could see a
 false match at once and rewrite HOLD while the ring was copying it. The
 transfer in flight needs up to three ring cycles to synchronize STG, two to
 copy and three core cycles to return ACK, which is about 55 ns. The hold-off is
-75 ns at 850 MHz and 107 ns at 600 MHz, the slowest core clock that the
-crossing allows at a 100 MHz ring clock.
+67 ns at 950.6 MHz, 75 ns at 850 MHz and 107 ns at 600 MHz, the slowest
+core clock that the crossing allows at a 100 MHz ring clock.
 
 
 RTL freeze
@@ -611,9 +665,11 @@ report, a review or a failing test, written in the commit.
 Release 1.1 adds one term, clamp_seen_q, to the hand-over select of
 ccp_solver, which then loads the default set also when a clamp acted. It is
 built as a functional ECO on the routed layout of release 1.0.1. The RTL
-keeps release 1.0.1's select behind the define HERMON_CCP_RELEASE_1_0_1, with
-which synthesis gives release 1.0.1's netlist cell for cell; without the
-define the RTL is release 1.1.
+keeps release 1.0.1's select behind the define HERMON_CCP_RELEASE_1_0_1. At
+commit 7803d00, synthesis with the define gives release 1.0.1's netlist cell
+for cell, and without it the RTL is release 1.1. From release 2.0 on, the
+define gives release 2.0's pipeline with release 1.0.1's select, which the
+testbenches use to compare the releases' function.
 
 
 Floorplan
@@ -741,26 +797,33 @@ requirements' estimate.
 Timing budgets
 ==============
 
-The clk_core period is 1176 ps, and 1141 ps remain after the 35 ps setup
+The clk_core period is 1052 ps, and 1017 ps remain after the 35 ps setup
 uncertainty. Each port is registered at the boundary, and its budget is what
-the external delay leaves for one wire and one register.
+the external delay leaves for one wire and one register. The external delays
+are the specification's for the 850 MHz grade, since the neighbours' logic
+does not get faster with the block.
 
 =========================  ================  =====================================
 path                       external delay    left for the block
 =========================  ================  =====================================
-sample inputs              470 ps            671 ps to the capture register
-descriptor inputs          640 ps            501 ps to the capture register
-prediction outputs         530 ps            611 ps from the launching register
-macro read                 218 ps + 10%      about 900 ps of wire, setup and derate
+sample inputs              470 ps            547 ps to the capture register
+descriptor inputs          640 ps            377 ps to the capture register
+pred_ready                 530 ps            487 ps to the output FIFO's port
+                                             register and read count
+prediction outputs         530 ps            487 ps from the launching register
+handshake flags            470, 640, 530 ps  547, 377 and 487 ps from the flag
+                                             register or the reset copy beside it
+macro read                 218 ps + 10%      about 780 ps of wire, setup and derate
                                              to the capture register
 ring ports                 4 ns of 10 ns     about 6 ns
 scan ports, shift mode     4 ns of 10 ns     about 6 ns
 =========================  ================  =====================================
 
 The macro read is taken as 240 ps, 10% above its typical-only value. The
-capture register beside the pins has about 800 ps left for wire once its setup
+capture register beside the pins has about 700 ps left for wire once its setup
 time and the 5% derate are taken. Crossings between the clocks and the reset
-inputs are held to a maximum delay of 1176 ps. Hold is checked at the fast
+inputs are held to a maximum delay of one core period, 1052 ps (the
+specification's limit of 1176 ps is a ceiling). Hold is checked at the fast
 corner as well, with 8 ps of uncertainty. LVT cells are unrestricted, and SLVT
 cells make up at most 28% of the cells.
 
@@ -779,8 +842,10 @@ of hold at FF and 231.5 ps of data-pin slew at SS.
 
 The pipelines are cut to fit the period. The lane multiplier and its adder
 take one stage each, and the regressor broadcast to the lanes has a register
-stage of its own. The solver's multiplier takes two stages and its subtract
-one. The filter takes three stages.
+stage of its own. The solver's multiplier takes two stages, its subtract one,
+its shift one and its saturation one, and its seed and conversion stages take
+two each. The filter takes four stages, and the clip is done on the way into
+its output FIFO.
 
 
 Scan
@@ -791,9 +856,10 @@ Chains 0 to 14 are on clk_core and chain 15 is on clk_ring. Each chain has one
 clock. A chain holds at most 500 flip-flops and shifts at 100 MHz. The kit's
 scan flip-flop has only a QN output, so each flip-flop inverts the bit that it
 passes on, and a pattern leaves a chain inverted when the number of flip-flops
-behind it is odd. The four reset synchronizer flip-flops are outside the
-chains, and the internal resets therefore follow their pins during shift. The
-flow stitches the chains, and scan_out is tied to 0 in the RTL.
+behind it is odd. The seven reset synchronizer flip-flops, five on clk_core
+and two on clk_ring, are outside the chains, and the internal resets therefore
+follow their pins during shift. The flow stitches the chains, and scan_out is
+tied to 0 in the RTL.
 
 The flow swaps the flip-flops for SDFHx1 after the floorplan and stitches the
 chains after global placement. A chain takes the flip-flops of one clock
@@ -861,3 +927,55 @@ The test vectors of release 1.1 are in tests/cases. The predictions,
 coefficients and flags of release 1.0.1 are in tests/cases/release_1_0_1, and
 the testbenches read them when they are built with HERMON_CCP_RELEASE_1_0_1
 defined.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function, the ports and every handshake of release 1.1,
+with clk_core at 1.052 ns (950.6 MHz). Release 1.1's routed layout, timed at
+that period at the slow corner with extracted wires, propagated clocks, 5% OCV
+and 35 ps of uncertainty, failed 376 endpoints in nine groups of paths, T1 to
+T9. The RTL changes below each answer one group. The slack in the table is
+the trial's worst in the group.
+
+=====  ==============================================  ==============================================  =====================================
+group  path in release 1.1                             change                                          latency
+=====  ==============================================  ==============================================  =====================================
+T1     result register to the coefficient sets,        the program rounds each solution in the         14 more instructions, and the
+       through the rounding add, clamp, coefficient    datapath, and a conversion stage holds the      hand-over one cycle later
+       multiplexer and hand-over select (-113.3 ps)    rounded value for a cycle before the clamp
+                                                       and select; finish moves with the clamp flag
+T2     pred_ready to the block counter (-94.2 ps)      S4 reports a finished block from a register     S4's next block and blocks_done one
+                                                                                                       cycle later
+T3     reset synchronizer's second stage to            a copy of the second stage beside each          none
+       desc_ready, sample_ready and pred_valid         flag's AND gate
+       (-63.4 ps)
+T4     result register to the pivot mantissa           the leading-zero count, now a tree, is          mantissa 6 to 8, seed estimate 7 to 9
+       (-61.7 ps)                                      registered before the normalizing shift
+T5     set bit to the filter's third stage             14 copies of the set bit, one for each tap      none
+       (-59.3 ps)
+T6     result shift to the result register             shift and overflow check in one stage,          results one cycle later
+       (-42.1 ps)                                      saturation in the next
+T7     filter's third stage to the output FIFO         a fourth filter stage holds the rounded sums,   S4 fill one cycle longer
+       (-22.5 ps)                                      and the clip moves to the FIFO's input
+T8     pred_ready to the output FIFO (-19.8 ps)        FIFO next states formed from registers, so      none at the port
+                                                       pred_ready selects only the port register's
+                                                       load and the read count
+T9     result register to the multiplier through       no forward into the multiplier: the saturate    forward distance 4 to 5, with T6
+       the forward path (-15.0 ps)                     stage loads the operand registers, and
+                                                       operand b is recoded as it is loaded
+=====  ==============================================  ==============================================  =====================================
+
+The solver program was scheduled again for the new distances (see Solver).
+P rises from 304 to 358 cycles, against the limit of 720. The block interval
+stays at 745 cycles for 16x16 blocks, since S2 sets it. In the filter's unit
+bench a 16x16 block takes 280 cycles from start to its last transfer, one
+more than in release 1.1. The top-level testbench and its vectors pass
+unchanged and report solver_cycles 358 and block_cycles 745.
+
+The changes add 181 flip-flops on clk_core, from 6,755 to 6,936 in the flow's
+synthesis, which leaves room for the spare flip-flops within the 7,500 that
+the 15 chains of clk_core can hold. The solver's unit bench runs a block in
+which only the last converted coefficient clamps, built by
+model/solver_clamp_case.py, on the RTL of both releases. A stage that delayed
+the clamp flag and not finish would hand that block its clamped set.

@@ -14,17 +14,21 @@ SEED_PATH = os.path.join(ROOT, "rtl", "ccp_recip_rom.sv")
 LENGTH_LIMIT = 720
 
 # Distances from the issue of a producer to the issue of a consumer
-RESULT_DELAY = 4
-FORWARD = 4
-LATE_FORWARD = 5
-REGISTER_READ = 6
-BANK_READ = 8
-SEED_MANTISSA = 6
-SEED_ESTIMATE = 7
+RESULT_DELAY = 5
+FORWARD = 5
+LATE_FORWARD = 6
+REGISTER_READ = 7
+BANK_READ = 9
+SEED_MANTISSA = 8
+SEED_ESTIMATE = 9
 
-# Bank read ahead of its issue, last conversion to hand-over decision
+# Bank read ahead of its issue, result to the second seed and conversion stage, last conversion to hand-over
 READ_AHEAD = 3
-FINISH_DELAY = 5
+SECOND_STAGE = 1
+FINISH_DELAY = 7
+
+# Cycles that a ready task may wait behind higher ones before it goes first
+AGE_LIMIT = 32
 
 # Register file and bank layout
 REGISTERS = 16
@@ -33,19 +37,17 @@ PROGRAM_BITS = 9
 L_BASE = 42
 
 # Operand register sources
-A_SOURCES = {"register": 0, "bank": 1, "result": 2, "mantissa": 3, "lambda": 4}
-B_SOURCES = {"register": 0, "bank": 1, "result": 2, "estimate": 3, "unit": 4}
+A_SOURCES = {"register": 0, "bank": 1, "result": 2, "mantissa": 3, "lambda": 4, "forward": 5}
+B_SOURCES = {"register": 0, "bank": 1, "result": 2, "estimate": 3, "unit": 4, "forward": 5}
 
 # Result shift selects: shift = 14 + q
-SHIFT_SELECTS = {2: 0, 16: 1, "pivot": 2}
+SHIFT_SELECTS = {2: 0, 16: 1, "pivot": 2, 8: 3}
 
 FIELDS = (
     ("a_select", 3),
     ("a_address", REGISTER_BITS),
     ("b_select", 3),
     ("b_address", REGISTER_BITS),
-    ("a_forward", 1),
-    ("b_forward", 1),
     ("first", 1),
     ("negate", 1),
     ("error_init", 1),
@@ -162,8 +164,7 @@ def build_tasks():
             terms = [(0, "S%d" % (28 + 7 * v + i), "unit")]
             terms += [(1, "L%d.%d" % (i, k), "z%d.%d" % (v, k)) for k in range(i)]
             tasks.append(Task("z%d.%d" % (v, i), terms, 2))
-            event = ("convert", v, 6) if i == 6 else None
-            tasks.append(Task("w%d.%d" % (v, i), [(0, "z%d.%d" % (v, i), "y%d" % i)], ("pivot", i), event=event))
+            tasks.append(Task("w%d.%d" % (v, i), [(0, "z%d.%d" % (v, i), "y%d" % i)], ("pivot", i)))
 
         # Substitute back; x6 is w6 itself
         for i in range(5, -1, -1):
@@ -171,7 +172,12 @@ def build_tasks():
             for k in range(i + 1, 7):
                 solution = "w%d.6" % v if k == 6 else "x%d.%d" % (v, k)
                 terms.append((1, "L%d.%d" % (k, i), solution))
-            tasks.append(Task("x%d.%d" % (v, i), terms, 2, event=("convert", v, i)))
+            tasks.append(Task("x%d.%d" % (v, i), terms, 2))
+
+        # Round each solution to Q10 in the datapath, as x * 2^16 from the start value 2^21 shifted by 22
+        for i in range(6, -1, -1):
+            solution = "w%d.6" % v if i == 6 else "x%d.%d" % (v, i)
+            tasks.append(Task("c%d.%d" % (v, i), [(0, solution, "unit")], 8, event=("convert", v, i)))
     return tasks
 
 
@@ -245,7 +251,10 @@ def heights(tasks):
 
 
 class Scheduler:
-    """List scheduling in slot order; register lifetimes are extended backwards as reads are placed."""
+    """List scheduling in slot order; register lifetimes are extended backwards as reads are placed.
+
+    A value without a bank address can only wait in the register file, so it holds an entry up to every
+    placement until its last reader is placed. Otherwise the file can fill around it and the schedule stalls."""
 
     def __init__(self, tasks, registers):
         self.tasks = tasks
@@ -255,6 +264,12 @@ class Scheduler:
         self.done = {}
         self.kept = {}
         self.occupancy = [0] * (4 * LENGTH_LIMIT)
+        self.ready_since = {}
+        self.readers = {}
+        for task in tasks:
+            for _, left, right in task.terms:
+                for value in (left, right):
+                    self.readers[value] = self.readers.get(value, 0) + 1
 
     def extension(self, value, read_cycle, kept):
         begin = kept.get(value, self.done[value] + RESULT_DELAY) + 1
@@ -321,6 +336,18 @@ class Scheduler:
                     occupancy[cycle] += 1
                 kept[value] = s - 1
             instructions.append(Issue(s, task, index, s == slot, sources))
+
+        # Hold every waiting value without a bank address up to the end of this task
+        end = slot + len(task.terms) - 1
+        here = [value for _, left, right in task.terms for value in (left, right)]
+        for value, finished in self.done.items():
+            if bank_address(value) is not None or self.readers.get(value, 0) <= here.count(value):
+                continue
+            for cycle in self.extension(value, end, kept):
+                occupancy[cycle] += 1
+                if occupancy[cycle] > self.registers:
+                    return None
+            kept[value] = max(kept.get(value, finished + RESULT_DELAY), end)
         return instructions, kept, occupancy
 
     def run(self):
@@ -333,12 +360,18 @@ class Scheduler:
                      if all(producer_of(value) is None or producer_of(value) in self.done
                             for _, left, right in task.terms for value in (left, right))
                      and (task.after is None or (task.after in self.done and self.done[task.after] < slot))]
-            ready.sort(key=lambda task: (-self.height[task.name], self.rank[task.name]))
+            for task in ready:
+                self.ready_since.setdefault(task.name, slot)
+            ready.sort(key=lambda task: (slot - self.ready_since[task.name] <= AGE_LIMIT, -self.height[task.name],
+                                         self.rank[task.name]))
             for task in ready:
                 placed = self.fit(task, slot)
                 if placed:
                     placed_instructions, self.kept, self.occupancy = placed
                     instructions += placed_instructions
+                    for _, left, right in task.terms:
+                        for value in (left, right):
+                            self.readers[value] -= 1
                     self.done[task.name] = slot + len(task.terms) - 1
                     remaining.remove(task)
                     slot += len(task.terms)
@@ -433,9 +466,6 @@ def encode(instructions):
         negative = issue.task.terms[issue.term][0]
         for port, table in (("a", A_SOURCES), ("b", B_SOURCES)):
             kind, value = issue.sources[port]
-            if kind == "forward":
-                words.put(issue.slot, port + "_forward", 1, owner)
-                continue
             words.put(issue.slot - 1, port + "_select", table[kind], owner)
             if kind == "register":
                 words.put(issue.slot - 1, port + "_address", registers[value], owner)
@@ -468,11 +498,11 @@ def encode(instructions):
             words.put(cycle, "write_address", bank_address(name), owner)
         event = events[name]
         if event and event[0] == "seed":
-            words.put(cycle, "seed", 1, owner)
-            words.put(cycle, "seed_index", event[1], owner)
+            words.put(cycle + SECOND_STAGE, "seed", 1, owner)
+            words.put(cycle + SECOND_STAGE, "seed_index", event[1], owner)
         if event and event[0] == "convert":
-            words.put(cycle, "convert", 1, owner)
-            words.put(cycle, "convert_index", 8 * event[1] + event[2], owner)
+            words.put(cycle + SECOND_STAGE, "convert", 1, owner)
+            words.put(cycle + SECOND_STAGE, "convert_index", 8 * event[1] + event[2], owner)
             last_convert = max(last_convert, cycle)
 
     # Hand over after the last conversion
@@ -481,6 +511,8 @@ def encode(instructions):
     length = finish + 2
     if length > LENGTH_LIMIT:
         raise ProgramError("program length %d exceeds the limit of %d cycles" % (length, LENGTH_LIMIT))
+    if length > 1 << PROGRAM_BITS:
+        raise ProgramError("program length %d needs more than %d address bits" % (length, PROGRAM_BITS))
     return words, registers, length
 
 
@@ -506,9 +538,10 @@ def seed_stage(pivot):
 
 
 def convert(value, index):
+    """Clamp a rounded solution as the conversion stage does, from the 27 bits that it holds."""
     limit = model.BIAS_COEF_LIMIT if index == 6 else model.COEF_LIMIT
-    rounded = (value + 32) >> 6
-    return model.clamp(rounded, -limit, limit - 1), rounded
+    held = to_signed(value & ((1 << 27) - 1), 27)
+    return model.clamp(held, -limit, limit - 1), held
 
 
 def init_value(q, error_init):
@@ -583,9 +616,11 @@ class Machine:
         operand = {"a": garbage, "b": garbage}
         stage1 = stage2 = None
         total = (None, 0, 2)
-        result = garbage
+        shifted = result = garbage
         registers = [garbage] * REGISTERS
         exponents = [None] * 7
+        pivot = (None, seed_stage(0))
+        rounded = garbage
         mantissa = table_index = estimate = garbage
         fail = saturated = 0
         coefficients = [[None] * 7, [None] * 7]
@@ -597,8 +632,8 @@ class Machine:
             word = self.words[cycle]
             issue = self.issue_at.get(cycle)
 
-            # Multiplier input with forwarding
-            inputs = {port: result if word[port + "_forward"] else operand[port] for port in ("a", "b")}
+            # Multiplier input from the operand registers
+            inputs = operand
             if issue:
                 self.operand_check(cycle, issue, inputs)
             tag = (issue.task.name, issue.term, cycle) if issue else None
@@ -617,7 +652,7 @@ class Machine:
                                 tag[0], word["pivot_read"]))
                         q = 0
                 else:
-                    q = 2 if selected == SHIFT_SELECTS[2] else 16
+                    q = [key for key, code in SHIFT_SELECTS.items() if code == selected][0]
                 next_stage2 = (tag, product, word["first"], word["negate"], init_value(q, word["error_init"]), q)
 
             # Accumulate
@@ -631,10 +666,11 @@ class Machine:
                 base = init if first else total[1]
                 next_total = (tag, model.wrap64(base + (-product if negate else product)), q)
 
-            # Shift and saturate
+            # Shift, then saturate into the result register
             tag, value, q = total
             name = tag[0] if tag is not None and tag[2] == self.done[tag[0]] else None
-            next_result = (name, result_stage(value, q))
+            next_shifted = (name, result_stage(value, q))
+            next_result = shifted
 
             # Result register events
             if word["result"]:
@@ -648,21 +684,35 @@ class Machine:
                             result[0], result[1], self.reference[result[0]]))
             register_write = (word["register_address"], result) if word["register_write"] else None
             bank_write = (word["write_address"], result) if word["write"] else None
+
+            # Conversion stages: hold every result, clamp the rounded solution in the next cycle
+            next_rounded = result
+            next_saturated = saturated
+            next_coefficients = [list(vector) for vector in coefficients]
             if word["convert"]:
                 vector = word["convert_index"] >> 3
                 index = word["convert_index"] & 7
-                clamped, rounded = convert(result[1], index)
-                coefficients[vector][index] = clamped
-                saturated |= int(clamped != rounded)
+                expected = "c%d.%d" % (vector, index)
+                if rounded[0] != expected:
+                    self.fail(cycle, "coefficient %d.%d converts %s, expected %s" % (
+                        vector, index, rounded[0], expected))
+                clamped, unclamped = convert(rounded[1], index)
+                next_coefficients[vector][index] = clamped
+                next_saturated |= int(clamped != unclamped)
 
-            # Seed stage, table every cycle
+            # Seed stages: count every result's leading zeros, normalize the pivot in the next cycle
+            next_pivot = (result[0], seed_stage(result[1]))
             next_mantissa = mantissa
             next_index = table_index
+            next_fail = fail
+            next_exponents = list(exponents)
             if word["seed"]:
-                bad, exponent, value, index = seed_stage(result[1])
                 row = word["seed_index"]
-                fail |= int(bad)
-                exponents[row] = exponent
+                if pivot[0] != "D%d" % row:
+                    self.fail(cycle, "seed stage of row %d takes %s" % (row, pivot[0]))
+                bad, exponent, value, index = pivot[1]
+                next_fail |= int(bad)
+                next_exponents[row] = exponent
                 next_mantissa = ("m%d" % row, value)
                 next_index = ("y%d.0" % row, index)
             next_estimate = (table_index[0], model.SEED[table_index[1]])
@@ -678,6 +728,8 @@ class Machine:
                     loaded = capture
                 elif kind == "result":
                     loaded = result
+                elif kind == "forward":
+                    loaded = shifted
                 elif kind in special:
                     loaded = special[kind]
                 else:
@@ -713,8 +765,10 @@ class Machine:
 
             # Advance every register
             macro, capture, operand = next_macro, next_capture, next_operand
-            stage1, stage2, total, result = next_stage1, next_stage2, next_total, next_result
-            mantissa, table_index, estimate = next_mantissa, next_index, next_estimate
+            stage1, stage2, total, shifted, result = next_stage1, next_stage2, next_total, next_shifted, next_result
+            pivot, mantissa, table_index, estimate = next_pivot, next_mantissa, next_index, next_estimate
+            rounded, coefficients, saturated, fail = next_rounded, next_coefficients, next_saturated, next_fail
+            exponents = next_exponents
 
         if outputs is None:
             raise ProgramError("program ends without a hand-over")
@@ -737,6 +791,8 @@ def reference_values(sums, lam, use_default):
             values["w%d.%d" % (v, i)] = solved[key]["w"][i]
             if i < 6:
                 values["x%d.%d" % (v, i)] = solved[key]["x"][i]
+            solution = solved[key]["w"][6] if i == 6 else solved[key]["x"][i]
+            values["c%d.%d" % (v, i)] = model.rshr(solution, 6)
     if not solved["fail"]:
         for i in range(7):
             values["D%d" % i] = solved["D"][i]

@@ -21,6 +21,9 @@ module ccp_filter (
   output logic         done
 );
 
+  // Copies of the set bit in stage 2, one for each component's tap
+  localparam int SET_COPIES = 14;
+
   // Coefficient sets, {c6, c5 .. c0}
   logic [115:0] coef_cb [2];
   logic [115:0] coef_cr [2];
@@ -83,7 +86,7 @@ module ccp_filter (
   // which is digit 4's sign, so its own registers would hold two constants and a copy.
   logic        s2_valid;
   logic        s2_last;
-  logic        s2_set;
+  logic [SET_COPIES-1:0] s2_set;
   logic [4:0]  s2_negative [6];
   logic [4:0]  s2_single [6];
   logic [4:0]  s2_double [6];
@@ -123,17 +126,25 @@ module ccp_filter (
   logic [31:0]        total [2];
   logic [9:0]         prediction [2];
 
-  // Output queue, entry 0 is the port register
-  logic        queue_valid [4];
-  logic        queue_last [4];
-  logic [19:0] queue_data [4];
+  // Stage 4: rounded sums, bits 31:10 of each
+  logic        s4_valid;
+  logic        s4_last;
+  logic [21:0] s4_sum [2];
+  logic [19:0] clipped;
+
+  // Output queue of the port register and three entries behind it
+  logic        head_last;
+  logic        stored_last [3];
+  logic [19:0] stored_data [3];
+  logic [1:0]  read_slot;
+  logic [1:0]  write_slot;
+  logic [1:0]  stored_count;
   logic        push;
-  logic        pop;
-  logic        kept_valid [4];
-  logic        shifted_last [4];
-  logic [19:0] shifted_data [4];
-  logic        lower_valid [4];
-  logic        take [4];
+  logic        refill;
+  logic        refill_last;
+  logic [19:0] refill_data;
+  logic        head_take;
+  logic        head_load;
 
   // Radix-4 Booth digits 0 to 4 of an unsigned regressor, digit k from bits 2k+1, 2k, 2k-1
   function automatic logic [4:0] booth_negative(input logic [9:0] value);
@@ -301,7 +312,7 @@ module ccp_filter (
   end
 
   // Stall every stage while the output queue is full
-  assign advance = !queue_valid[3];
+  assign advance = stored_count != 2'd3;
 
   // Stage 1: pick the cross of samples
   always_ff @(posedge clk) begin
@@ -336,11 +347,9 @@ module ccp_filter (
     if (rst) begin
       s2_valid <= 1'b0;
       s2_last <= 1'b0;
-      s2_set <= 1'b0;
     end else if (advance) begin
       s2_valid <= s1_valid;
       s2_last <= s1_last;
-      s2_set <= s1_set;
     end
     if (advance && s1_valid) begin
       for (int index = 0; index < 6; index++) begin
@@ -351,9 +360,29 @@ module ccp_filter (
     end
   end
 
-  // Select the position's coefficient set
-  assign coefficients[0] = coef_cb[s2_set];
-  assign coefficients[1] = coef_cr[s2_set];
+  // Copy the set bit for each tap
+  // One register driving all 232 set multiplexers needed a repeater tree longer than the rest of the
+  // stage. Synthesis merges equal flip-flops, so each copy is a process of its own marked keep.
+  for (genvar copy = 0; copy < SET_COPIES; copy++) begin : gen_set
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        s2_set[copy] <= 1'b0;
+      end else if (advance) begin
+        s2_set[copy] <= s1_set;
+      end
+    end
+  end
+
+  // Select the position's coefficient set, copy 7 k + i for component k and tap i
+  always_comb begin
+    for (int tap = 0; tap < 6; tap++) begin
+      coefficients[0][16 * tap +: 16] = coef_cb[s2_set[tap]][16 * tap +: 16];
+      coefficients[1][16 * tap +: 16] = coef_cr[s2_set[7 + tap]][16 * tap +: 16];
+    end
+    coefficients[0][115:96] = coef_cb[s2_set[6]][115:96];
+    coefficients[1][115:96] = coef_cr[s2_set[13]][115:96];
+  end
 
   // Build the partial product rows and reduce them in carry-save form
   always_comb begin
@@ -438,7 +467,7 @@ module ccp_filter (
     end
   end
 
-  // Add, round and clip each component
+  // Add and round each component
   always_comb begin
     for (int component = 0; component < 2; component++) begin
       s3_rows[component][0] = {2'b11, s3_row0[component], 4'd0};
@@ -447,57 +476,94 @@ module ccp_filter (
       row_sum[component] = s3_rows[component][0] ^ s3_rows[component][1] ^ s3_rows[component][2];
       row_carry[component] = ((s3_rows[component][0] & s3_rows[component][1]) | (s3_rows[component][0] & s3_rows[component][2]) | (s3_rows[component][1] & s3_rows[component][2])) << 1;
       total[component] = row_sum[component] + row_carry[component];
-      if (total[component][31]) begin
+    end
+  end
+
+  // Stage 4: hold the rounded sums
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+      s4_last <= 1'b0;
+    end else if (advance) begin
+      s4_valid <= s3_valid;
+      s4_last <= s3_last;
+    end
+    if (advance && s3_valid) begin
+      s4_sum[0] <= total[0][31:10];
+      s4_sum[1] <= total[1][31:10];
+    end
+  end
+
+  // Clip each component to 10 bits
+  always_comb begin
+    for (int component = 0; component < 2; component++) begin
+      if (s4_sum[component][21]) begin
         prediction[component] = 10'd0;
-      end else if (total[component][30:20] != 11'd0) begin
+      end else if (s4_sum[component][20:10] != 11'd0) begin
         prediction[component] = 10'd1023;
       end else begin
-        prediction[component] = total[component][19:10];
+        prediction[component] = s4_sum[component][9:0];
       end
     end
   end
 
-  // Queue moves: pop at the port, push into the first free entry
-  assign push = advance && s3_valid;
-  assign pop = queue_valid[0] && pred_ready;
+  assign clipped = {prediction[1], prediction[0]};
 
-  always_comb begin
-    for (int entry = 0; entry < 3; entry++) begin
-      kept_valid[entry] = pop ? queue_valid[entry + 1] : queue_valid[entry];
-      shifted_last[entry] = queue_last[entry + 1];
-      shifted_data[entry] = queue_data[entry + 1];
-    end
-    kept_valid[3] = !pop && queue_valid[3];
-    shifted_last[3] = 1'b0;
-    shifted_data[3] = 20'd0;
-    for (int entry = 0; entry < 4; entry++) begin
-      lower_valid[entry] = entry == 0 ? 1'b1 : kept_valid[entry - 1];
-      take[entry] = push && !kept_valid[entry] && lower_valid[entry];
-    end
-  end
+  // Write every push behind the head, and refill the head from the oldest entry
+  // The refill is formed from registers alone, so pred_ready selects only the head's load and the
+  // queue's read count. A push into an empty queue goes on to the head in the same cycle.
+  assign push = advance && s4_valid;
+  assign refill = stored_count != 2'd0 || push;
+  assign refill_last = stored_count != 2'd0 ? stored_last[read_slot] : s4_last;
+  assign refill_data = stored_count != 2'd0 ? stored_data[read_slot] : clipped;
+  assign head_take = !pred_valid_q || pred_ready;
+  assign head_load = head_take && refill;
 
+  // Store each push
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (rst) begin
-        queue_valid[entry] <= 1'b0;
-        queue_last[entry] <= 1'b0;
-        queue_data[entry] <= 20'd0;
-      end else if (take[entry]) begin
-        queue_valid[entry] <= 1'b1;
-        queue_last[entry] <= s3_last;
-        queue_data[entry] <= {prediction[1], prediction[0]};
-      end else if (pop) begin
-        queue_valid[entry] <= kept_valid[entry];
-        queue_last[entry] <= shifted_last[entry];
-        queue_data[entry] <= shifted_data[entry];
-      end
+    if (push) begin
+      stored_last[write_slot] <= s4_last;
+      stored_data[write_slot] <= clipped;
     end
   end
 
-  assign pred_valid_q = queue_valid[0];
-  assign pred_data = queue_data[0];
+  // Count the entries behind the head
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 2'd0;
+      read_slot <= 2'd0;
+      stored_count <= 2'd0;
+    end else begin
+      if (push) begin
+        write_slot <= write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1;
+      end
+      if (head_load) begin
+        read_slot <= read_slot == 2'd2 ? 2'd0 : read_slot + 2'd1;
+      end
+      stored_count <= stored_count + {1'b0, push} - {1'b0, head_load};
+    end
+  end
 
-  // Report the block's last transfer at the port
-  assign done = pop && queue_last[0] && !rst;
+  // Load the port register when it is empty or transferred
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pred_valid_q <= 1'b0;
+      head_last <= 1'b0;
+      pred_data <= 20'd0;
+    end else if (head_take) begin
+      pred_valid_q <= refill;
+      head_last <= refill_last;
+      pred_data <= refill_data;
+    end
+  end
+
+  // Report the block's last transfer at the port one cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+    end else begin
+      done <= pred_valid_q && pred_ready && head_last;
+    end
+  end
 
 endmodule

@@ -1,20 +1,28 @@
 // Reset synchronizer
 
-module ccp_reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  output logic rst
+module ccp_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  output logic [COPIES-1:0] rst
 );
 
-  // Sample the reset twice on the domain clock
-  logic [1:0] sync_q;
+  logic first_q;
 
-  // Both assertion and release pass the two flip-flops
+  // Sample the reset pin; both assertion and release pass two flip-flops
   always_ff @(posedge clk) begin
-    sync_q[0] <= ~rst_n;
-    sync_q[1] <= sync_q[0];
+    first_q <= ~rst_n;
   end
 
-  assign rst = sync_q[1];
+  // Give each reader a second stage of its own, all equal at every edge
+  // Synthesis merges equal flip-flops, and equal bits of one register, into one. Each copy is
+  // therefore a process of its own marked keep, so that it stays beside the logic that it feeds.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : gen_second
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst[copy] <= first_q;
+    end
+  end
 
 endmodule

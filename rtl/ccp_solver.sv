@@ -28,6 +28,7 @@ module ccp_solver (
   localparam logic [2:0] SOURCE_RESULT = 3'd2;
   localparam logic [2:0] SOURCE_SEED = 3'd3;
   localparam logic [2:0] SOURCE_CONSTANT = 3'd4;
+  localparam logic [2:0] SOURCE_FORWARD = 3'd5;
 
   // Sequencer word of the current cycle
   logic        start_accepted;
@@ -35,8 +36,6 @@ module ccp_solver (
   logic [3:0]  a_address;
   logic [2:0]  b_select;
   logic [3:0]  b_address;
-  logic        a_forward;
-  logic        b_forward;
   logic        first;
   logic        negate;
   logic        error_init;
@@ -61,12 +60,10 @@ module ccp_solver (
   // Operands and multiplier
   logic [31:0] registers_q [REGISTERS];
   logic [31:0] operand_a_q;
-  logic [31:0] operand_b_q;
-  logic [31:0] multiplicand;
-  logic [31:0] multiplier;
-  logic [15:0] booth_one;
-  logic [15:0] booth_two;
-  logic [15:0] booth_negative;
+  logic [31:0] operand_b;
+  logic [15:0] booth_one_q;
+  logic [15:0] booth_two_q;
+  logic [15:0] booth_negative_q;
   logic [32:0] booth_magnitude [16];
   logic [63:0] rows [17];
   logic [63:0] level1 [12];
@@ -89,25 +86,29 @@ module ccp_solver (
   logic [4:0]  result_shift_q;
   logic [63:0] addend;
   logic [63:0] base;
-  logic [63:0] shifted;
+  logic [49:0] shifted;
   logic        overflow;
   logic        rounding_wrap;
+  logic [31:0] shifted_q;
+  logic        saturate_high_q;
+  logic        saturate_low_q;
   logic [31:0] saturated_value;
   logic [31:0] result_q;
 
-  // Seed stage
+  // Seed stages
   logic        pivot_bad;
   logic [30:0] divisor;
-  logic [4:0]  divisor_exponent;
-  logic [30:0] normalized;
+  logic [4:0]  leading_zeros;
+  logic        pivot_bad_q;
+  logic [30:0] divisor_q;
+  logic [4:0]  leading_zeros_q;
   logic [31:0] mantissa_q;
   logic [29:0] table_seed;
   logic [31:0] estimate_q;
   logic        fail_q;
 
-  // Coefficients
-  logic [32:0] rounding_sum;
-  logic [26:0] rounded;
+  // Coefficient stage
+  logic [26:0] rounded_q;
   logic [19:0] coefficient;
   logic        clamped;
   logic        clamp_seen_q;
@@ -126,8 +127,6 @@ module ccp_solver (
     .a_address(a_address),
     .b_select(b_select),
     .b_address(b_address),
-    .a_forward(a_forward),
-    .b_forward(b_forward),
     .first(first),
     .negate(negate),
     .error_init(error_init),
@@ -163,40 +162,49 @@ module ccp_solver (
     end
   end
 
-  // Load the operand registers for the next issue
+  // Load operand a for the next issue
   always_ff @(posedge clk) begin
     case (a_select)
       SOURCE_BANK: operand_a_q <= mat_rdata[31:0];
       SOURCE_RESULT: operand_a_q <= result_q;
       SOURCE_SEED: operand_a_q <= mantissa_q;
       SOURCE_CONSTANT: operand_a_q <= {8'd0, lambda_q};
+      SOURCE_FORWARD: operand_a_q <= saturated_value;
       default: operand_a_q <= registers_q[a_address];
-    endcase
-    case (b_select)
-      SOURCE_BANK: operand_b_q <= mat_rdata[31:0];
-      SOURCE_RESULT: operand_b_q <= result_q;
-      SOURCE_SEED: operand_b_q <= estimate_q;
-      SOURCE_CONSTANT: operand_b_q <= 32'h0001_0000;
-      default: operand_b_q <= registers_q[b_address];
     endcase
   end
 
-  // Forward the result register into the multiplier
-  assign multiplicand = a_forward ? result_q : operand_a_q;
-  assign multiplier = b_forward ? result_q : operand_b_q;
-
-  // Recode the multiplier in radix 4 and select the rows
+  // Pick operand b
   always_comb begin
+    case (b_select)
+      SOURCE_BANK: operand_b = mat_rdata[31:0];
+      SOURCE_RESULT: operand_b = result_q;
+      SOURCE_SEED: operand_b = estimate_q;
+      SOURCE_CONSTANT: operand_b = 32'h0001_0000;
+      SOURCE_FORWARD: operand_b = saturated_value;
+      default: operand_b = registers_q[b_address];
+    endcase
+  end
+
+  // Recode operand b in radix 4 as it is loaded, to keep the recoding out of the multiplier's first stage
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++) begin
       logic low;
-      low = (k == 0) ? 1'b0 : multiplier[2 * k - 1];
-      booth_one[k] = multiplier[2 * k] ^ low;
-      booth_two[k] = (multiplier[2 * k + 1] && !multiplier[2 * k] && !low) || (!multiplier[2 * k + 1] && multiplier[2 * k] && low);
-      booth_negative[k] = multiplier[2 * k + 1];
-      if (booth_one[k]) begin
-        booth_magnitude[k] = {multiplicand[31], multiplicand};
-      end else if (booth_two[k]) begin
-        booth_magnitude[k] = {multiplicand, 1'b0};
+      low = (k == 0) ? 1'b0 : operand_b[2 * k - 1];
+      booth_one_q[k] <= operand_b[2 * k] ^ low;
+      booth_two_q[k] <= (operand_b[2 * k + 1] && !operand_b[2 * k] && !low) || (!operand_b[2 * k + 1] && operand_b[2 * k] && low);
+      booth_negative_q[k] <= operand_b[2 * k + 1];
+    end
+  end
+
+  // Select the rows of operand a
+  // Only the operand registers feed the multiplier; a result reaches them from the saturate stage.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      if (booth_one_q[k]) begin
+        booth_magnitude[k] = {operand_a_q[31], operand_a_q};
+      end else if (booth_two_q[k]) begin
+        booth_magnitude[k] = {operand_a_q, 1'b0};
       end else begin
         booth_magnitude[k] = 33'd0;
       end
@@ -209,9 +217,9 @@ module ccp_solver (
     rows[16] = 64'hAAAA_AAAB_0000_0000;
     for (int k = 0; k < 16; k++) begin
       logic [32:0] selected;
-      selected = booth_magnitude[k] ^ {33{booth_negative[k]}};
+      selected = booth_magnitude[k] ^ {33{booth_negative_q[k]}};
       rows[k] = {31'd0, !selected[32], selected[31:0]} << (2 * k);
-      rows[16][2 * k] = booth_negative[k];
+      rows[16][2 * k] = booth_negative_q[k];
     end
   end
 
@@ -255,11 +263,13 @@ module ccp_solver (
   end
 
   // Pick the result shift, 14 plus this base
+  // A base of 8 with the unit operand rounds a solution to Q10.
   always_comb begin
     case (shift_select)
       2'd0: shift_base = 5'd2;
       2'd1: shift_base = 5'd16;
-      default: shift_base = exponents_q[pivot_read];
+      2'd2: shift_base = exponents_q[pivot_read];
+      default: shift_base = 5'd8;
     endcase
   end
 
@@ -281,22 +291,38 @@ module ccp_solver (
     result_shift_q <= accumulate_shift_q;
   end
 
-  // Shift and saturate to 32 bits
-  assign shifted = $signed(sum_q) >>> (6'd14 + {1'b0, result_shift_q});
-  assign overflow = shifted[63:31] != {33{shifted[31]}};
+  // Shift right by 14 plus the result shift
+  assign shifted = $signed(sum_q[63:14]) >>> result_shift_q;
+
+  // Flag an overflow from the sum bits above the result's sign (45 to 62 at a shift of 14),
+  // which must all equal bit 63. This needs no shifted copy of the upper bits.
+  always_comb begin
+    overflow = 1'b0;
+    for (int position = 0; position < 18; position++) begin
+      if (position >= int'(result_shift_q) && sum_q[45 + position] != sum_q[63]) begin
+        overflow = 1'b1;
+      end
+    end
+  end
 
   // A sum whose rounding constant carried past bit 63 was positive before the wrap
   assign rounding_wrap = sum_q[63] && (sum_q[62:15] == 48'd0);
 
+  // Hold the shifted value and the saturation it needs
+  always_ff @(posedge clk) begin
+    shifted_q <= shifted[31:0];
+    saturate_high_q <= rounding_wrap || (overflow && !sum_q[63]);
+    saturate_low_q <= !rounding_wrap && overflow && sum_q[63];
+  end
+
+  // Saturate to 32 bits
   always_comb begin
-    if (rounding_wrap) begin
+    if (saturate_high_q) begin
       saturated_value = 32'h7fff_ffff;
-    end else if (!overflow) begin
-      saturated_value = shifted[31:0];
-    end else if (shifted[63]) begin
+    end else if (saturate_low_q) begin
       saturated_value = 32'h8000_0000;
     end else begin
-      saturated_value = 32'h7fff_ffff;
+      saturated_value = shifted_q;
     end
   end
 
@@ -317,40 +343,57 @@ module ccp_solver (
   assign mat_waddr = write_address;
   assign mat_wdata = {{32{result_q[31]}}, result_q};
 
-  // Normalize the pivot; a pivot of zero or below becomes 1
+  // Count the leading zeros of every result in a tree of halves, beside the pivot check
+  // A one below bit 0 ends the count at 31 for a zero result, which the pivot check then replaces.
+  always_comb begin
+    logic        found [32];
+    logic [4:0]  zeros [32];
+    for (int n = 0; n < 32; n++) begin
+      found[n] = n == 0 ? 1'b1 : result_q[n - 1];
+      zeros[n] = 5'd0;
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int n = 0; n < (16 >> level); n++) begin
+        zeros[n] = found[2 * n + 1] ? zeros[2 * n + 1] : zeros[2 * n] | 5'(1 << level);
+        found[n] = found[2 * n + 1] || found[2 * n];
+      end
+    end
+    leading_zeros = zeros[0];
+  end
+
+  // A pivot of zero or below becomes 1
   assign pivot_bad = result_q[31] || (result_q == 32'd0);
   assign divisor = pivot_bad ? 31'd1 : result_q[30:0];
 
-  always_comb begin
-    divisor_exponent = 5'd0;
-    for (int i = 0; i < 31; i++) begin
-      if (divisor[i]) begin
-        divisor_exponent = i[4:0];
-      end
-    end
+  always_ff @(posedge clk) begin
+    pivot_bad_q <= pivot_bad;
+    divisor_q <= divisor;
+    leading_zeros_q <= pivot_bad ? 5'd30 : leading_zeros;
   end
 
-  assign normalized = divisor << (5'd30 - divisor_exponent);
-
+  // Normalize the pivot a cycle after its result
   always_ff @(posedge clk) begin
     if (seed) begin
-      mantissa_q <= {1'b0, normalized};
-      exponents_q[seed_index] <= divisor_exponent;
+      mantissa_q <= {1'b0, divisor_q << leading_zeros_q};
+      exponents_q[seed_index] <= 5'd30 - leading_zeros_q;
     end
     estimate_q <= {2'b00, table_seed};
   end
 
-  // Round a solution to Q10 and clamp it to its field
-  assign rounding_sum = {result_q[31], result_q} + 33'd32;
-  assign rounded = rounding_sum[32:6];
+  // Hold every result a cycle for the conversion
+  // The program rounds each solution to Q10 in the datapath, and a rounded solution lies within 2^25.
+  always_ff @(posedge clk) begin
+    rounded_q <= result_q[26:0];
+  end
 
+  // Clamp a rounded solution to its field
   always_comb begin
     if (convert_index[2:0] == 3'd6) begin
-      clamped = rounded[26:19] != {8{rounded[26]}};
-      coefficient = clamped ? {rounded[26], {19{!rounded[26]}}} : rounded[19:0];
+      clamped = rounded_q[26:19] != {8{rounded_q[26]}};
+      coefficient = clamped ? {rounded_q[26], {19{!rounded_q[26]}}} : rounded_q[19:0];
     end else begin
-      clamped = rounded[26:15] != {12{rounded[26]}};
-      coefficient = clamped ? {{5{rounded[26]}}, {15{!rounded[26]}}} : {{4{rounded[15]}}, rounded[15:0]};
+      clamped = rounded_q[26:15] != {12{rounded_q[26]}};
+      coefficient = clamped ? {{5{rounded_q[26]}}, {15{!rounded_q[26]}}} : {{4{rounded_q[15]}}, rounded_q[15:0]};
     end
   end
 
@@ -369,7 +412,7 @@ module ccp_solver (
         clamp_seen_q <= 1'b0;
         fail_q <= 1'b0;
       end
-      if (seed && pivot_bad) begin
+      if (seed && pivot_bad_q) begin
         fail_q <= 1'b1;
       end
       if (convert) begin

@@ -9,8 +9,6 @@ module ccp_solver_seq (
   output logic [3:0] a_address,
   output logic [2:0] b_select,
   output logic [3:0] b_address,
-  output logic       a_forward,
-  output logic       b_forward,
   output logic       first,
   output logic       negate,
   output logic       error_init,
@@ -37,8 +35,6 @@ module ccp_solver_seq (
   logic [3:0]  rom_a_address;
   logic [2:0]  rom_b_select;
   logic [3:0]  rom_b_address;
-  logic        rom_a_forward;
-  logic        rom_b_forward;
   logic        rom_first;
   logic        rom_negate;
   logic        rom_error_init;
@@ -63,8 +59,6 @@ module ccp_solver_seq (
     .a_address(rom_a_address),
     .b_select(rom_b_select),
     .b_address(rom_b_address),
-    .a_forward(rom_a_forward),
-    .b_forward(rom_b_forward),
     .first(rom_first),
     .negate(rom_negate),
     .error_init(rom_error_init),
@@ -110,8 +104,6 @@ module ccp_solver_seq (
       a_address <= '0;
       b_select <= '0;
       b_address <= '0;
-      a_forward <= 1'b0;
-      b_forward <= 1'b0;
       first <= 1'b0;
       negate <= 1'b0;
       error_init <= 1'b0;
@@ -133,8 +125,6 @@ module ccp_solver_seq (
       a_address <= rom_a_address;
       b_select <= rom_b_select;
       b_address <= rom_b_address;
-      a_forward <= rom_a_forward;
-      b_forward <= rom_b_forward;
       first <= rom_first;
       negate <= rom_negate;
       error_init <= rom_error_init;

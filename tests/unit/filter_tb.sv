@@ -81,6 +81,7 @@ module filter_tb;
   int          ready_pattern;
   logic        previous_stalled;
   logic [19:0] previous_data;
+  logic        done_due;
   int          figure_count;
   int          figure_total_min;
   int          figure_total_max;
@@ -149,16 +150,21 @@ module filter_tb;
     end
   end
 
-  // Check the port: order, values, stability and the done pulse
+  // Check the port: order, values, stability and the done pulse, one cycle after a block's last transfer
   always @(posedge clk) begin
     if (rst) begin
-      if (done) begin
+      if (done && !done_due) begin
         fail("done during reset");
       end
+      done_due = 1'b0;
     end else if (checking != 0) begin
       if ($isunknown({pred_valid_q, luma_re, reads_done, done}) || (pred_valid_q && $isunknown(pred_data))) begin
         fail("unknown value on a control output or a valid prediction");
       end
+      if (done != done_due) begin
+        fail(done ? "done without a block's last transfer in the cycle before" : "no done in the cycle after a block's last transfer");
+      end
+      done_due = 1'b0;
       if (previous_stalled && (!pred_valid_q || pred_data != previous_data)) begin
         fail("prediction changed before its transfer");
       end
@@ -180,16 +186,10 @@ module filter_tb;
           if (pred_data != pred_file[transferred][19:0]) begin
             fail($sformatf("prediction %0d (block %0d, position %0d): got %05x, expected %05x", transferred, block, transferred - block_first[block], pred_data, pred_file[transferred][19:0]));
           end
-          if (done != (transferred + 1 == block_first[block + 1])) begin
-            fail($sformatf("done is %0d at prediction %0d of block %0d", done, transferred - block_first[block], block));
-          end
+          done_due = transferred + 1 == block_first[block + 1];
           last_transfer_cycle[block] = cycle;
           transferred++;
-        end else if (done) begin
-          fail("done without a transfer");
         end
-      end else if (done) begin
-        fail("done without a transfer");
       end
       previous_stalled = pred_valid_q && !pred_ready;
       previous_data = pred_data;
@@ -419,6 +419,7 @@ module filter_tb;
     figure_interval_max = 0;
     ready_hold = 0;
     ready_pattern = 0;
+    done_due = 1'b0;
     pred_ready = 1'b1;
     rst = 1'b1;
     start = 1'b0;

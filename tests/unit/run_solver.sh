@@ -27,6 +27,26 @@ if [ -z "$length" ]; then
   exit 1
 fi
 
+# Build the block in which only the last converted coefficient clamps, and its twin, from the current program
+# A register stage that delays the clamp flag and not finish hands that block the clamped set.
+clamp=$out/clamp_case
+rm -rf "$clamp"
+echo "run_solver: last-conversion clamp case in $clamp"
+if ! python3 "$root/model/solver_clamp_case.py" --out "$clamp"; then
+  echo "FAIL run_solver: clamp case"
+  exit 1
+fi
+
+# Walk the program on the clamp case for its trace
+echo "run_solver: program walk of the clamp case"
+if ! python3 "$root/model/solver_program.py" --cases "$clamp" --out "$clamp" > "$clamp/program.log" 2>&1 \
+    || ! grep -q "^solver_program: walk matches" "$clamp/program.log"; then
+  cat "$clamp/program.log"
+  echo "FAIL run_solver: program walk of the clamp case"
+  exit 1
+fi
+grep "^solver_program: walk matches" "$clamp/program.log"
+
 # Lint the unit in both releases, upper bank bits and low rounding bits are dropped by design
 sources=("$root/rtl/ccp_solver.sv" "$root/rtl/ccp_solver_seq.sv" "$root/rtl/ccp_solver_prog.sv" "$root/rtl/ccp_recip_rom.sv")
 for define in "" "+define+HERMON_CCP_RELEASE_1_0_1"; do
@@ -54,11 +74,27 @@ run_release() {
     return 1
   fi
 
-  # Run every case
-  echo "run_solver: release $name, run with P = $length, log $area/run.log"
-  "$area/obj/solver_tb" +cases="$cases" +traces="$out" +length="$length" +seed=${SEED:-1} > "$area/run.log" 2>&1 || true
-  grep -E "^(ERROR|FIGURE|PASS|FAIL)|saturated" "$area/run.log" | head -40 || true
-  if ! grep -q "^PASS solver_tb" "$area/run.log"; then
+  # Run the vectors, then the clamp case, each to its verdict
+  local failed=0 set folder traces log
+  for set in vectors clamp_case; do
+    folder=$cases
+    traces=$out
+    if [ "$set" = clamp_case ]; then
+      folder=$clamp
+      traces=$clamp
+    fi
+    log=$area/$set.log
+    echo "run_solver: release $name, $set, run with P = $length, log $log"
+    "$area/obj/solver_tb" +cases="$folder" +traces="$traces" +length="$length" +seed=${SEED:-1} > "$log" 2>&1 || true
+    grep -E "^(ERROR|FIGURE|PASS|FAIL)|saturated" "$log" | head -40 || true
+    if grep -q "^PASS solver_tb" "$log"; then
+      echo "run_solver: release $name, $set PASS"
+    else
+      echo "run_solver: release $name, $set FAIL"
+      failed=1
+    fi
+  done
+  if [ $failed -ne 0 ]; then
     echo "FAIL run_solver: release $name"
     return 1
   fi
