@@ -7,7 +7,10 @@ had only the requirements and the plan. Each finding was worked through a
 concrete case, and the plan was changed before the RTL was written. Rows R1 to
 R12 come from that review. Rows S1 to S3 come from a second review of the
 reset and crossing changes. Row C1 records the function change of release
-1.1. Bench runs are named by their plusarg.
+1.1. Rows R13 to R19 come from the review of the plan for release 2.0, the
+950 MHz grade, by one reviewer with the requirements, the plan, the as-built
+specification and release 1.1's run records. Bench runs are named by their
+plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +32,10 @@ reset and crossing changes. Row C1 records the function change of release
        values go through the bank. The solver needed a fourth pipeline stage
        at the slow corner, so the program is listed with a forward distance of
        4 cycles, a bank distance of 8 cycles and at most one bank read and one
-       bank write a cycle. It takes 304 cycles.
+       bank write a cycle. It takes 304 cycles. Release 2.0 adds a stage after
+       the shift and takes the forward path out of the multiplier, so its
+       program has a forward distance of 5 cycles, a bank distance of 9 and
+       takes 358 cycles.
      - The model check (model/solver_program.py), which fails on an operand
        read before it is ready. +test=workload reports solver_cycles.
    * - R2
@@ -184,3 +190,70 @@ reset and crossing changes. Row C1 records the function change of release
        the set handed over in both releases. Every mutant of the select term
        (tests/mutants/run_select_mutant.sh) and the fault
        tests/faults/saturated_select.patch must fail the bench.
+   * - R13
+     - The plan gave the reset-to-flag paths one core period, but each flag
+       is a register ANDed with the synchronizer's second stage, a path under
+       the port budget: 377, 547 and 487 ps at 1.052 ns for desc_ready,
+       sample_ready and pred_valid. Release 1.1's sync_q[1] to desc_ready,
+       +60.7 ps at 1.176 ns, reads -63.4 ps at 1.052 ns (runs/trial20.rst).
+       A further stage is not allowed, since the flags must fall at the edge
+       at which the internal reset rises.
+     - serious
+     - Each flag's AND takes the reset from its own copy of the second stage,
+       fed from the first stage, so the copies equal the internal reset at
+       every edge.
+     - The flags' output setup at SS in the trial and in sign-off;
+       +test=handshake, +test=core_reset and +test=resets.
+   * - R14
+     - The hand-over path (result_q[9] to coef_cb[15], +10.7 ps at 1.176 ns)
+       reads -113.3 ps at 1.052 ns and needs a register stage across the
+       clamp and the select. A stage that delays the clamp flag but not finish
+       misses a clamp on the last converted coefficient, and that block
+       predicts from the clamped set. No locked vector has such a block.
+     - serious
+     - A conversion stage holds the rounded value, and finish moves with the
+       clamp flag.
+     - The solver unit bench's case in which only Cr c0 clamps
+       (model/solver_clamp_case.py), on the RTL of both releases; the mutant
+       tests/mutants/solver_clamp_stage.patch must fail it; make
+       select-mutants on release 2.0's RTL.
+   * - R15
+     - Spare flip-flops without scan cannot be stitched or clocked by a
+       later metal-only change without adding a clock sink, which the frozen
+       clock-tree check rejects.
+     - serious
+     - Spare flip-flops are scan flip-flops on clk_core's free-running tree
+       from the start and stitched into the chains, with D tied; the
+       specification names them.
+     - The scan shift simulation and the chain check with the spares in
+       place.
+   * - R16
+     - pred_ready had no budget in the plan. It popped the output FIFO and
+       counted a finished block in the same cycle, and has 487 ps inside at
+       1.052 ns against 611 ps in release 1.1 (-94.2 ps into the block
+       counter in the trial).
+     - minor
+     - The budget table lists it. The finished block is counted from a
+       register, and the FIFO's next states come from registers.
+     - Setup from pred_ready at SS in the trial and in sign-off.
+   * - R17
+     - The 16 scan ports fix the chains, one on clk_ring, so clk_core can
+       hold at most 7,500 flip-flops in chains of 500. Release 1.1's chains
+       reach 450.
+     - minor
+     - Pipelining and spare flip-flops share the rest.
+     - The chain lengths in each run's scan report.
+   * - R18
+     - The plan counted on a lower insertion delay to cut the 5% OCV, but
+       the far registers are about 300 um from the clock pins.
+     - minor
+     - The gain is counted in skew only.
+     - Insertion and spread at SS before and after the new tree
+       (runs/clock_trunk.rst).
+   * - R19
+     - The architecture's first reset description (asynchronous assertion,
+       a path from rst_core_n to the ports) differs from the specification
+       as built, and the first draft of the grade's table inherited it.
+     - minor
+     - Where they differ, the specification holds.
+     - None beyond R13.

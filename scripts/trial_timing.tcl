@@ -41,11 +41,11 @@ puts "trial timing: paths written to $::env(TRIAL_JSON)"
 
 # Report the worst path of each watched group, failing or not
 # The handshake flags and pred_ready sit under the port budgets, and the solver's hand-over is
-# release 1.1's worst path.
+# release 1.1's worst path (from result_q; from release 2.0, from the conversion stage rounded_q).
 set watched [dict create \
   flags_out [list -to [get_ports {desc_ready sample_ready pred_valid}]] \
   pred_ready_in [list -from [get_ports pred_ready]] \
-  solver_handover [list -from [get_cells -quiet u_solver.result_q*] -to [get_cells -quiet {u_solver.coef_cb* u_solver.coef_cr*}]]]
+  solver_handover [list -from [get_cells -quiet {u_solver.result_q* u_solver.rounded_q*}] -to [get_cells -quiet {u_solver.coef_cb* u_solver.coef_cr*}]]]
 foreach port {desc_ready sample_ready pred_valid} {
   dict set watched flag_$port [list -to [get_ports $port]]
 }

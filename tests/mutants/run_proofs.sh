@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Equivalence proofs of the surviving mutants 18, 98 and 103
+# Equivalence proofs of the surviving mutants 18, 98 and 103 (numbered 19, 99 and 104 in sign-off's list
+# since release 2.0's RTL)
 # Usage: bash run_proofs.sh [repository root]; each proof and each sanity check must give its expected verdict
 set -uo pipefail
 
