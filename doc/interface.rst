@@ -17,14 +17,14 @@ Ports
 Synchronous inputs are captured directly into registers at the rising edge
 of their clock, and synchronous outputs are launched from registers at that
 edge. The budget is the largest external delay that the block allows on the
-port, out of a 1176 ps period on clk_core and a 10 ns period on clk_ring. The
-smallest external delay is 0. Scan chains 0 to 14 shift on clk_core and chain
-15 on clk_ring.
+port, out of a 1052 ps period on clk_core (950.6 MHz from release 2.0, 1176 ps
+before) and a 10 ns period on clk_ring. The smallest external delay is 0.
+Scan chains 0 to 14 shift on clk_core and chain 15 on clk_ring.
 
 ===============  ====  =====  ==================  ======  =====================================
 port             dir   width  clock               side    budget (func mode)
 ===============  ====  =====  ==================  ======  =====================================
-clk_core         in    1      none                west    850 MHz
+clk_core         in    1      none                west    950.6 MHz (release 2.0; 850 MHz before)
 clk_ring         in    1      none                west    100 MHz, asynchronous to clk_core
 rst_core_n       in    1      none                west    asynchronous, active low
 rst_ring_n       in    1      none                west    asynchronous, active low

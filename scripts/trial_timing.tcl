@@ -7,24 +7,27 @@ foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 read_db $::env(TRIAL_ODB)
-
-# Read the wires, or estimate them from the placement
 set extracted [expr {[info exists ::env(TRIAL_SPEF)] && $::env(TRIAL_SPEF) ne ""}]
 set propagated [expr {$extracted || ([info exists ::env(TRIAL_CLOCKS)] && $::env(TRIAL_CLOCKS) eq "propagated")}]
 if {$propagated} {
   set ::clock_tree_built 1
 }
+
+# Read the wires, the functional constraints with their derates, and the wires again
+# A load changed after the timer has updated is not timed until the parasitics are read again.
 if {$extracted} {
   read_spef $::env(TRIAL_SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
 }
-
-# Read the functional constraints, derates included
 source $::env(CONSTRAINTS_DIR)/func.sdc
 if {$propagated} {
   set_propagated_clock [all_clocks]
+}
+if {$extracted} {
+  read_spef $::env(TRIAL_SPEF)
+} else {
+  estimate_parasitics -placement
 }
 
 # Report the summary and every failing endpoint's worst path

@@ -67,6 +67,13 @@ foreach command $skipped {
 }
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# Read the parasitics again
+# A load changed after the timer has updated is timed with the load before it until the parasitics
+# are read again (scripts/load_sweep.tcl on run full11's database: 5 fF then 10 fF at scan_out[6]
+# read 600.8 ps both times at SS, against 621.1 ps for 10 fF). The SDC sets its loads before its
+# first timing query, so they were timed right; reading again keeps it so if that order changes.
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 progress "func.sdc read without [join $skipped {, }]"
