@@ -59,6 +59,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPOSITORY)/flow/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPOSITORY)/flow/scan_stitch.tcl
 
 # Clock tree: repair after the port budgets are counted from the tree

@@ -29,7 +29,7 @@ PD_SYNTH_INPUTS = $(PD_RTL) $(PD_REPOSITORY)/flow/config.mk $(PD_REPOSITORY)/flo
   $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
 PD_FLOORPLAN_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk regions.tcl outline.tcl \
   scan_replace.tcl pins.tcl macros.tcl pdn.tcl derate.tcl) $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
-PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk scan_stitch.tcl place_report.tcl)
+PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk spares.tcl scan_stitch.tcl place_report.tcl)
 
 .PHONY: platform synth floorplan place cts route eco swap final check_floorplan pd_force
 
