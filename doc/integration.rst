@@ -29,6 +29,44 @@ functional ECO on release 1.0.1's layout, run full11". Figures outside those
 tables are requirements and do not change from run to run.
 
 
+Changes in release 2.0 (in progress)
+====================================
+
+Release 2.0 is not released. It is the 950 MHz grade of release 1.1: the same
+function, ports, handshakes and slot, with clk_core at 1.052 ns (950.6 MHz).
+The port budgets in ps stay those of the table in Timing at the block edge,
+since your logic does not get faster with the block, so every clk_core port
+has 124 ps less inside the block. clk_ring and scan shift stay at 100 MHz.
+The figures below come from run full20a, the first full layout of release
+2.0, which does not yet meet timing or keep release 1.1's pins; use release
+1.1's views until release 2.0 is declared.
+
+Inside the block, the solver's latency rises from 304 to 358 cycles and the
+filter finishes a block one cycle later; a block still takes 745 cycles at
+16x16. Nothing of this is seen at the ports beyond the time at which a
+block's predictions start. The core's reset synchronizer has a copy of its
+second stage beside each handshake flag, so seven flip-flops (five in the
+core, two in the ring) are outside the scan chains instead of four.
+
+clk_core's tree is a trunk from the west pin with eight region taps, and
+every register is balanced to the latest group. The models' clock insertion
+therefore rises: at SS the mean register insertion of clk_core in the views
+is 294.6 ps later than release 1.1's, 206.8 ps at TT and 158.5 ps at FF, and
+the clock-to-output times and input hold times rise with it (output late up
+to +380.4 ps at SS, input hold up to +325.7 ps at SS;
+scripts/compare_releases.py on the views of runs full11 and full20a). Input
+setup falls, by up to 445.3 ps at SS on pred_ready, whose path into the block
+is shorter. Balance your clock to the block's clk_core latency in the models
+of the release that you use.
+
+In run full20a the flow placed 76 of the 166 pins at other positions along
+the same edges than release 1.1 (55 west, 21 south; the order changed on
+both edges), so its LEF and pin table differ from release 1.1's. Release 2.0
+will take release 1.1's pin positions before it is declared. Spare cells for
+later metal-only changes are planned for release 2.0 and are not in run
+full20a.
+
+
 Changes in release 1.1
 ======================
 

@@ -871,6 +871,34 @@ the skew between branches. A chain never ends on a crossing receiver, such as
 a synchronizer's first stage.
 
 
+Spare cells
+===========
+
+From release 2.0 the layout carries spare cells for later metal-only
+changes, inserted by flow/spares.tcl before global placement. About 1% of
+the cells stand in islands found from the core rows, the macros and the taps,
+so that every row site lies within 40 um of an island centre along the
+routing grid. An island holds scan flip-flops (SDFHx1) and INV, BUF, NAND2,
+NOR2, AOI21, OAI21 and AO22 gates, since the kit has no MUX2 cell; AO22 with a
+spare inverter on one input pair serves as a two-input multiplexer. The
+gates' inputs and the flip-flops' D are tied low through tie cells of the
+island, and their outputs are open. The gates, tie cells and tie nets are
+fixed and marked dont_touch. The flip-flops are fixed but not dont_touch,
+since the tree and the stitch must connect their CLK, SE, SI and QN.
+
+The spare flip-flops are the only registers with no function in the RTL.
+They sit on clk_core's free-running tree from the start and are stitched into
+the core's chains, so they count in the chains' lengths. Sign-off's register
+comparisons (rtl and equiv) hold scan_en at 0, where a spare flip-flop's
+output reaches only the next flip-flop's scan input, so nothing that they
+compare depends on a spare. The structure check judges constant outputs and
+unread inputs only at ports, and LVS traces metal to pins, so tied inputs and
+open outputs need no entry in either. A later metal-only change names the
+spares under the frozen check's exceptions (spare*). scripts/spare_list.tcl
+writes the list of every spare cell with its master and place, and a map of
+the islands.
+
+
 Changes by release
 ==================
 

@@ -67,3 +67,18 @@ of 434 ps with release 1.1's tree, and the trunk with its wire cuts takes
 about 400 ps to the taps. On the trial's placement the repair after the tree
 added 29 hold buffers, against 2,400 with release 1.1's tree, and met setup
 with the flow's constraints (+2.7 ps).
+
+On the routed layout
+--------------------
+
+Run full20a (runs/full20a.rst) built the flow's variant on release 2.0's
+placement: 302 balancing buffers, group means 700.6 to 719.2 ps at SS on
+placement parasitics, and after the repair of the tree 2,380 hold buffers.
+With sign-off's parasitics the mean clk_core insertion is 640.3 ps at SS and
+386.6 ps at FF (370.1 and 232.8 ps in release 1.1), the port registers lie
+within 58.0 ps of their mean at SS, 41.5 ps at TT and 31.2 ps at FF, against
+the grade's 52.6 ps, and the clock-pin slew is 46.4 ps at TT. The register
+that misses, u_unpack.sample_ready_q, arrives 58 ps before the mean at SS;
+the balance evens out group means, not the registers within a group. The
+timing ECO split two clock nets (a gate clone's net with one far sink at
+66.9 ps, and one at 61.4 ps).

@@ -25,3 +25,4 @@ full11-base,1da1f55,"make signoff RELEASE=1.0.1 THREADS=6 on a copy of the base'
 trial20-place,7d3d72a,placement at 1.052 ns (ideal clocks),14,,320.76 x 80.19,52,26.3,0.0,,,n/a,12665,release 1.1 RTL synthesized and placed at the grade's period; no failing endpoint
 trial20-cts,7d3d72a,clock tree of release 1.1 and its repair at 1.052 ns,14,,320.76 x 80.19,52,-17.5,-114.0,,,n/a,,13 failing endpoints all from pred_ready (port budget)
 trial20-full11,3888940,release 1.1's routed layout timed at 1.052 ns (sign-off SPEF),14,56603,320.76 x 80.19,53.5,-113.3,-17660.7,,0,0,8063,376 failing endpoints; hand-over path result_q to coef_cb worst
+full20a,1a9f9c0,"make signoff THREADS=8 from an empty build (release 2.0 RTL, trunk tree, no spares); swap stage stopped on hold at FF and was passed by hand",14,56979,320.76 x 80.19,53.9,-7.7,-12.8,-1.0,0,0,,SIGNOFF FAIL 26 passed; failed slack (setup SS -7.7 ps, hold FF -1.0 ps); clocks (port skew 58.0 ps at SS against 52.6); crossings (reset synchronizer copies)
