@@ -98,10 +98,22 @@ and full20a gives the clock insertion of the models 294.6 ps later at SS
 (206.8 at TT, 158.5 at FF) and pred_ready's input setup up to 445.3 ps
 shorter.
 
-Not read when this record was written: the clock-network slew check at
-every corner and mode and the own checks (SLVT share, M7 straps, scan shift,
-four-state run), which ran after sign-off; and the IR what-if with the macro
-estimates scaled by 950/850.
+The checks that make signoff runs after sign-off:
+
+* clock-network slew (scripts/check_clock_slew.sh): FAIL at SS, 74.3 ps at
+  eco_clock_09733/A, the input of a buffer that the timing ECO's clock split
+  placed, 2 pins over 60 ps; 50.6 ps at TT and 51.8 ps at FF.
+* scan shift through the 16 chains of the routed netlist: PASS (longest 462).
+* four-state reset run on the routed netlist: FAIL, ``FOURSTATE FAIL: 2710
+  cycles with an unknown control output``, pred_valid unknown and no
+  prediction out of 256. The same run on the RTL passes, so a register
+  without a reset that feeds the rebuilt output FIFO's valid (T8) is the
+  first suspect; the RTL's X-optimism hides it.
+* layer check PASS; SLVT 7.7% of 56,794 cells; M7 straps 23.3% of the tracks;
+  floorplan check PASS; the flow's own figures give clk_core's sinks 625.4 to
+  735.1 ps at SS on the cut platform's extraction.
+
+Not run: the IR what-if with the macro estimates scaled by 950/850.
 
 Pictures: runs/pictures/full20a_routed.png (the routed layout) and
 runs/pictures/full20a_clock_tree.png (clk_core's tree after the tree stage,

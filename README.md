@@ -60,7 +60,7 @@ spare cells), described in runs/full20a.rst.
 | hold, func and shift | slack at least 0 at SS, TT, FF | +3.1 ps at FF (full11a) | -1.0 ps at FF (missed: u_sched.luma_own_s1[3] to u_luma3 we_in); +2.4 ps at TT, +6.1 ps at SS |
 | port skew | 5% of the period (grade: 52.6 ps) | 55.7 ps (full11a) | 58.0 ps at SS (missed: sample_ready_q 58 ps before the mean; 3 of 133 over), 41.5 ps at TT, 31.2 ps at FF |
 | clock-pin slew (sign-off) | 60 ps at TT | 26.5 ps (full9) | 46.4 ps |
-| clock-network slew (own check) | 60 ps at every corner and mode, every pin of the tree | 54.6 / 51.9 / 53.3 ps at SS / TT / FF (full11a) | not read: the run had not finished at landing |
+| clock-network slew (own check) | 60 ps at every corner and mode, every pin of the tree | 54.6 / 51.9 / 53.3 ps at SS / TT / FF (full11a) | FAIL: 74.3 ps at SS on the input of the ECO's split buffer eco_clock_09733 (2 pins over); 50.6 ps at TT, 51.8 ps at FF |
 | clock insertion (reported) | none | clk_core mean 369.5 ps at SS, 302 to 456 ps (full11a) | clk_core mean 640.3 ps at SS, 478.8 ps at TT, 386.6 ps at FF; clock skew 128.6 ps |
 | slew on data pins | Liberty's 320 ps at SS | 242.8 ps (full11a) | 254.7 ps |
 | static IR drop | 3% a rail, fed at the M7 strap ends | 2.02% VDD, 2.00% VSS (full11a) | 2.16% VDD (15.1 mV), 2.24% VSS (15.7 mV); the what-if with the estimates at 950/850 not run |
@@ -69,9 +69,10 @@ spare cells), described in runs/full20a.rst.
 | crossings | pass | PASS (full9) | FAIL: the reset synchronizer's first stage feeds four second-stage copies |
 | power | reported | 60.3 mW, 44.9 mW in the macros (full11a) | 66.0 mW, 47.6 mW in the macros |
 | signal layers | M1 to M7, nothing on V7 or above | PASS (full9, own checks) | PASS (own check) |
-| grid straps on M7 | at most 25% of M7 tracks | 23.3% (full9) | not read: the run had not finished at landing |
-| SLVT share | at most 28% of cells | 8.1% (full11a) | not read: the run had not finished at landing |
-| scan chains | at most 500 flip-flops; at most 7,500 on clk_core (grade) | 16 chains, at most 450 (full9) | 15 chains of at most 462 on clk_core (6,936), 159 on clk_ring |
+| grid straps on M7 | at most 25% of M7 tracks | 23.3% (full9) | 23.3% |
+| SLVT share | at most 28% of cells | 8.1% (full11a) | 7.7% of 56,794 cells |
+| scan chains | at most 500 flip-flops; at most 7,500 on clk_core (grade) | 16 chains, at most 450 (full9) | 15 chains of at most 462 on clk_core (6,936), 159 on clk_ring; shift simulation PASS |
+| four-state reset (own check) | no unknown control output after reset | PASS (full9) | FAIL on the routed netlist: pred_valid unknown in 2,710 cycles, no prediction (PASS on the RTL) |
 | spare cells | about 1% of the cells, every cell within about 40 um of an island (grade) | none | not in run full20a (see Status) |
 | hand-off views | models optimistic by at most 1 ps; LEF and pin table equal to release 1.1's (grade) | PASS (full11a) | compare_views PASS; LEF and pin table differ from release 1.1's (76 pins moved along their edges) |
 | CI | at most 180 minutes, aim 20 | 20.2 minutes (commit d81f01f) | 27.8 minutes on commit b366c67, beside a flow run |
@@ -104,9 +105,12 @@ reset copies (review row R13), which needs another form of the flags'
 reset; release 1.1's pin positions and order, which the flow's pin placer
 did not keep (76 of 166 pins moved along their edges), so the LEF and pin
 table are not yet equal to release 1.1's; the spare cells, which the flow
-inserts from commit 1e4cd0c but which are not in run full20a; the own checks
-and the clock-network slew of run full20a, which had not finished when this
-was written; the IR what-if with the macro estimates scaled by 950/850; and
+inserts from commit 1e4cd0c but which are not in run full20a; the own
+clock-network slew check (74.3 ps at SS on the input of a clock buffer that
+the timing ECO's split placed, limit 60 ps); the four-state reset run on the
+routed netlist, in which pred_valid stays unknown after reset (the RTL
+passes, so a register that feeds the new output FIFO's valid without a reset
+is the first suspect); the IR what-if with the macro estimates scaled by 950/850; and
 the ECO's clock split and the 45 um wire cut, kept for now. The mean clock
 insertion rose to 640.3 ps at SS (369.5 ps in release 1.1), since every
 register waits for the latest group.
