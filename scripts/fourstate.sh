@@ -3,11 +3,12 @@
 #
 # usage: scripts/fourstate.sh rtl
 #        scripts/fourstate.sh NETLIST.v
+# FOURSTATE_OUT names the output folder (default build/fourstate).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 TARGET="${1:?usage: scripts/fourstate.sh rtl|NETLIST.v}"
-OUT=build/fourstate
+OUT="${FOURSTATE_OUT:-build/fourstate}"
 CELLS="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 mkdir -p "$OUT"
 

@@ -31,6 +31,7 @@ module fourstate_tb;
   integer      cycles = 0;
   integer      beat_index = 0;
   integer      predictions = 0;
+  integer      unknown_predictions = 0;
 
   hermon_ccp dut (.*);
 
@@ -45,6 +46,16 @@ module fourstate_tb;
       if (errors < 10)
         $display("FOURSTATE FAIL %s: cycle %0d sample_ready=%b desc_ready=%b pred_valid=%b ring_out=%b",
                  when, cycles, sample_ready, desc_ready, pred_valid, ring_out);
+    end
+  endtask
+
+  // Judge the data of every prediction taken once the resets have acted
+  task automatic judge_prediction();
+    if (pred_valid === 1'b1 && pred_ready === 1'b1 && $isunknown(pred_data)) begin
+      unknown_predictions = unknown_predictions + 1;
+      if (unknown_predictions < 10)
+        $display("FOURSTATE FAIL prediction: cycle %0d prediction %0d pred_data=%b",
+                 cycles, predictions, pred_data);
     end
   endtask
 
@@ -80,6 +91,7 @@ module fourstate_tb;
       @(negedge clk_core);
       cycles = cycles + 1;
       judge("idle");
+      judge_prediction();
       if (cycles == 200) begin
         desc_data = descriptors[0];
         desc_valid = 1'b1;
@@ -93,9 +105,11 @@ module fourstate_tb;
       errors = errors + 1;
       $display("FOURSTATE FAIL: %0d predictions of 256", predictions);
     end
-    if (errors == 0)
-      $display("FOURSTATE PASS: no unknown control output in %0d cycles, 256 predictions", cycles);
-    else
+    if (unknown_predictions != 0)
+      $display("FOURSTATE FAIL: %0d of %0d predictions with unknown data", unknown_predictions, predictions);
+    if (errors == 0 && unknown_predictions == 0)
+      $display("FOURSTATE PASS: no unknown control output in %0d cycles, 256 predictions with known data", cycles);
+    else if (errors != 0)
       $display("FOURSTATE FAIL: %0d cycles with an unknown control output", errors);
     $finish;
   end
