@@ -1,108 +1,155 @@
-# Clock group balance
+# Clock tree balance by sizing
 
-# Each group that flow/clock_trunk.tcl started below a tap now has a tree of its own, and a group of
-# many registers has more levels than a small one. Delay the early groups at their input, with buffers
-# beside the group's first cell, until every group's mean register arrival at the slow corner lies
-# within balance_tolerance of the latest group's. Four rounds at most, each measured again.
+# Every clk_core clock pin lies behind the same cells (flow/clock_groups.tcl). What differs is each
+# cell's load and wire. Each round times the tree at the slow corner on the global routes and takes
+# each leaf's mean arrival at its pins against the mean of all register pins. The groups' cells are
+# sized first, by their groups' mean errors, then the mids by their leaves' mean errors, then the
+# leaves by their own, each level over rounds of its own and measured again after each round: sized
+# all at once, the three levels corrected the same error two and three times over and the leaves
+# spread further each round (tree stage of run tree21b). A cell takes one step
+# up the sizes for each step_delay of lateness, or down for earliness, within its level's sizes and
+# its level's steps in a round: a group's cell one, since a gate clone two steps down at once met
+# 155 ps of slew at its mids (tree stage of run tree21c). The depth stays the same, and no cell is
+# added.
 set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set balance_tolerance 6.0
-set balance_stage 20.0
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set step_delay 4.0
+set level_rounds {group 5 mid 3 leaf 3}
+set level_tolerance {group 4.0 mid 4.0 leaf 3.0}
+set level_steps {group 1 mid 2 leaf 2}
+set ::balance_ladders [dict create \
+  group {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} \
+  gate {ICGx2 ICGx3 ICGx4 ICGx5} \
+  mid {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} \
+  leaf {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}]
 
-# Collect the clock pins below a net, through the tree's buffers
-proc group_sinks {net} {
-  set pins {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL"} {
+# Step a cell's master along its level's sizes, keeping the threshold flavour
+proc step_size {inst level steps} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+    error "clock_balance: cannot size $master"
+  }
+  if {$level eq "group" && [string match ICG* $size]} {
+    set level gate
+  }
+  set ladder [dict get $::balance_ladders $level]
+  set index [lsearch -exact $ladder $size]
+  if {$index < 0} {
+    error "clock_balance: $master of [$inst getName] is not among the $level sizes"
+  }
+  set next [expr {max(0, min([llength $ladder] - 1, $index + $steps))}]
+  if {$next == $index} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]_$flavour]
+  return 1
+}
+
+# Count the steps for an error: one for each step_delay, at least one, limit at most
+proc steps_for {error limit} {
+  set steps [expr {max(1, min($limit, int(round(abs($error) / $::balance_step_delay))))}]
+  return [expr {$error > 0 ? $steps : -$steps}]
+}
+set ::balance_step_delay $step_delay
+
+# Find the driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Measure each register leaf's mean late arrival at its pins, on the global routes
+# The macros' leaves, early by design (flow/clock_groups.tcl), are left as built.
+proc leaf_arrivals {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -global_routing
+  set leaves [dict create]
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clk_leaf_* [$inst getName]] || [string match clk_leaf_macro_* [$inst getName]]} {
       continue
     }
-    foreach iterm [$net getITerms] {
+    set sum 0.0
+    set pins 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } else {
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "clock_balance: no clock arrival below [$inst getName]"
       }
+      set sum [expr {$sum + $arrival}]
+      incr pins
     }
+    dict set leaves [$inst getName] [list [expr {$sum / $pins}] $pins]
+    set total [expr {$total + $sum}]
+    incr count $pins
   }
-  return $pins
+  return [list [expr {$total / $count}] $leaves]
 }
 
-# Measure each group's mean late arrival at its clock pins
-proc group_arrivals {} {
+# Average errors weighted by pins
+proc weighted {list} {
+  set sum 0.0
+  set weight 0
+  foreach item $list {
+    set sum [expr {$sum + [lindex $item 0] * [lindex $item 1]}]
+    incr weight [lindex $item 1]
+  }
+  return [expr {$sum / $weight}]
+}
+
+# Give each cell of a level the mean error of the leaves below it: a leaf, a mid or a group's cell
+# Each level runs after the one above has done what its sizes allow, so what is left at a level is
+# its own part, and a group whose cell is at the end of its sizes leaves its error to its mids.
+proc level_errors {level leaves target} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set means [dict create]
-  foreach name $::clock_groups {
-    set inst [$block findInst $name]
-    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-    set total 0.0
-    set count 0
-    foreach pin [group_sinks [[$inst findITerm $output] getNet]] {
-      set arrival [get_property [get_pins $pin] arrival_max_rise]
-      if {[string is double -strict $arrival]} {
-        set total [expr {$total + $arrival}]
-        incr count
+  set found [dict create]
+  dict for {name entry} $leaves {
+    lassign $entry mean pins
+    set cell [$block findInst $name]
+    if {$level ne "leaf"} {
+      set cell [net_driver [[$cell findITerm A] getNet]]
+    }
+    if {$level eq "group"} {
+      set cell [net_driver [[$cell findITerm A] getNet]]
+    }
+    dict lappend found [$cell getName] [list [expr {$mean - $target}] $pins]
+  }
+  return [dict map {name list} $found {weighted $list}]
+}
+
+foreach {level rounds} $level_rounds {
+  set tolerance [dict get $level_tolerance $level]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [leaf_arrivals] target leaves
+    set errors [dict values [dict map {name entry} $leaves {expr {[lindex $entry 0] - $target}}]]
+    puts [format "clock_balance: %s round %d, register mean %.1f ps, leaf means %+.1f to %+.1f ps about it" \
+      $level $round $target [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+
+    # Step each cell whose own part of the error is over the tolerance, and route the nets that
+    # legalization moves again
+    global_route -start_incremental
+    set stepped 0
+    dict for {name error} [level_errors $level $leaves $target] {
+      if {abs($error) > $tolerance} {
+        incr stepped [step_size [$block findInst $name] $level [steps_for $error [dict get $level_steps $level]]]
       }
     }
-    if {$count == 0} {
-      error "clock_balance: no clock arrival below $name, output net [[$inst findITerm $output] getNet]"
+    puts "clock_balance: $level round $round, $stepped cells sized"
+    detailed_placement
+    global_route -end_incremental
+    if {$stepped == 0} {
+      break
     }
-    dict set means $name [expr {$total / $count}]
-    set input [expr {$output eq "GCLK" ? "CLK" : "A"}]
-    set root [get_property [get_pins [$inst getName]/$input] arrival_max_rise]
-    puts [format "clock_balance: %-22s %4d pins, root %6.1f ps, mean %6.1f ps" $name $count $root [expr {$total / $count}]]
   }
-  return $means
 }
-
-set added 0
-for {set round 1} {$round <= 4} {incr round} {
-  set means [group_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set earliest [tcl::mathfunc::min {*}[dict values $means]]
-  puts [format "clock_balance: round %d, group means %.1f to %.1f ps" $round $earliest $latest]
-  set inserted 0
-  dict for {name mean} $means {
-    set stages [expr {int(($latest - $mean - $balance_tolerance) / $balance_stage + 0.5)}]
-    if {$stages <= 0} {
-      continue
-    }
-
-    # Put a chain of buffers ahead of the group's first cell
-    set inst [$block findInst $name]
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    set iterm [$inst findITerm $input]
-    set feed [$iterm getNet]
-    lassign [$inst getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set buffer [odb::dbInst_create $block $delay_master clk_delay_$added]
-      $buffer setLocation [expr {$x - ($stage + 1) * [$delay_master getWidth]}] $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clk_delay_${added}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      set feed $net
-      incr added
-    }
-    $iterm disconnect
-    $iterm connect $feed
-    incr inserted $stages
-  }
-  puts "clock_balance: round $round, $inserted buffers added"
-  if {$inserted == 0} {
-    break
-  }
-  detailed_placement
-}
-set means [group_arrivals]
-puts [format "clock_balance: %d buffers in all, group means %.1f to %.1f ps" $added \
-  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+lassign [leaf_arrivals] target leaves
+set errors [dict values [dict map {name entry} $leaves {expr {[lindex $entry 0] - $target}}]]
+puts [format "clock_balance: register mean %.1f ps, leaf means %+.1f to %+.1f ps about it" $target \
+  [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]

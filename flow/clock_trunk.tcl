@@ -4,8 +4,8 @@
 # centre, and drive the taps from the west pin through a binary trunk in which every tap lies behind
 # the same buffers and the same length of wire. Below each tap, one cell starts each group of at most
 # group_limit registers: a clone of the group's clock gate, or a buffer for free-running registers.
-# The tree builder then builds only the nets below those cells. flow/clock_balance.tcl evens out the
-# groups once their trees exist.
+# flow/clock_groups.tcl then builds every group's tree to one depth, macros included, and the tree
+# builder builds clk_ring alone.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -20,7 +20,6 @@ set region_width [expr {($core_east - $core_west) / $region_count}]
 set group_limit 250
 set gated_limit 400
 set gated_least 60
-set gate_reach 1
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set free_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
@@ -89,17 +88,22 @@ foreach iterm [$root_net getITerms] {
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 set centre_x [expr {($core_west + $core_east) / 2.0}]
+# The port's own buffer (flow/post_cts.tcl) sits at the pin, so the feed's first buffer stands one
+# step east of it and its last at the centre.
 set feed_step 80.0
-set feed_count [expr {int(ceil(($centre_x - $core_west) / $feed_step)) + 1}]
+set feed_count [expr {int(ceil(($centre_x - $core_west) / $feed_step))}]
 set net $root_net
-for {set step 0} {$step < $feed_count} {incr step} {
-  set x [expr {$core_west + 1.0 + $step * ($centre_x - $core_west - 1.0) / ($feed_count - 1)}]
-  set y [expr {$pin_y + ($trunk_y - $pin_y) * $step / ($feed_count - 1)}]
+for {set step 1} {$step <= $feed_count} {incr step} {
+  set x [expr {$core_west + 1.0 + $step * ($centre_x - $core_west - 1.0) / $feed_count}]
+  set y [expr {$pin_y + ($trunk_y - $pin_y) * $step / $feed_count}]
   set net [clock_cell $trunk_master clk_trunk_feed_$step $x $y $net]
 }
+# Halve the span at each branching level, and let the last branch feed all the taps of its part
+# A binary level more cost a buffer stage of about 35 ps at SS on every path (tree stage of run
+# tree21b); one branch buffer drives its four taps, 20 and 59 um either side, within a few ps.
 set level_nodes [list [list $centre_x $net]]
 set span [expr {$core_east - $core_west}]
-for {set level 1} {$level <= $trunk_levels} {incr level} {
+for {set level 1} {$level <= $trunk_levels - 2} {incr level} {
   set span [expr {$span / 2.0}]
   set next {}
   foreach node $level_nodes {
@@ -112,12 +116,19 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
   }
   set level_nodes $next
 }
-puts "clock_trunk: $feed_count feed buffers, the last at the centre at [format %.1f $centre_x] um, $trunk_levels levels, $region_count taps"
+set taps {}
+set tap_count [expr {$region_count / [llength $level_nodes]}]
+foreach node $level_nodes {
+  lassign $node x net
+  for {set index 0} {$index < $tap_count} {incr index} {
+    set tap_x [expr {$x - $span / 2.0 + ($index + 0.5) * $span / $tap_count}]
+    lappend taps [list $tap_x [clock_cell $trunk_master clk_trunk_tap_[llength $taps] $tap_x $trunk_y $net]]
+  }
+}
+set level_nodes $taps
+puts "clock_trunk: $feed_count feed buffers, the last at the centre at [format %.1f $centre_x] um, [llength $next] branch buffers, $region_count taps"
 
 # Feed each group of free registers from a buffer on its region's tap
-# The tree builder drops all but one clock gate from a net that it builds, so the tap nets hold only
-# the cells that start groups, and stay as written here.
-set tree_nets {}
 set ::clock_groups {}
 for {set region 0} {$region < $region_count} {incr region} {
   lassign [lindex $level_nodes $region] tap_x tap_net
@@ -129,7 +140,6 @@ for {set region 0} {$region < $region_count} {incr region} {
       $iterm disconnect
       $iterm connect $free_net
     }
-    lappend tree_nets [$free_net getName]
     lappend ::clock_groups $name
     puts "clock_trunk: $name in region $region, [llength $group] registers"
     incr index
@@ -146,14 +156,16 @@ foreach gate $gates {
     }
   }
 
-  # Join a region that holds few of the gate's registers, or lies far from the gate, to the nearest
-  # region that takes a clone
-  # A clone far from the gate's enable logic met its enable 100 ps late at the slow corner (placed
-  # trial at 1.052 ns, clones up to 160 um from the gate).
+  # Join a region that holds few of the gate's registers to the nearest region that takes a clone
+  # Release 2.0 cloned a gate only in its own region and the next ones, since a clone 160 um from the
+  # gate met its enable 100 ps late with its clock 166 ps ahead of its registers (placed trial at
+  # 1.052 ns). Two buffers below the clone, the clock leads by about 110 ps at SS, and the far
+  # registers joined to a near clone drove mids up to 110 um away at 185 ps of slew (tree stage,
+  # run tree21a), so every region with enough of the gate's registers takes a clone.
   lassign [$gate getLocation] gate_x gate_y
   set gate_region [region_of [expr {$gate_x / $dbu}]]
   set large [lmap {region members} $by_region {
-    expr {[llength $members] >= $gated_least && abs($region - $gate_region) <= $gate_reach ? $region : [continue]}
+    expr {[llength $members] >= $gated_least ? $region : [continue]}
   }]
   if {[llength $large] == 0} {
     set large [list $gate_region]
@@ -192,7 +204,6 @@ foreach gate $gates {
       [$clone findITerm CLK] connect $tap_net
       $clone setLocation [expr {int(($tap_x + 2.0) * $dbu)}] [expr {int($trunk_y * $dbu)}]
       $clone setPlacementStatus PLACED
-      lappend tree_nets [$clone_net getName]
       lappend ::clock_groups [$clone getName]
       puts "clock_trunk: [$clone getName] in region $region, [llength $group] registers"
       incr index
@@ -200,46 +211,8 @@ foreach gate $gates {
   }
 }
 
-# Feed each macro from a buffer beside its clock pins, on its region's tap
-# The macros' clock pins were taken off clk_core in pre_cts.tcl.
-set macro_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set macro_pins [dict create]
-foreach pin $::macro_clock_pins {
-  lassign $pin inst_name mterm_name net_name
-  if {$net_name ne "clk_core"} {
-    error "clock_trunk: $inst_name/$mterm_name was on $net_name, not on clk_core"
-  }
-  dict lappend macro_pins $inst_name $mterm_name
-}
-set index 0
-dict for {inst_name mterm_names} $macro_pins {
-  set inst [$block findInst $inst_name]
-  set x 0.0
-  set y 0.0
-  foreach mterm_name $mterm_names {
-    lassign [pin_centre [$inst findITerm $mterm_name]] pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $mterm_names]}]
-    set y [expr {$y + $pin_y / [llength $mterm_names]}]
-  }
+# Build each group's tree to one depth, the macros on the free groups' trees
+source [file join [file dirname [info script]] clock_groups.tcl]
 
-  # Place the buffer 4 um outside the macro edge with the pins
-  set body [$inst getBBox]
-  if {$x - [$body xMin] / $dbu < [$body xMax] / $dbu - $x} {
-    set buffer_x [expr {[$body xMin] / $dbu - 4.0 - [$macro_master getWidth] / $dbu}]
-  } else {
-    set buffer_x [expr {[$body xMax] / $dbu + 4.0}]
-  }
-  set tap_net [lindex $level_nodes [region_of $buffer_x] 1]
-  set name clkbuf_macro_$index
-  set net [clock_cell $macro_master $name $buffer_x $y $tap_net]
-  foreach mterm_name $mterm_names {
-    [$inst findITerm $mterm_name] connect $net
-  }
-  lappend ::clock_groups $name
-  puts "clock_trunk: $inst_name ($mterm_names) on $name in region [region_of $buffer_x]"
-  incr index
-}
-
-# Give the tree builder only the nets below the groups' cells, and clk_ring
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [concat $tree_nets clk_ring]]
-puts "clock_trunk: [llength $::clock_groups] groups, [llength $tree_nets] nets for the tree builder"
+# Give the tree builder clk_ring alone
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets clk_ring]

@@ -106,121 +106,21 @@ foreach net [$block getNets] {
 # the slow corner (Liberty limit 320 ps) after the repair that placed it.
 global_route -start_incremental
 
-# Split the clock nets whose far sinks see too slow an edge
-# In run full4 a wire-cut buffer (wire6987) drove ten BUFx24 leaf buffers of clk_s3 across 26 x 24 um
-# from 13 um west of them, and five of them met up to 63.0 ps at the slow corner in sign-off's
-# parasitics, against the clock-path limit of 60 ps; this extraction read 65.8 ps on them. A buffer at
-# the centroid of the net's slow sinks takes them over, before the data repairs see the new arrivals.
-# Only a net whose worst sink reads over 58 ps here is split: run full6 also split a net at 56.3 ps
-# (54.1 ps in sign-off's parasitics), which delayed by 10 ps the leaf that launches the slowest setup
-# path, and setup at SS missed by 12.1 ps. The sinks of such a net over 53 ps move to the new buffer.
-# The buffer stands midway between the net's driver and those sinks: at their centroid, a buffer for
-# one far sink left the whole wire ahead of its own input, which read 74.3 ps at SS (run full20a).
-set clock_split_over 58.0
-set clock_split_sinks 53.0
-set slow_sinks [dict create]
-foreach instance [get_cells *] {
-  set cell [get_property $instance liberty_cell]
-  if {$cell eq "" || [get_property $instance is_hierarchical]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects $instance -filter "direction==input"] {
-    if {![sta::is_clock $pin] || [get_property $pin slew_max] <= $clock_split_sinks} {
-      continue
-    }
-    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
-  }
+# Keep the clock network as routed
+# No repair may change a clock net (review row R22): the clock nets keep the routing stage's wires.
+# The flip-flops and clock gates cannot be resized, since every scan flip-flop and gate master is
+# out of the repair's reach (DONT_USE_CELLS), and eco_unroute refuses a clock net among the nets to
+# route again, which a resized clock buffer would put there.
+source [file join [file dirname [info script]] eco_route.tcl]
+set kept 0
+dict for {name value} [eco_clock_nets] {
+  [$block findNet $name] setDoNotTouch 1
+  incr kept
 }
-set split 0
-set units [$block getDbUnitsPerMicron]
-dict for {net pins} $slow_sinks {
-  set worst 0.0
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
-  }
-  if {$worst <= $clock_split_over} {
-    note [format "clock net %s: %d sinks over %.0f ps, worst %.1f ps, not split" \
-      $net [llength $pins] $clock_split_sinks $worst]
-    continue
-  }
-  set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
-  if {[llength $driver] != 1} {
-    error "eco: clock net $net has [llength $driver] drivers"
-  }
-  set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
-  set x [expr {($x / [llength $pins] + ([$box xMin] + [$box xMax]) / 2.0 / $units) / 2.0}]
-  set y [expr {($y / [llength $pins] + ([$box yMin] + [$box yMax]) / 2.0 / $units) / 2.0}]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clock_$split -net_name eco_clock_net_$split
-  note [format "clock net %s: %d sinks up to %.1f ps moved to eco_clock_%d at (%.1f, %.1f)" \
-    $net [llength $pins] $worst $split $x $y]
-  incr split
-}
-note "clock nets split: $split"
-
-# Delay the early port registers
-# Sign-off holds each port register's clock within 5% of the period (52.6 ps) of the mean arrival of
-# all registers, at each corner. In run full20a u_unpack.sample_ready_q met it 58.0 ps early at SS, since
-# its group's tree reached it through fewer stages than its neighbours. A BUFx2 beside the register's
-# clock pin delays it, one at a time while it is over 30 ps early at the slow corner, three at most.
-# The arrivals are sign-off's own measure, which the SDC reads too (the mean of early and late).
-# Scan ports count, scan_en and the reset pins do not: sign-off lists 133 port registers on clk_core.
-source /opt/signoff/sdc.tcl
-set skew_target 30.0
-set skew_clock clk_core
-set port_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk_core clk_ring scan_en rst_core_n rst_ring_n}} {
-    lappend port_inputs $port
-  }
-}
-set port_registers [dict create]
-foreach pin [concat [get_fanout -from $port_inputs -flat -endpoints_only] \
-               [get_fanin -to [all_outputs] -flat -startpoints_only]] {
-  if {![$pin is_top_level_port]} {
-    dict set port_registers [get_full_name [$pin instance]] 1
-  }
-}
-note "[dict size $port_registers] registers on port paths"
-set delayed 0
-for {set round 1} {$round <= 3} {incr round} {
-  lassign [::clock_arrival::measure $skew_clock] name latencies means
-  set slow [lindex [dict keys $means] [lsearch -exact [dict keys $means] slow]]
-  if {$slow eq ""} {
-    error "eco: no slow corner among [dict keys $means]"
-  }
-  set mean [expr {[dict get $means $slow] * 1e12}]
-  set early {}
-  dict for {pin corners} $latencies {
-    set instance [get_full_name [$pin instance]]
-    set offset [expr {[dict get $corners $slow] * 1e12 - $mean}]
-    if {[dict exists $port_registers $instance] && $offset < -$skew_target} {
-      lappend early [list $pin $offset]
-    }
-  }
-  note [format "port registers, round %d: mean %.1f ps at the slow corner, %d over %.0f ps early" \
-    $round $mean [llength $early] $skew_target]
-  if {[llength $early] == 0} {
-    break
-  }
-  foreach entry $early {
-    lassign $entry pin offset
-    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
-      -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
-      -buffer_name eco_skew_$delayed -net_name eco_skew_net_$delayed
-    note [format "  %s %.1f ps early: eco_skew_%d" [get_full_name $pin] [expr {-$offset}] $delayed]
-    incr delayed
-  }
-}
+note "clock nets kept as routed: $kept"
 
 # Repair slew to 30% under the limit (224 ps of 320 at SS)
-# The ECO routes every net again, and the far pins of the heaviest nets come out slower than on the
+# Release 2.0's ECO routed every net again, and the far pins of the heaviest nets come out slower than on the
 # flow's route: net6221 (a BUFx10 driving 99 pins) read 252.1 ps on the flow's route and 295.1, 348.6
 # and 268.7 ps after the ECO in runs full5, full7 and full8, and net5051 (87 pins) 257.9 ps, then
 # 295.9, 282.5 and 337.5 ps, with each net's wire length and layers unchanged within 2%. The ratio
@@ -301,33 +201,12 @@ foreach net [$block getNets] {
 set removed_cells [expr {[dict size $before_insts] + $new_cells - [llength [$block getInsts]]}]
 note "new cells $new_cells, resized or moved $changed_cells, removed $removed_cells, nets touched [dict size $touched]"
 
-# Unroute every signal net
-# The detailed router routes again from the new guides. Left in place, the old wires of the
-# untouched nets met the new routes as 1.7 million violations in each pass.
-set unwired 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
-  }
-}
-note "wires taken off $unwired nets"
+# Take the wires off the touched nets and route them again with the flow's settings
+# The other nets, every clock net among them, keep their wires.
+set unwired [eco_unroute $touched $::env(REPORTS_DIR)/5_4_eco_nets.txt]
+note "wires taken off $unwired nets, listed in 5_4_eco_nets.txt"
 global_route -end_incremental
-
-# Route the touched nets with the flow's settings
-set additional_args ""
-append_env_var additional_args dbProcessNode -db_process_node 1
-append_env_var additional_args OR_SEED -or_seed 1
-append_env_var additional_args OR_K -or_k 1
-append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$additional_args -verbose 1
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets after the ECO"
-}
+eco_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)

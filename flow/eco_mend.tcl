@@ -4,8 +4,10 @@
 # every net again. In run full20b one scan input then read -4.3 ps at FF (scan_in[3] into
 # u_filter.stored_data[0][18], behind a hold buffer whose routed wire to the port buffer came out
 # longer), where the next endpoint had +4.2 ps. A BUFx2 at each endpoint pin under mend_margin at
-# any corner delays its data; only the nets that the buffers touch are routed again.
-# The caller has loaded the database with the ECO's parasitics and defined note and timing_summary.
+# any corner delays its data; only the nets that the buffers touch lose their wires, though the
+# detailed router then passes over the whole design (1,615 s for one buffer in run full20b).
+# The caller has loaded the database with the ECO's parasitics, defined note and timing_summary, and
+# sourced flow/eco_route.tcl.
 set mend_margin 2.0
 set mend_limit 20
 set block [ord::get_db_block]
@@ -62,7 +64,7 @@ if {[llength $mend_pins] > 0} {
   }
   check_placement
 
-  # Take the wires off the nets that the new buffers touch
+  # Take the wires off the nets that the new buffers touch and route them again
   set touched [dict create]
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
@@ -75,28 +77,9 @@ if {[llength $mend_pins] > 0} {
       }
     }
   }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  note "mend: wires taken off [dict size $touched] nets"
+  note "mend: wires taken off [eco_unroute $touched $::env(REPORTS_DIR)/5_5_mend_nets.txt] nets, listed in 5_5_mend_nets.txt"
   global_route -end_incremental
-
-  # Route them with the flow's settings
-  set additional_args ""
-  append_env_var additional_args dbProcessNode -db_process_node 1
-  append_env_var additional_args OR_SEED -or_seed 1
-  append_env_var additional_args OR_K -or_k 1
-  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_mend_drc.rpt {*}$additional_args -verbose 1
-  if {![design_is_routed]} {
-    error "mend: the design has unrouted nets after the mend"
-  }
+  eco_route $::env(REPORTS_DIR)/5_5_mend_drc.rpt
 
   # Fill and connect the supplies
   filler_placement $::env(FILL_CELLS)

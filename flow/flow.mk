@@ -31,7 +31,7 @@ PD_FLOORPLAN_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk regions.tcl o
   scan_replace.tcl pins_table.tcl pins_release11.csv macros.tcl pdn.tcl derate.tcl) $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
 PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk spares.tcl scan_stitch.tcl place_io.tcl pins_table.tcl pins_release11.csv place_report.tcl)
 
-.PHONY: platform synth floorplan place cts route eco swap final check_floorplan pd_force
+.PHONY: platform synth floorplan place cts route eco mend final check_floorplan pd_force
 
 # The release that this checkout builds, and the folders of its results
 RELEASE := 2.0
@@ -46,7 +46,7 @@ place: $(PD_STAMPS)/place.done
 cts: $(PD_STAMPS)/cts.done
 route: $(PD_STAMPS)/route.done
 eco: $(PD_STAMPS)/eco.done
-swap: $(PD_STAMPS)/swap.done
+mend: $(PD_STAMPS)/mend.done
 final: $(PD_FINAL_DONE)
 
 # Write the hash of a stage's inputs, touching the file only when the hash changes
@@ -80,11 +80,11 @@ $(PD_STAMPS)/floorplan.hash: pd_force $(PD_STAMPS)/synth.done
 $(PD_STAMPS)/place.hash: pd_force $(PD_STAMPS)/floorplan.done
 	$(call pd_hash,$@,$(PD_PLACE_INPUTS) $(PD_STAMPS)/floorplan.done,)
 
-PD_CTS_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk pre_cts.tcl reset_flags.tcl clock_trunk.tcl post_cts.tcl clock_balance.tcl) \
+PD_CTS_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk pre_cts.tcl reset_flags.tcl clock_trunk.tcl clock_groups.tcl post_cts.tcl clock_balance.tcl) \
   $(PD_REPOSITORY)/constraints/flow.sdc
 PD_ROUTE_INPUTS = $(PD_REPOSITORY)/flow/config.mk
-PD_ECO_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk eco.tcl)
-PD_SWAP_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk eco_swap.tcl eco_mend.tcl)
+PD_ECO_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk eco.tcl eco_route.tcl)
+PD_MEND_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk mend.tcl eco_mend.tcl eco_route.tcl)
 PD_FINAL_INPUTS = $(PD_REPOSITORY)/flow/config.mk
 
 $(PD_STAMPS)/cts.hash: pd_force $(PD_STAMPS)/place.done
@@ -96,11 +96,11 @@ $(PD_STAMPS)/route.hash: pd_force $(PD_STAMPS)/cts.done
 $(PD_STAMPS)/eco.hash: pd_force $(PD_STAMPS)/route.done
 	$(call pd_hash,$@,$(PD_ECO_INPUTS) $(PD_STAMPS)/route.done,)
 
-$(PD_STAMPS)/swap.hash: pd_force $(PD_STAMPS)/eco.done
-	$(call pd_hash,$@,$(PD_SWAP_INPUTS) $(PD_STAMPS)/eco.done,)
+$(PD_STAMPS)/mend.hash: pd_force $(PD_STAMPS)/eco.done
+	$(call pd_hash,$@,$(PD_MEND_INPUTS) $(PD_STAMPS)/eco.done,)
 
-$(PD_STAMPS)/final.hash: pd_force $(PD_STAMPS)/swap.done
-	$(call pd_hash,$@,$(PD_FINAL_INPUTS) $(PD_STAMPS)/swap.done,)
+$(PD_STAMPS)/final.hash: pd_force $(PD_STAMPS)/mend.done
+	$(call pd_hash,$@,$(PD_FINAL_INPUTS) $(PD_STAMPS)/mend.done,)
 
 # Rerun a stage whose inputs changed or whose result is gone
 $(PD_PLATFORM_STAMPS)/platform.done: $(PD_PLATFORM_STAMPS)/platform.hash $(if $(wildcard $(PD_PLATFORM)/CUT.txt),,pd_force)
@@ -143,14 +143,13 @@ $(PD_STAMPS)/eco.done: $(PD_STAMPS)/eco.hash $(PD_STAMPS)/route.done
 	cp $(PD_RESULTS)/5_route.odb $(PD_RESULTS)/5_4_eco.odb
 	cp $< $@
 
-# Swap clock buffers to the fast flavour where a port register's clock is late, and mend the hold
-# endpoints that the ECO's routing left under a small margin (flow/eco_mend.tcl)
+# Mend the hold endpoints that the ECO's routing left under a small margin (flow/eco_mend.tcl)
 # It reads the ECO's copy, 5_4_eco.odb, and writes 5_route.odb, which the final stage reads.
-$(PD_STAMPS)/swap.done: $(PD_STAMPS)/swap.hash $(PD_STAMPS)/eco.done $(if $(wildcard $(PD_RESULTS)/5_4_eco.odb),,pd_force)
-	ECO_RCX_RULES=$(PD_KIT)/rcx_patterns.rules $(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap
+$(PD_STAMPS)/mend.done: $(PD_STAMPS)/mend.hash $(PD_STAMPS)/eco.done $(if $(wildcard $(PD_RESULTS)/5_4_eco.odb),,pd_force)
+	ECO_RCX_RULES=$(PD_KIT)/rcx_patterns.rules $(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/mend.tcl RUN_LOG_NAME_STEM=5_5_mend
 	cp $< $@
 
-$(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/swap.done $(if $(wildcard $(PD_RESULTS)/6_final.gds),,pd_force)
+$(PD_STAMPS)/final.done: $(PD_STAMPS)/final.hash $(PD_STAMPS)/mend.done $(if $(wildcard $(PD_RESULTS)/6_final.gds),,pd_force)
 	$(PD_ORFS) do-finish
 	$(PD_ORFS) do-gds
 	cp $< $@

@@ -1,15 +1,20 @@
-# Outline from the synthesized area
+# Frozen outline
 
-# Starting utilization and outline
-set utilization 0.52
-set aspect 4.0
+# Release 1.1 set the outline from the synthesized area at a starting utilization of 52%; the slot
+# that the chip keeps for the block is that outline, frozen since: die 320.76 x 80.19 um, core
+# 316.44 x 75.87 um with 2.16 um on every side (8 rows of 0.27 um, 40 sites of 0.054 um).
+set die_width 320.76
+set die_height 80.19
 set margin 2.16
-set row_height 0.27
-set site_width 0.054
+set core_width 316.44
+set core_height 75.87
 
-# Sum cell and macro areas
-# Flip-flops that take a scan twin later are counted at the twin's size, so the outline holds the
-# scan netlist at the starting utilization. The reset synchronizers stay plain flip-flops.
+# Hand the outline to the flow's floorplan step
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# Report the starting utilization, flip-flops that take a scan twin later at the twin's size
+# The reset synchronizers stay plain flip-flops.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -17,27 +22,12 @@ set area 0.0
 set twins 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set name [$master getName]
-  if {[regsub {^DFFHQNx([0-9]+)_} $name {SDFHx\1_} twin_name]
+  if {[regsub {^DFFHQNx([0-9]+)_} [$master getName] {SDFHx\1_} twin_name]
       && ![string match {u_*_rst_sync*} [$inst getName]]} {
     set master [$db findMaster $twin_name]
     incr twins
   }
   set area [expr {$area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
 }
-
-# Solve for a core whose die is 4:1: W + 2m = 4 (H + 2m) and W H = area / utilization
-set core_area [expr {$area / $utilization}]
-set b [expr {2.0 * $margin * ($aspect - 1.0)}]
-set height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {$aspect * ($height + 2.0 * $margin) - 2.0 * $margin}]
-set width [expr {round($width / $site_width) * $site_width}]
-
-# Hand the outline to the flow's floorplan step
-set die_width [expr {$width + 2.0 * $margin}]
-set die_height [expr {$height + 2.0 * $margin}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-puts [format "outline: cells and macros %.1f um2 (%d flip-flops at scan size), core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-  $area $twins $width $height $die_width $die_height [expr {100.0 * $area / ($width * $height)}]]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um; cells and macros %.1f um2 (%d flip-flops at scan size), starting utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height $area $twins [expr {100.0 * $area / ($core_width * $core_height)}]]

@@ -24,6 +24,14 @@ proc clock_root {net} {
   return ""
 }
 
+# Release clk_core's tree nets, kept from the tree builder's repair by flow/clock_groups.tcl
+# The database refuses any connection change on a net kept so (ODB-1106).
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # Buffer each clock port at its pin
 # The SDC drives the clock ports through a BUFx2, which met the wire to the root buffer at 76 ps at the
 # slow corner on clk_ring (run full1). The buffer takes that wire over.
@@ -47,26 +55,29 @@ foreach port_name {clk_core clk_ring} {
 }
 global_connect
 
-# Buffer long clock wires
-# The tree builder leaves the last level's nets up to 170 um long, and leaf-buffer inputs reached
-# 184 ps at the slow corner (run full1). Cut at 45 um, every clock-tree pin read at most 56 ps at the
-# slow corner on placement parasitics, for 80 ps more spread in register arrivals (runs/clock_tree.rst).
-# The buffers made with odb leave the tree step's parasitics stale (EST-0104), so they are estimated again.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 45
-detailed_placement
+# Time the tree on global routes
+# Estimated on placement with clock wires on M5, the tree of run full20c read its registers 9% later
+# at SS than once routed, and the repair that followed balanced hold to arrivals that routing then
+# moved (review row R23). Global routing routes the clock nets ahead of the data nets, and the
+# estimate on its routes is the closest that this stage has to the routed wires. Each change after
+# this routes its own nets again.
+set_propagated_clock [all_clocks]
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 
-# Even out the groups below the trunk's taps
+# Even out the group trees by sizing, on the propagated tree
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_DIR)/flow.sdc
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Count the port budgets from the built tree
 # at_mean_arrival reads register arrivals only once the tree exists, so the SDC is read again.
-set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/flow.sdc
 
 # Report clock arrivals by branch
-# Latest at the slow corner and earliest at the fast corner, in reports/4_clock_branches.txt.
-estimate_parasitics -placement
+# Latest at the slow corner and earliest at the fast corner, in reports/4_clock_branches.txt, on the
+# global routes.
+estimate_parasitics -global_routing
 set arrivals [dict create]
 set roots [dict create]
 foreach inst [$block getInsts] {
@@ -109,9 +120,11 @@ dict for {group list} $arrivals {
 }
 close $branch_report
 
-# Repair setup and hold at both corners
+# Repair setup and hold at both corners, and route the changed nets again
+global_route -start_incremental
 repair_timing_helper
 
 # Legalize what repair moved
 detailed_placement
+global_route -end_incremental
 check_placement -verbose

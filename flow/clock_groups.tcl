@@ -1,0 +1,196 @@
+# Group trees of clk_core to one depth
+
+# Below each group's cell (a free-running buffer or a gate clone on its region's tap), every register
+# lies behind exactly two buffers: a leaf at the centre of a cluster of at most leaf_limit registers,
+# and a mid at the centre of at most mid_limit leaves. flow/clock_balance.tcl then sizes the cells to
+# even out the arrivals. The tree builder's own group trees took ten levels and 276 ps at SS in run
+# full20c (runs/tree_stages.rst).
+#
+# Each macro's clock pins take a leaf of their own beside the pins, straight on the region's tap, so
+# that the macros are clocked a group cell and a mid, about 35 ps at FF, ahead of the registers around
+# them. The macros' only view asks 50 ps of hold at every data input, which took about 450 of run
+# full20c's hold buffers with the macros at the registers' depth; setup into the macros had 400 ps to
+# spare at SS and the read data's hold at the capture registers 179 ps (tree stage of run tree21a),
+# which the earlier clock takes about 60 ps from at SS (review row R21).
+set leaf_limit 20
+set mid_limit 5
+set group_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set mid_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set small_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set macro_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# Cut points {x y item} into parts of at most limit by halving across the wider side
+proc split_points {points limit} {
+  set count [llength $points]
+  if {$count <= $limit} {
+    return [list $points]
+  }
+  set parts [expr {int(ceil($count / double($limit)))}]
+  set first [expr {int(round($count * ($parts / 2) / double($parts)))}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  return [concat [split_points [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+    [split_points [lrange $sorted $first end] $limit]]
+}
+
+# Find the centre of points {x y item}
+proc points_centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Place a buffer that drives a new net, with no input yet
+proc tree_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int(($x - [$master getWidth] / $dbu / 2.0) * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# Find the output net of a group's cell
+proc group_output {inst} {
+  return [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+}
+
+# Size the group cells for their mids
+# Gate clones become ICGx4 on the first threshold flavour. Free-running groups keep a BUFx4f, which
+# is nearer a gate clone's delay than a strong buffer.
+foreach name $::clock_groups {
+  set inst [$block findInst $name]
+  $inst swapMaster [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_master : $group_master}]
+}
+
+# Give each macro a leaf beside its clock pins, 4 um outside the macro edge with the pins
+set macro_leaves {}
+set macro_pins [dict create]
+foreach pin $::macro_clock_pins {
+  lassign $pin inst_name mterm_name net_name
+  if {$net_name ne "clk_core"} {
+    error "clock_groups: $inst_name/$mterm_name was on $net_name, not on clk_core"
+  }
+  dict lappend macro_pins $inst_name $mterm_name
+}
+set index 0
+dict for {inst_name mterm_names} $macro_pins {
+  set inst [$block findInst $inst_name]
+  set centres [lmap mterm_name $mterm_names {pin_centre [$inst findITerm $mterm_name]}]
+  lassign [points_centre $centres] x y
+  set body [$inst getBBox]
+  set width [expr {[$macro_leaf_master getWidth] / $dbu}]
+  if {$x - [$body xMin] / $dbu < [$body xMax] / $dbu - $x} {
+    set leaf_x [expr {[$body xMin] / $dbu - 4.0 - $width / 2.0}]
+  } else {
+    set leaf_x [expr {[$body xMax] / $dbu + 4.0 + $width / 2.0}]
+  }
+  set leaf [tree_buffer $macro_leaf_master clk_leaf_macro_$index $leaf_x $y]
+  foreach mterm_name $mterm_names {
+    [$inst findITerm $mterm_name] connect [[$leaf findITerm Y] getNet]
+  }
+  lappend macro_leaves [list $leaf_x $y $leaf]
+  puts "clock_groups: $inst_name ($mterm_names) on clk_leaf_macro_$index"
+  incr index
+}
+
+# Hang each macro's leaf on its region's tap
+foreach entry $macro_leaves {
+  lassign $entry x y leaf
+  [$leaf findITerm A] connect [lindex $level_nodes [region_of $x] 1]
+}
+
+# Build each group's leaves and mids
+set group_index 0
+set leaf_count [llength $macro_leaves]
+set mid_count 0
+foreach name $::clock_groups {
+  set cell [$block findInst $name]
+  set group_net [group_output $cell]
+  set sinks {}
+  foreach iterm [$group_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [concat [pin_centre $iterm] [list $iterm]]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    error "clock_groups: group $name has no clock pin"
+  }
+
+  # Cluster the registers under leaves
+  set leaves {}
+  set index 0
+  foreach cluster [split_points $sinks $leaf_limit] {
+    lassign [points_centre $cluster] x y
+    set master [expr {[llength $cluster] <= $leaf_limit / 2 ? $small_leaf_master : $leaf_master}]
+    set leaf [tree_buffer $master clk_leaf_${group_index}_$index $x $y]
+    foreach point $cluster {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect [[$leaf findITerm Y] getNet]
+    }
+    lappend leaves [list $x $y $leaf]
+    incr index
+  }
+  incr leaf_count $index
+
+  # Cluster the leaves under mids on the group's cell
+  set index 0
+  set mids {}
+  foreach cluster [split_points $leaves $mid_limit] {
+    lassign [points_centre $cluster] x y
+    set mid [tree_buffer $mid_master clk_mid_${group_index}_$index $x $y]
+    [$mid findITerm A] connect $group_net
+    foreach point $cluster {
+      [[lindex $point 2] findITerm A] connect [[$mid findITerm Y] getNet]
+    }
+    lappend mids [list $x $y $mid]
+    incr index
+  }
+
+  # Move the group's cell to its mids' centre, so that the tap's strong buffer drives the long wire
+  # At the tap, a gate clone met 50 to 155 ps of slew at its mids (tree stage of run tree21c).
+  lassign [points_centre $mids] x y
+  $cell setLocation [expr {int(($x - [[$cell getMaster] getWidth] / $dbu / 2.0) * $dbu)}] [expr {int($y * $dbu)}]
+  incr mid_count $index
+  puts "clock_groups: $name, [llength $sinks] registers, [llength $leaves] leaves, $index mids"
+  incr group_index
+}
+puts "clock_groups: [llength $::clock_groups] groups, $mid_count mids, $leaf_count leaves"
+
+# Keep clk_core's tree nets from other repairs
+# The tree builder's repair of clock nets buffered a gate clone's net (load_slew6504, a BUFx16f) in
+# the tree stage of run tree21a, although it builds clk_ring alone.
+set pending [list [$block findNet clk_core]]
+set kept 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  $net setDoNotTouch 1
+  incr kept
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* $master]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+puts "clock_groups: $kept nets of clk_core's tree kept from repair"

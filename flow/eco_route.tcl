@@ -1,0 +1,76 @@
+# Routing of an ECO's changed nets
+
+# The timing ECO (flow/eco.tcl) and the hold mend (flow/eco_mend.tcl) both take the wires off the
+# nets that they changed and route them again with the flow's settings. No clock net is ever among
+# them: clock nets are routed once, in the flow's routing stage, and kept as routed (review row R22).
+
+# Find the nets of the clock network, from the clock ports through buffers, inverters and gates
+proc eco_clock_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set pending {}
+  foreach clock {clk_core clk_ring} {
+    lappend pending [[$block findBTerm $clock] getNet]
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Take the wires off the given nets, list them in a file, and refuse a clock net
+# nets: a dict of net name to dbNet; list: the file for the names
+proc eco_unroute {nets list} {
+  set clock_nets [eco_clock_nets]
+  set channel [open $list w]
+  set clocks {}
+  foreach name [lsort [dict keys $nets]] {
+    puts $channel $name
+    if {[dict exists $clock_nets $name]} {
+      lappend clocks $name
+    }
+  }
+  close $channel
+  if {[llength $clocks] > 0} {
+    error "eco: [llength $clocks] clock nets among the nets to route again ([lrange $clocks 0 4]); clock nets stay as routed"
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $nets]
+}
+
+# Route the nets without wires with the flow's settings
+proc eco_route {drc_report} {
+  set additional_args ""
+  append_env_var additional_args dbProcessNode -db_process_node 1
+  append_env_var additional_args OR_SEED -or_seed 1
+  append_env_var additional_args OR_K -or_k 1
+  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $drc_report {*}$additional_args -verbose 1
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets after routing $drc_report's nets"
+  }
+}
