@@ -10,7 +10,7 @@
 # that the macros are clocked a group cell and a mid, about 35 ps at FF, ahead of the registers around
 # them. The macros' only view asks 50 ps of hold at every data input, which took about 450 of run
 # full20c's hold buffers with the macros at the registers' depth; setup into the macros had 400 ps to
-# spare at SS and the read data's hold at the capture registers 179 ps (tree stage of run tree21a),
+# spare at SS and the read data's hold at the capture registers 179 ps (tree stage of run tree21b),
 # which the earlier clock takes about 60 ps from at SS (review row R21).
 set leaf_limit 20
 set mid_limit 5
