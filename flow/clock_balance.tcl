@@ -8,14 +8,14 @@
 # all at once, the three levels corrected the same error two and three times over and the leaves
 # spread further each round (tree stage of run tree21b). A cell takes one step
 # up the sizes for each step_delay of lateness, or down for earliness, within its level's sizes and
-# its level's steps in a round: a group's cell one, since a gate clone two steps down at once met
-# 155 ps of slew at its mids (tree stage of run tree21c). The depth stays the same, and no cell is
-# added.
+# one step in a round: a gate clone two steps down at once met 155 ps of slew at its mids (tree stage
+# of run tree21c), and with two steps and 3 ps of tolerance the mids and leaves swung about their
+# targets, 270 leaves each round (run full21a). The depth stays the same, and no cell is added.
 set block [ord::get_db_block]
 set step_delay 4.0
 set level_rounds {group 5 mid 3 leaf 3}
-set level_tolerance {group 4.0 mid 4.0 leaf 3.0}
-set level_steps {group 1 mid 2 leaf 2}
+set level_tolerance {group 4.0 mid 5.0 leaf 5.0}
+set level_steps {group 1 mid 1 leaf 1}
 set ::balance_ladders [dict create \
   group {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} \
   gate {ICGx2 ICGx3 ICGx4 ICGx5} \

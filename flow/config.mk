@@ -43,9 +43,9 @@ export SETUP_SLACK_MARGIN = 0
 # Floorplan: outline, pins, macros, taps and grid
 export PRE_FLOORPLAN_TCL = $(FLOW_REPOSITORY)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_REPOSITORY)/flow/scan_replace.tcl
-# The pin table's check stands in FOOTPRINT_TCL, which also keeps the flow's own pin placer out:
-# flow/place_io.tcl places every pin from the table after the first placement.
-export FOOTPRINT_TCL = $(FLOW_REPOSITORY)/flow/pins_table.tcl
+# The pins are placed from release 1.1's table in FOOTPRINT_TCL, which also keeps the flow's own pin
+# placer out; with every pin placed, the flow skips its placement without pins.
+export FOOTPRINT_TCL = $(FLOW_REPOSITORY)/flow/place_io.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_REPOSITORY)/flow/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -62,7 +62,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPOSITORY)/flow/spares.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPOSITORY)/flow/place_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_REPOSITORY)/flow/scan_stitch.tcl
 
 # Clock tree: repair after the port budgets are counted from the tree
 export SKIP_CTS_REPAIR_TIMING = 1

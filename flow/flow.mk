@@ -28,8 +28,8 @@ PD_PLATFORM_INPUTS = $(PD_REPOSITORY)/flow/platform/make_platform.py \
 PD_SYNTH_INPUTS = $(PD_RTL) $(PD_REPOSITORY)/flow/config.mk $(PD_REPOSITORY)/flow/derate.tcl $(PD_REPOSITORY)/flow/synth_names.tcl \
   $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
 PD_FLOORPLAN_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk regions.tcl outline.tcl \
-  scan_replace.tcl pins_table.tcl pins_release11.csv macros.tcl pdn.tcl derate.tcl) $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
-PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk spares.tcl scan_stitch.tcl place_io.tcl pins_table.tcl pins_release11.csv place_report.tcl)
+  scan_replace.tcl place_io.tcl pins_table.tcl pins_release11.csv macros.tcl pdn.tcl derate.tcl) $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
+PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk spares.tcl scan_stitch.tcl place_report.tcl)
 
 .PHONY: platform synth floorplan place cts route eco mend final check_floorplan pd_force
 

@@ -1,11 +1,10 @@
-# Scan chains and pins after the first placement
-
-# Stitch the chains by location
-source [file join [file dirname [info script]] scan_stitch.tcl]
+# Pins from the table
 
 # Place every signal pin at release 1.1's position
-# The pins are placed here, after the placement without them, since the flow's pin placer is skipped
-# (FOOTPRINT_TCL) and the placement that ignores pins runs only while a pin is unplaced.
+# The floorplan sources this file as FOOTPRINT_TCL, which keeps the flow's own pin placer out. With
+# every pin placed here, the flow skips its placement without pins, which took 207 s of run full20c's
+# 14 minutes of placement; the scan chains, once stitched after that placement, are now stitched after
+# the global placement (flow/scan_stitch.tcl).
 source [file join [file dirname [info script]] pins_table.tcl]
 dict for {name row} $::pin_rows {
   lassign $row direction layer x_min y_min x_max y_max

@@ -120,11 +120,14 @@ dict for {group list} $arrivals {
 }
 close $branch_report
 
-# Repair setup and hold at both corners, and route the changed nets again
-global_route -start_incremental
+# Repair setup and hold at both corners on the global routes
+# As the flow's own routing stage does, the repair estimates its new nets itself; started inside an
+# incremental routing it stopped on EST-0104 (run full21a).
+estimate_parasitics -global_routing
 repair_timing_helper
 
-# Legalize what repair moved
+# Legalize what repair moved, and route the nets that it moved again
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -8,6 +8,8 @@ import textwrap
 from collections import defaultdict
 from pathlib import Path
 
+TREE_WIRES = {"placement": "placement estimates, clock wires on M5", "global": "estimates on global routes"}
+
 CLASSES = [
     ("scan_shift", "scan shift into SI"),
     ("input_port", "input ports"),
@@ -99,6 +101,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, type=Path, help="the run's build folder")
     parser.add_argument("--out", required=True, type=Path, help="the folder of hold_classes.tcl's tables")
+    parser.add_argument("--tree-wires", choices=["placement", "global"], default="placement",
+                        help="the tree stage's wires, as HOLD_TREE_WIRES told hold_classes.tcl")
     arguments = parser.parse_args()
     out = arguments.out
     logs = arguments.run / "flow/logs/asap7/hermon_ccp/base"
@@ -263,7 +267,7 @@ the mean capture less launch clock arrival (sign-off's measure, without derates)
                  mean_min_max(trunk[0])[0], *mean_min_max([slow for slow, _ in overall]),
                  mean_min_max(trunk[1])[0], *mean_min_max([fast for _, fast in overall])])
     report.append("\nClock arrival of clk_core's register and macro clock pins: routed (sign-off extraction) "
-                  "less tree stage (placement estimates, clock wires on M5), ps\n")
+                  "less tree stage (%s), ps\n" % TREE_WIRES[arguments.tree_wires])
     report.append(table(["group", "kind", "pins", "hold ends", "tree SS", "routed SS", "SS input", "SS mean",
                          "SS min", "SS max", "FF input", "FF mean", "FF min", "FF max"], rows))
     report.append("""

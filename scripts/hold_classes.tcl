@@ -2,10 +2,16 @@
 
 # Read the settings
 # HOLD_STAGE final times the final layout on the sign-off extraction, and tree times the tree stage's
-# database on placement estimates, at the endpoints that the final stage listed in HOLD_OUT.
+# database at the endpoints that the final stage listed in HOLD_OUT: on placement estimates with clock
+# wires on M5 (release 2.0's tree stage), or with HOLD_TREE_WIRES=global on global routes (release
+# 2.1's tree stage, flow/post_cts.tcl).
 set run $::env(HOLD_RUN)
 set stage $::env(HOLD_STAGE)
 set out $::env(HOLD_OUT)
+set tree_wires [expr {[info exists ::env(HOLD_TREE_WIRES)] ? $::env(HOLD_TREE_WIRES) : "placement"}]
+if {$tree_wires ni {placement global}} {
+  error "hold_classes: HOLD_TREE_WIRES is $tree_wires, not placement or global"
+}
 if {$stage ni {final tree}} {
   error "hold_classes: HOLD_STAGE is $stage, not final or tree"
 }
@@ -52,8 +58,16 @@ if {$stage eq "final"} {
 } else {
   read_db $results/4_cts.odb
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  if {$tree_wires eq "global"} {
+    # Route with the flow's layers (flow/config.mk) and its adjustment (the platform's fastroute.tcl)
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
 }
 set block [ord::get_db_block]
 progress "database read"
@@ -66,7 +80,7 @@ set_propagated_clock [all_clocks]
 # Estimate the wires again
 # A load changed after the timer has updated is not timed until the parasitics are read again.
 if {$stage eq "tree"} {
-  estimate_parasitics -placement
+  estimate_parasitics [expr {$tree_wires eq "global" ? "-global_routing" : "-placement"}]
 }
 foreach corner {slow fast} {
   progress [format "%s: hold WNS %.1f ps, setup WNS %.1f ps" $corner \

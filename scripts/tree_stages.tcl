@@ -130,6 +130,7 @@ while {[llength $pending] > 0} {
 
 # List the clock network's cells with their stages, clk_ring's tree as ring
 set cell_list [open $out/tree_cells_$corner.tsv w]
+set network_inputs {}
 puts $cell_list "# cell\tmaster\tstage"
 foreach {clock net} [list clk_core $root clk_ring [[$block findBTerm clk_ring] getNet]] {
   set pending [list $net]
@@ -143,6 +144,9 @@ foreach {clock net} [list clk_core $root clk_ring [[$block findBTerm clk_ring] g
     if {$driver ne ""} {
       set stage [expr {$clock eq "clk_ring" ? "ring" : [stage_of $driver]}]
       puts $cell_list "[$driver getName]\t[[$driver getMaster] getName]\t$stage"
+      if {$clock eq "clk_core"} {
+        lappend network_inputs [list $driver [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+      }
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -323,11 +327,11 @@ if {$counted == 0} {
 judge [format "clk_core latency mean %.1f ps (sign-off's measure); %d port registers, farthest %+.1f ps (%s)" \
   $mean $counted $worst_offset $worst_register]
 
-# Find the slowest clock-pin edge
+# Find the slowest edge at clk_core's clock pins and at its tree cells' inputs
 set worst_slew 0.0
 set worst_pin ""
-foreach sink $sinks {
-  lassign $sink kind inst pin
+foreach sink [concat [lmap sink $sinks {lrange $sink 1 2}] $network_inputs] {
+  lassign $sink inst pin
   foreach property {slew_max_rise slew_max_fall} {
     set slew [get_property [get_pins [$inst getName]/$pin] $property]
     if {[string is double -strict $slew] && $slew > $worst_slew} {
@@ -336,7 +340,7 @@ foreach sink $sinks {
     }
   }
 }
-judge [format "clock-pin slew at most %.1f ps (%s)" $worst_slew $worst_pin]
+judge [format "clock-network slew at most %.1f ps (%s)" $worst_slew $worst_pin]
 
 # Count setup and hold misses, and the macros' and gates' own checks
 proc worst_of {arguments} {
