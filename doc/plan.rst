@@ -492,38 +492,45 @@ while the reset is asserted. scan_en drives the gates' test enables.
 Clock trees
 -----------
 
-clk_core's tree is built for the long outline. A trunk of BUFx24 buffers
-runs from the west pin to the centre of the core and then halves its span at
-each of three levels, so that eight tap buffers at the centres of eight
-regions, each about 40 um wide, lie behind the same buffers and the same
-length of wire. Below each tap, one cell starts each group of registers: a
-BUFx4f for up to 250 free-running registers, or a clone of a stage's clock
-gate for up to 400 of its registers. A gate is cloned only into its own
-region and the regions next to it, and registers of a gate that lie further
-away join the nearest clone, since a clone far from the gate's enable logic
-met its enable 100 ps late at the slow corner (runs/clock_trunk.rst). Each
-macro gets a BUFx24 beside its clock pins on its region's tap. The tree
-builder then builds only the nets below the groups' first cells, with clock
-wires estimated on M5 (about 19 ohm/um) rather than at the platform's
-51 ohm/um. clk_ring has a tree of its own.
+clk_core's tree is built for the long outline, to one depth, by the
+project's own scripts (flow/clock_trunk.tcl, flow/clock_groups.tcl and
+flow/clock_balance.tcl); the tree builder builds clk_ring's tree alone. A
+trunk of BUFx24 buffers runs from the west pin to the centre of the core,
+with the port's own BUFx12f at the pin and one feed buffer on the way; from
+the centre two branch buffers each feed the four tap buffers of their half,
+at the centres of eight regions about 40 um wide, so that every tap lies
+behind the same buffers and about the same length of wire. Below each tap,
+one cell starts each group of registers: a BUFx4f for up to 250
+free-running registers, or a clone of a stage's clock gate (ICGx4) for up to
+400 of its registers in each region that holds at least 60 of them; the
+fewer registers of other regions join the nearest clone.
 
-A group of many registers gets more levels than a small one. After the tree,
-each group's mean arrival at the slow corner is measured, and the early
-groups are delayed at their input by BUFx2 buffers, in up to four rounds,
-until every group lies within a few ps of the latest. Each clock port gets a
-BUFx12f at its pin, and clock wires longer than 45 um are cut by buffers
-before the groups are evened out.
+Below each group's cell every register lies behind exactly two buffers: a
+leaf at the centre of a cluster of at most 20 registers and a mid at the
+centre of at most five leaves, the clusters cut by halving across the wider
+side. The group's cell stands at its mids' centre, so that the tap's BUFx24
+drives the long wire. Each macro's clock pins take a leaf of their own
+beside the pins, straight on their region's tap, so that the macros are
+clocked about 35 ps at FF ahead of the registers around them: the macros'
+only view asks 50 ps of hold at every data input, setup into the macros has
+about 400 ps to spare at SS and the read data's hold at the capture
+registers about 180 ps (review row R21). The tree stage routes globally,
+then sizes the groups' cells, the mids and the leaves, one level after
+another and one step a round, until each lies within a few ps of the
+register mean on the global routes; no cell is added to balance and the
+depth stays the same. The repair after the tree times on the same global
+routes. Each clock port gets a BUFx12f at its pin.
 
 The flow SDC limits clock-path slew to 60 ps, sign-off's clock-pin bar at the
 typical corner, at every corner: on the pins near that bar the wire sets the
 slew, and the slow corner read 1.00 to 1.09 times the typical one (run full1).
-The limit does not steer the tree builder; the cut does. make signoff reads
+The tree's sizes keep its slew within about 50 ps at SS. make signoff reads
 the slew at every clock-network pin of the routed layout at each corner and
 mode (scripts/check_clock_slew.sh) and fails where one is over. The flow
 reports the arrival of each group after the tree
-(reports/4_clock_branches.txt). The experiments that chose the trunk are in
-runs/clock_trunk.rst, and those of release 1.1's tree in
-runs/clock_tree.rst.
+(reports/4_clock_branches.txt). The experiments that chose the tree are in
+runs/tree21.rst, release 2.0's trunk in runs/clock_trunk.rst, and release
+1.1's tree in runs/clock_tree.rst.
 
 Resets
 ------

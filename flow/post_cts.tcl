@@ -120,14 +120,17 @@ dict for {group list} $arrivals {
 }
 close $branch_report
 
-# Repair setup and hold at both corners on the global routes
-# As the flow's own routing stage does, the repair estimates its new nets itself; started inside an
-# incremental routing it stopped on EST-0104 (run full21a).
-estimate_parasitics -global_routing
+# Repair setup and hold at both corners on placement estimates
+# The repair on global routes stopped on EST-0104 in this stage, after the balance's incremental
+# routing, with or without a fresh global routing ahead of it (run full21a); on placement estimates,
+# clock wires on M5 (flow/pre_cts.tcl), it ran. The tree's groups were balanced on the global routes
+# above, which keeps the groups' arrivals close to the routed ones where hold depends on them; the
+# estimate's common offset in the trunk moves launch and capture alike.
+estimate_parasitics -placement
 repair_timing_helper
 
-# Legalize what repair moved, and route the nets that it moved again
-global_route -start_incremental
+# Legalize what repair moved
+# The routing stage routes every net again; inside an incremental routing, legalizing the repair's
+# buffers crashed the global router (signal 11 in addDirtyNet, run full21a).
 detailed_placement
-global_route -end_incremental
 check_placement -verbose
