@@ -9,8 +9,10 @@ R12 come from that review. Rows S1 to S3 come from a second review of the
 reset and crossing changes. Row C1 records the function change of release
 1.1. Rows R13 to R19 come from the review of the plan for release 2.0, the
 950 MHz grade, by one reviewer with the requirements, the plan, the as-built
-specification and release 1.1's run records. Bench runs are named by their
-plusarg.
+specification and release 1.1's run records. Rows R20 to R24 come from the
+review of the plan for release 2.1, the clock and power recovery at the same
+grade, by one reviewer with the requirements, the plan, release 2.0's run
+records and the tree's scripts. Bench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +262,81 @@ plusarg.
      - minor
      - Where they differ, the specification holds.
      - None beyond R13.
+   * - R20
+     - The insertion target was a ceiling on the register mean at SS. A tree
+       at 320 ps there meets it, yet its models' clk_core latency is about
+       50 ps earlier than release 1.1's, and at FF its outputs change about
+       30 ps sooner at the neighbours' registers; the chip's tree would have
+       to be balanced again. The register mean is not the figure the chip
+       sees (release 2.0 moved it by 201.7 ps, the models by 219.0 ps), and
+       the FF to SS ratio depends on the tree's split between cells and wire.
+     - serious
+     - The target is a window on the models' clk_core insertion, within
+       25 ps of release 1.1's at SS, TT and FF (scripts/compare_releases.py
+       on the views); a delay at the root may pad a tree that comes out
+       earlier.
+     - The views' comparison with release 1.1's at every corner in the run
+       record of the release.
+   * - R21
+     - Balanced without delay chains, the eight macro clocks and the gate
+       clones would run about 200 ps ahead of their capture registers: the
+       macros' earliest read data comes 0.9 x 218 ps after their clock at
+       every corner, so hold at the read data's capture registers would miss
+       at SS, and the address and enable paths would lose that much setup; a
+       far gate clone read -102.7 ps at its enable in release 2.0's trunk
+       experiments.
+     - serious
+     - The macros and clones are part of the depth target. Each macro's leaf
+       hangs on its region's tap, about 35 ps at FF and 60 ps at SS ahead of
+       the registers around it, by design: the macros' only view asks 50 ps
+       of hold at every data input, setup into the macros has about 400 ps
+       to spare at SS and the read data's hold at its capture registers about
+       180 ps (runs/tree21.rst). Each gate clone leads its registers by its
+       own delay and two buffers; its enable is repaired after the tree.
+     - scripts/tree_stages.tcl at the tree stage and on sign-off's
+       extraction: setup and hold into and out of every macro, and the
+       clones' enables (runs/tree21.rst, runs/full21b.rst).
+   * - R22
+     - The timing ECO took the wires off every net, clock nets included, and
+       routed them again, so each re-route moved clock-pin slew and port
+       skew; release 2.0 passed its own 60 ps clock check only with a 45 um
+       wire cut and two splits, and the ECO's port-register buffers and the
+       swap stage were clock edits as well.
+     - serious
+     - Clock nets are routed once, in the routing stage, where the global
+       router takes the clock nets first, and kept as routed: the ECO and the
+       hold mend take the wires off only the nets that they change, and stop
+       if a clock net is among them (flow/eco_route.tcl). The wire cut, the
+       splits, the port-register buffers and the swap stage are gone; the
+       tree stage is judged on its own estimate on global routes.
+     - The ECO's list of re-routed nets (reports/5_4_eco_nets.txt) and its
+       refusal of a clock net; the tree stage's figures beside sign-off's in
+       the run record.
+   * - R23
+     - Lowering the repair's hold margin cannot bring the hold buffers under
+       500 without failing hold at FF: release 2.0 routed at -17.0 ps at SS
+       and -13.9 ps at FF before its ECO and signed off at +2.7 ps at FF after
+       it (release 2.0's run full20c holds 2,112 hold buffers, 1,763 of the
+       tree stage's repair and 349 of the ECO's).
+     - serious
+     - The margin is not a lever. The buffers are classified by path class
+       first (runs/breakdown20c.rst): 447 macro inputs need the macros' 50 ps
+       of hold, port inputs count from an early reference register, and
+       scan hops cross groups. The tree puts the macros ahead, balances every
+       group to one depth on global routes, and keeps the clock nets as
+       routed.
+     - scripts/hold_classes.tcl on release 2.0's and release 2.1's runs;
+       hold at FF in sign-off.
+   * - R24
+     - The power goal of 17.2 mW of logic power was release 1.1's 15.4 mW
+       scaled by the clock alone, but release 2.1 keeps release 2.0's
+       content: 7,180 chain flip-flops against about 6,904, 98 of them spares
+       on a free-running leaf, 424 spare gates and an SLVT share of 11.4%
+       against 8.1%; only about 0.8 mW of the 1.5 mW gap is removable.
+     - serious
+     - The target is 17.9 mW of logic power (a goal on power_mw of at most
+       65.5), confirmed or corrected on a breakdown of release 2.0's power by
+       cell class before the goal is set (runs/breakdown20c.rst: the clock
+       network takes 6.37 mW and the hold buffers 0.19 mW of 18.70 mW).
+     - The power breakdown of release 2.0 and of release 2.1 in the run
+       records; the goal in sign-off once confirmed.

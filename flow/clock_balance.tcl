@@ -20,7 +20,7 @@ set ::balance_ladders [dict create \
   group {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} \
   gate {ICGx2 ICGx3 ICGx4 ICGx5} \
   mid {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} \
-  leaf {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}]
+  leaf {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}]
 
 # Step a cell's master along its level's sizes, keeping the threshold flavour
 proc step_size {inst level steps} {

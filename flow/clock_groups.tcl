@@ -4,7 +4,7 @@
 # lies behind exactly two buffers: a leaf at the centre of a cluster of at most leaf_limit registers,
 # and a mid at the centre of at most mid_limit leaves. flow/clock_balance.tcl then sizes the cells to
 # even out the arrivals. The tree builder's own group trees took ten levels and 276 ps at SS in run
-# full20c (runs/tree_stages.rst).
+# full20c (runs/breakdown20c.rst).
 #
 # Each macro's clock pins take a leaf of their own beside the pins, straight on the region's tap, so
 # that the macros are clocked a group cell and a mid, about 35 ps at FF, ahead of the registers around
@@ -13,29 +13,35 @@
 # spare at SS and the read data's hold at the capture registers 179 ps (tree stage of run tree21b),
 # which the earlier clock takes about 60 ps from at SS (review row R21).
 set leaf_limit 20
+set leaf_reach 20.0
 set mid_limit 5
+set mid_reach 40.0
 set group_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set mid_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set small_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set tiny_leaf_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set macro_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
-# Cut points {x y item} into parts of at most limit by halving across the wider side
-proc split_points {points limit} {
+# Cut points {x y item} into parts of at most limit points and at most reach um across, by halving
+# across the wider side
+# Cut by count alone, a leaf took one register 30 um from its 16 others and drove it at 79.8 ps of
+# slew at SS (tree stage of run full21b).
+proc split_points {points limit reach} {
   set count [llength $points]
-  if {$count <= $limit} {
-    return [list $points]
-  }
-  set parts [expr {int(ceil($count / double($limit)))}]
-  set first [expr {int(round($count * ($parts / 2) / double($parts)))}]
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -real -index $axis $points]
-  return [concat [split_points [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-    [split_points [lrange $sorted $first end] $limit]]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $limit && max($width, $height) <= $reach)} {
+    return [list $points]
+  }
+  set parts [expr {max(2, int(ceil($count / double($limit))))}]
+  set first [expr {int(round($count * ($parts / 2) / double($parts)))}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  return [concat [split_points [lrange $sorted 0 [expr {$first - 1}]] $limit $reach] \
+    [split_points [lrange $sorted $first end] $limit $reach]]
 }
 
 # Find the centre of points {x y item}
@@ -132,9 +138,10 @@ foreach name $::clock_groups {
   # Cluster the registers under leaves
   set leaves {}
   set index 0
-  foreach cluster [split_points $sinks $leaf_limit] {
+  foreach cluster [split_points $sinks $leaf_limit $leaf_reach] {
     lassign [points_centre $cluster] x y
-    set master [expr {[llength $cluster] <= $leaf_limit / 2 ? $small_leaf_master : $leaf_master}]
+    set master [expr {[llength $cluster] <= $leaf_limit / 4 ? $tiny_leaf_master :
+      [llength $cluster] <= $leaf_limit / 2 ? $small_leaf_master : $leaf_master}]
     set leaf [tree_buffer $master clk_leaf_${group_index}_$index $x $y]
     foreach point $cluster {
       set iterm [lindex $point 2]
@@ -149,7 +156,7 @@ foreach name $::clock_groups {
   # Cluster the leaves under mids on the group's cell
   set index 0
   set mids {}
-  foreach cluster [split_points $leaves $mid_limit] {
+  foreach cluster [split_points $leaves $mid_limit $mid_reach] {
     lassign [points_centre $cluster] x y
     set mid [tree_buffer $mid_master clk_mid_${group_index}_$index $x $y]
     [$mid findITerm A] connect $group_net

@@ -1,0 +1,84 @@
+=====================================
+Release 2.1's tree at the tree stage
+=====================================
+
+These runs built release 2.1's clk_core tree on run full20c's placed
+database (3_place.odb) with flow/pre_cts.tcl, the tree builder (for clk_ring
+alone) and flow/post_cts.tcl without its timing repair, at 8 threads, outside
+the repository's make targets. Each one changed what the one before it
+showed, as below. Figures are at SS, late arrivals with the 5% late derate
+unless named "latency" (sign-off's measure, the mean of early and late).
+They are the tree stage's own estimates, not routed figures; run full21a
+(runs/full21a.rst) takes the tree through routing.
+
+The structure that all of them share (flow/clock_trunk.tcl,
+flow/clock_groups.tcl): the trunk from the west pin to the centre and back
+out to eight region taps, as in release 2.0, without its feed buffer at the
+pin; below each tap a group's cell (a BUFx4f for free-running registers, or
+a clone of the group's clock gate, resized to ICGx4); below each group's cell
+exactly two levels of the project's own buffers, a mid for at most five
+leaves and a leaf for at most 20 registers, at the centres of clusters cut by
+halving across the wider side; and no balancing chain.
+
+tree21a: group trees two deep, clock wires estimated on M5
+----------------------------------------------------------
+
+* Register arrivals 405.6 ps mean on placement estimates, against 613.4 ps
+  routed in release 2.0 (runs/breakdown20c.rst), with the group trees two
+  levels deep in place of ten.
+* The tree builder's repair of clock nets, run for clk_ring, also buffered a
+  gate clone's net of clk_core (load_slew6504, a BUFx16f): clk_core's tree
+  nets are now kept from repair until the tree builder is done.
+* Gates were cloned only in their own region and the next, so far registers
+  joined a near clone and its mids stood up to 110 um from it, at 185 ps of
+  slew. Every region with 60 or more of a gate's registers now takes a clone
+  (35 groups in place of 28).
+
+tree21b: clones in every region, estimates on global routes
+-----------------------------------------------------------
+
+* On placement estimates: latency mean 366.0 ps (release 1.1's models
+  356.1 ps); port registers within -21.5 ps of the mean; clock-pin slew at
+  most 46.4 ps; before repair, setup misses only at the gate clones' enables
+  (-134.4 ps at u_cg_s1.u_icg_1_0, through the reset's fan-out and an INVx1
+  at 300 ps of slew, which the repair after the tree mends) and 64 hold
+  endpoints under 0 at SS, 261 at FF (500 under 10 ps at FF).
+* Into the macros at the registers' depth: setup +399.8 ps at SS and hold
+  +7.1 ps at SS, -30.2 ps at FF (the macros' only view asks 50 ps of hold);
+  out of the macros: setup +610.8 ps and hold +178.6 ps at SS. The macros are
+  therefore clocked ahead of their registers by design: each macro's leaf
+  hangs straight on its region's tap, about 60 ps at SS and 35 ps at FF
+  ahead (review row R21).
+* On global routes the same tree read 410.7 ps against 392 ps on placement
+  estimates; the tree stage now routes globally before it balances and
+  repairs.
+* Sizing the groups' cells, mids and leaves all at once to the register mean
+  did not converge (leaf means -27 to +23 ps, then -37 to +49 ps after six
+  rounds): a group's error was corrected at three levels at once.
+* A binary trunk level cost about 35 ps a stage; one branch buffer now feeds
+  the four taps of its half.
+
+tree21c: sizing level by level
+------------------------------
+
+* The groups' cells first, then the mids, then the leaves, each measured
+  again: group means within -17.3 to +16.6 ps after two rounds, but a gate
+  clone taken two sizes down at once, to ICGx1, drove its mids at 155 ps of
+  slew and stayed 42 ps late. A group's cell now takes one step a round, and
+  a gate clone no less than ICGx2.
+* Gate clones at the tap met 50 to 75 ps of slew at their mids; each group's
+  cell now stands at its mids' centre, and the tap's BUFx24 drives the long
+  wire.
+
+tree21d: the shape that run full21a builds
+------------------------------------------
+
+* Register mean 389.0 ps on global routes; leaf means -36.8 to +26.8 ps about
+  it after the three levels' rounds, with the macros 324.5 to 336.5 ps, 52 to
+  64 ps ahead by design.
+* The earliest leaves belong to the small free-running groups (17 registers,
+  one mid and one leaf, the group's cell at its smallest size); the latest to
+  the gate clone u_cg_s1.u_icg_1_0 at ICGx5, its largest. A level whose cells
+  stop at the end of their sizes left its error to the next level only once
+  each level was sized by its leaves' whole error rather than by what was
+  left over from the level above, as run full21a does.
