@@ -203,7 +203,7 @@ note "new cells $new_cells, resized or moved $changed_cells, removed $removed_ce
 
 # Take the wires off the touched nets and route them again with the flow's settings
 # The other nets, every clock net among them, keep their wires.
-set unwired [eco_unroute $touched $::env(REPORTS_DIR)/5_4_eco_nets.txt]
+set unwired [eco_unroute [dict keys $touched] $::env(REPORTS_DIR)/5_4_eco_nets.txt]
 note "wires taken off $unwired nets, listed in 5_4_eco_nets.txt"
 global_route -end_incremental
 eco_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt

@@ -73,11 +73,11 @@ if {[llength $mend_pins] > 0} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+        dict set touched [$net getName] 1
       }
     }
   }
-  note "mend: wires taken off [eco_unroute $touched $::env(REPORTS_DIR)/5_5_mend_nets.txt] nets, listed in 5_5_mend_nets.txt"
+  note "mend: wires taken off [eco_unroute [dict keys $touched] $::env(REPORTS_DIR)/5_5_mend_nets.txt] nets, listed in 5_5_mend_nets.txt"
   global_route -end_incremental
   eco_route $::env(REPORTS_DIR)/5_5_mend_drc.rpt
 

@@ -34,13 +34,14 @@ proc eco_clock_nets {} {
   return $found
 }
 
-# Take the wires off the given nets, list them in a file, and refuse a clock net
-# nets: a dict of net name to dbNet; list: the file for the names
-proc eco_unroute {nets list} {
+# Take the wires off the named nets, list them in a file, and refuse a clock net
+# names: the nets' names; list: the file for them
+proc eco_unroute {names list} {
+  set block [ord::get_db_block]
   set clock_nets [eco_clock_nets]
   set channel [open $list w]
   set clocks {}
-  foreach name [lsort [dict keys $nets]] {
+  foreach name [lsort -unique $names] {
     puts $channel $name
     if {[dict exists $clock_nets $name]} {
       lappend clocks $name
@@ -50,12 +51,16 @@ proc eco_unroute {nets list} {
   if {[llength $clocks] > 0} {
     error "eco: [llength $clocks] clock nets among the nets to route again ([lrange $clocks 0 4]); clock nets stay as routed"
   }
-  dict for {name net} $nets {
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to route again"
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  return [dict size $nets]
+  return [llength [lsort -unique $names]]
 }
 
 # Route the nets without wires with the flow's settings
