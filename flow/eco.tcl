@@ -1,9 +1,9 @@
 # Timing ECO on the routed database
 
-# Load the routed, filled database
+# Load the routed, filled database with its ports' nets renamed (flow/eco_extract.tcl)
 # 5_3_fillcell.odb is read and never written, so the stage can run again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_4_eco_input.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 # Keep the flow's cell choice
@@ -17,32 +17,25 @@ proc note {text} {
   puts $::report $text
 }
 
-# Give each port's net the port's name
-# The written netlist names a port's net after the port. The clock-tree step buffers each clock port
-# at its pin and leaves the port on a new net, so the netlist of run full2 read the buffer's input as
-# undriven and the tree's net as driven twice (sign-off's structure check). Renaming fixes the netlist
-# and moves no shape.
 set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getName] eq $name} {
-    continue
-  }
-  set holder [$block findNet $name]
-  if {$holder ne "NULL"} {
-    $holder rename ${name}_tree
-  }
-  note "port $name: net [$net getName] renamed $name, net $name renamed ${name}_tree"
-  $net rename $name
-}
 
 # Extract the routed wires for each corner
 # With both corners loaded, a SPEF read once annotates only one of them.
 # The kit's rules are read, as sign-off reads them: the cut platform's copy gave 4% more wire
-# capacitance on run full1's layout.
+# capacitance on run full1's layout. The wires before the repair were extracted in a session of their
+# own (flow/eco_extract.tcl), since an extraction drops the router's patches from the database: with
+# them gone, the untouched nets that keep their wires met the new routes as 1.66 million violations
+# (run full21b).
 if {![info exists ::env(ECO_RCX_RULES)] || ![file readable $::env(ECO_RCX_RULES)]} {
   error "eco: no readable ECO_RCX_RULES"
+}
+proc read_for_corners {spef} {
+  if {![file readable $spef]} {
+    error "eco: no readable $spef"
+  }
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
 }
 proc extract_for_corners {name} {
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
@@ -71,7 +64,7 @@ proc timing_summary {label} {
 # times every net that the ECO leaves alone.
 estimate_parasitics -placement
 
-extract_for_corners 5_4_eco_before
+read_for_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
 timing_summary before
 
 # Record each instance's master and place, and each net's pins

@@ -83,7 +83,7 @@ $(PD_STAMPS)/place.hash: pd_force $(PD_STAMPS)/floorplan.done
 PD_CTS_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk pre_cts.tcl reset_flags.tcl clock_trunk.tcl clock_groups.tcl post_cts.tcl clock_balance.tcl) \
   $(PD_REPOSITORY)/constraints/flow.sdc
 PD_ROUTE_INPUTS = $(PD_REPOSITORY)/flow/config.mk
-PD_ECO_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk eco.tcl eco_route.tcl)
+PD_ECO_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk eco_extract.tcl eco.tcl eco_route.tcl)
 PD_MEND_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk mend.tcl eco_mend.tcl eco_route.tcl)
 PD_FINAL_INPUTS = $(PD_REPOSITORY)/flow/config.mk
 
@@ -138,7 +138,9 @@ $(PD_STAMPS)/route.done: $(PD_STAMPS)/route.hash $(PD_STAMPS)/cts.done $(if $(wi
 	cp $< $@
 
 # Timing ECO on the routed database: reads 5_3_fillcell.odb, writes 5_route.odb
+# The port nets' names and the wires' extraction come first, in a session of their own.
 $(PD_STAMPS)/eco.done: $(PD_STAMPS)/eco.hash $(PD_STAMPS)/route.done
+	ECO_RCX_RULES=$(PD_KIT)/rcx_patterns.rules $(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_RCX_RULES=$(PD_KIT)/rcx_patterns.rules $(PD_ORFS) run RUN_SCRIPT=$(PD_REPOSITORY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(PD_RESULTS)/5_route.odb $(PD_RESULTS)/5_4_eco.odb
 	cp $< $@
