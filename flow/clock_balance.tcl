@@ -1,7 +1,7 @@
 # Clock tree balance by sizing
 
 # Every clk_core clock pin lies behind the same cells (flow/clock_groups.tcl). What differs is each
-# cell's load and wire. Each round times the tree at the slow corner on the global routes and takes
+# cell's load and wire. The group level is each group's driver, beside the group's cell. Each round times the tree at the slow corner on the global routes and takes
 # each leaf's mean arrival at its pins against the mean of all register pins. The groups' cells are
 # sized first, by their groups' mean errors, then the mids by their leaves' mean errors, then the
 # leaves by their own, each level over rounds of its own and measured again after each round: sized
@@ -13,14 +13,15 @@
 # targets, 270 leaves each round (run full21a). The depth stays the same, and no cell is added.
 set block [ord::get_db_block]
 set step_delay 4.0
-set level_rounds {group 5 mid 3 leaf 3}
+set slew_keep 40.0
+set level_rounds {group 5 mid 5 leaf 4}
 set level_tolerance {group 4.0 mid 5.0 leaf 5.0}
 set level_steps {group 1 mid 1 leaf 1}
 set ::balance_ladders [dict create \
-  group {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} \
+  group {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} \
   gate {ICGx2 ICGx3 ICGx4 ICGx5} \
   mid {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} \
-  leaf {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}]
+  leaf {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}]
 
 # Step a cell's master along its level's sizes, keeping the threshold flavour
 proc step_size {inst level steps} {
@@ -42,6 +43,23 @@ proc step_size {inst level steps} {
   }
   $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]_$flavour]
   return 1
+}
+
+# Read the slowest edge that a cell drives, at the slow corner
+# A leaf taken down to BUFx5 drove a register 30 um from its others at 79.8 ps of slew (tree stage
+# of run full21b), and a routed one 74.6 ps: a cell whose edge is already slow is not taken down.
+proc driven_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
 }
 
 # Count the steps for an error: one for each step_delay, at least one, limit at most
@@ -137,9 +155,11 @@ foreach {level rounds} $level_rounds {
     global_route -start_incremental
     set stepped 0
     dict for {name error} [level_errors $level $leaves $target] {
-      if {abs($error) > $tolerance} {
-        incr stepped [step_size [$block findInst $name] $level [steps_for $error [dict get $level_steps $level]]]
+      set cell [$block findInst $name]
+      if {abs($error) <= $tolerance || ($error < 0 && [driven_slew $cell] > $slew_keep)} {
+        continue
       }
+      incr stepped [step_size $cell $level [steps_for $error [dict get $level_steps $level]]]
     }
     puts "clock_balance: $level round $round, $stepped cells sized"
     detailed_placement

@@ -1,10 +1,12 @@
 # Group trees of clk_core to one depth
 
 # Below each group's cell (a free-running buffer or a gate clone on its region's tap), every register
-# lies behind exactly two buffers: a leaf at the centre of a cluster of at most leaf_limit registers,
-# and a mid at the centre of at most mid_limit leaves. flow/clock_balance.tcl then sizes the cells to
-# even out the arrivals. The tree builder's own group trees took ten levels and 276 ps at SS in run
-# full20c (runs/breakdown20c.rst).
+# lies behind exactly three buffers: the group's driver beside its cell, a mid at the centre of at
+# most mid_limit leaves, and a leaf at the centre of a cluster of at most leaf_limit registers.
+# flow/clock_balance.tcl then sizes the drivers, mids and leaves to even out the arrivals. The tree builder's own group trees took ten levels and 276 ps at SS in run
+# full20c (runs/breakdown20c.rst). With five leaves a mid, a gate clone of 380 registers drove five
+# mids, sized up to BUFx24 by the balance, at 73 ps of slew and stayed 40 ps late at ICGx5 (tree stage
+# of run tree21e); with eight, it drives three.
 #
 # Each macro's clock pins take a leaf of their own beside the pins, straight on the region's tap, so
 # that the macros are clocked a group cell and a mid, about 35 ps at FF, ahead of the registers around
@@ -13,21 +15,22 @@
 # spare at SS and the read data's hold at the capture registers 179 ps (tree stage of run tree21b),
 # which the earlier clock takes about 60 ps from at SS (review row R21).
 set leaf_limit 20
-set leaf_reach 20.0
-set mid_limit 5
+set leaf_reach 40.0
+set mid_limit 8
 set mid_reach 40.0
 set group_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set mid_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set small_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set tiny_leaf_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set macro_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # Cut points {x y item} into parts of at most limit points and at most reach um across, by halving
 # across the wider side
-# Cut by count alone, a leaf took one register 30 um from its 16 others and drove it at 79.8 ps of
-# slew at SS (tree stage of run full21b).
+# A reach of 20 um left clusters of one to three registers whose leaves came 49 ps early even at
+# BUFx2 (tree stage of run full21c), and one of 25 um left the earliest leaves 36 ps early (tree stage
+# of run tree21h); at 40 um only a register far from its group's others takes a leaf of its own.
 proc split_points {points limit reach} {
   set count [llength $points]
   set xs [lmap point $points {lindex $point 0}]
@@ -140,8 +143,7 @@ foreach name $::clock_groups {
   set index 0
   foreach cluster [split_points $sinks $leaf_limit $leaf_reach] {
     lassign [points_centre $cluster] x y
-    set master [expr {[llength $cluster] <= $leaf_limit / 4 ? $tiny_leaf_master :
-      [llength $cluster] <= $leaf_limit / 2 ? $small_leaf_master : $leaf_master}]
+    set master [expr {[llength $cluster] <= $leaf_limit / 2 ? $small_leaf_master : $leaf_master}]
     set leaf [tree_buffer $master clk_leaf_${group_index}_$index $x $y]
     foreach point $cluster {
       set iterm [lindex $point 2]
@@ -153,13 +155,12 @@ foreach name $::clock_groups {
   }
   incr leaf_count $index
 
-  # Cluster the leaves under mids on the group's cell
+  # Cluster the leaves under mids
   set index 0
   set mids {}
   foreach cluster [split_points $leaves $mid_limit $mid_reach] {
     lassign [points_centre $cluster] x y
     set mid [tree_buffer $mid_master clk_mid_${group_index}_$index $x $y]
-    [$mid findITerm A] connect $group_net
     foreach point $cluster {
       [[lindex $point 2] findITerm A] connect [[$mid findITerm Y] getNet]
     }
@@ -167,10 +168,18 @@ foreach name $::clock_groups {
     incr index
   }
 
-  # Move the group's cell to its mids' centre, so that the tap's strong buffer drives the long wire
-  # At the tap, a gate clone met 50 to 155 ps of slew at its mids (tree stage of run tree21c).
+  # Drive the mids from a strong buffer beside the group's cell, both at the mids' centre
+  # A gate clone that drove its mids itself met 50 to 155 ps of slew at them from the tap (tree stage
+  # of run tree21c) and 73 to 77 ps at ICGx5 from their centre, with the balance's BUFx24 mids (tree
+  # stages of runs tree21e and tree21f), 40 ps late; a free-running group's buffer came about 25 ps
+  # before a clone. Behind a driver of their own, every group's cell drives one short net.
   lassign [points_centre $mids] x y
-  $cell setLocation [expr {int(($x - [[$cell getMaster] getWidth] / $dbu / 2.0) * $dbu)}] [expr {int($y * $dbu)}]
+  set driver [tree_buffer $driver_master clk_drive_$group_index $x $y]
+  [$driver findITerm A] connect $group_net
+  foreach entry $mids {
+    [[lindex $entry 2] findITerm A] connect [[$driver findITerm Y] getNet]
+  }
+  $cell setLocation [expr {int(($x - [[$cell getMaster] getWidth] / $dbu / 2.0 - 2.0) * $dbu)}] [expr {int($y * $dbu)}]
   incr mid_count $index
   puts "clock_groups: $name, [llength $sinks] registers, [llength $leaves] leaves, $index mids"
   incr group_index

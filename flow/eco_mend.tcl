@@ -19,12 +19,12 @@ foreach path [sta::find_timing_paths -path_delay min -group_path_count $mend_lim
                 -slack_max $mend_margin] {
   set pin [get_property $path endpoint]
   if {[$pin is_top_level_port]} {
-    note "mend: [get_full_name $pin] is an output port, left to sign-off"
+    note "[get_full_name $pin] is an output port, left to sign-off"
     continue
   }
   lappend mend_pins [list $pin [get_property $path slack]]
 }
-note "mend: [llength $mend_pins] hold endpoints under [format %.1f $mend_margin] ps"
+note "[llength $mend_pins] hold endpoints under [format %.1f $mend_margin] ps"
 if {[llength $mend_pins] >= $mend_limit} {
   error "mend: $mend_limit or more endpoints under the margin; the ECO itself must repair them"
 }
@@ -46,7 +46,7 @@ if {[llength $mend_pins] > 0} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
       -location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]] \
       -buffer_name mend_hold_$index -net_name mend_hold_net_$index
-    note [format "mend: mend_hold_%d at %s, slack %.1f ps" $index [get_full_name $pin] $slack]
+    note [format "mend_hold_%d at %s, slack %.1f ps" $index [get_full_name $pin] $slack]
     incr index
   }
 
@@ -77,7 +77,7 @@ if {[llength $mend_pins] > 0} {
       }
     }
   }
-  note "mend: wires taken off [eco_unroute [dict keys $touched] $::env(REPORTS_DIR)/5_5_mend_nets.txt] nets, listed in 5_5_mend_nets.txt"
+  note "wires taken off [eco_unroute [dict keys $touched] $::env(REPORTS_DIR)/5_5_mend_nets.txt] nets, listed in 5_5_mend_nets.txt"
   global_route -end_incremental
   eco_route $::env(REPORTS_DIR)/5_5_mend_drc.rpt
 

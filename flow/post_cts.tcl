@@ -55,6 +55,39 @@ foreach port_name {clk_core clk_ring} {
 }
 global_connect
 
+# Pad clk_core's root to release 1.1's latency
+# The chip's tree was built for release 1.1's models, and release 2.1 keeps them within 25 ps at SS,
+# TT and FF (review row R20). Routed, the tree of run full21b came out 46.8 ps earlier at SS and
+# 23.7 ps at FF than release 1.1's register latency in sign-off's measure (323.3 against 370.1 ps,
+# 209.1 against 232.8 ps), before each group took a driver of its own. A BUFx4f after the port's
+# buffer, on the part of the tree that every register shares, adds no skew and no OCV between
+# registers; three added 72 ps at SS on the global routes of the tree stage, which read the tree
+# about 9% later than routed (tree stage of run tree21e).
+set pad_stages 1
+set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set port_buffer [$block findInst clkbuf_port_clk_core]
+set tree_net [[$port_buffer findITerm Y] getNet]
+lassign [$port_buffer getLocation] pad_x pad_y
+[$port_buffer findITerm Y] disconnect
+set feed [odb::dbNet_create $block clk_root_pad_net]
+$feed setSigType CLOCK
+[$port_buffer findITerm Y] connect $feed
+for {set stage 0} {$stage < $pad_stages} {incr stage} {
+  set pad [odb::dbInst_create $block $pad_master clk_root_pad_$stage]
+  $pad setLocation [expr {$pad_x + ($stage + 1) * [$pad_master getWidth]}] $pad_y
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $feed
+  if {$stage == $pad_stages - 1} {
+    set feed $tree_net
+  } else {
+    set feed [odb::dbNet_create $block clk_root_pad_${stage}_net]
+    $feed setSigType CLOCK
+  }
+  [$pad findITerm Y] connect $feed
+}
+detailed_placement
+puts "post_cts: clk_core's root padded with $pad_stages [$pad_master getName]"
+
 # Time the tree on global routes
 # Estimated on placement with clock wires on M5, the tree of run full20c read its registers 9% later
 # at SS than once routed, and the repair that followed balanced hold to arrivals that routing then

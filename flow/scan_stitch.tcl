@@ -89,6 +89,32 @@ proc move_output_port {bterm net} {
   }
 }
 
+# Put a buffer between an output port and the flip-flop that drives it
+# The chains are stitched after the flow's port buffers (flow/config.mk), whose buffer on a scan_out
+# port went with its tie cell; sign-off's electrical check failed scan_out[0] and [1], which met their
+# flip-flops' logic with no buffer between (run full21b).
+proc buffer_output_port {bterm} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "scan_stitch: no driver on [$bterm getName]"
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] output_$name]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+}
+
 # The clock branch of a flip-flop: the clock gate that drives its clock pin, or the clock port
 # Hold along a chain is met easily between flip-flops of one branch, whose clock arrivals the tree
 # builder balances, and needs repair between branches, so each chain keeps to as few branches as
@@ -227,6 +253,7 @@ dict for {clock count} $chain_clocks {
       }
     }
     move_output_port [$block findBTerm "scan_out\[$chain\]"] $previous
+    buffer_output_port [$block findBTerm "scan_out\[$chain\]"]
 
     puts "scan_stitch: chain $chain on $clock, [llength $order] flip-flops, $crossings branch crossings, [[lindex $order 0] getName] to [[lindex $order end] getName]"
     puts $record "chain $chain $clock [llength $order]"

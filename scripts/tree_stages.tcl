@@ -56,7 +56,7 @@ if {$root eq "NULL"} {
 proc stage_of {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match clkbuf_port_* $name]} {
+  if {[string match clkbuf_port_* $name] || [string match clk_root_pad_* $name]} {
     return pin
   }
   if {[string match clk_trunk_* $name]} {
@@ -169,7 +169,7 @@ foreach {clock net} [list clk_core $root clk_ring [[$block findBTerm clk_ring] g
 close $cell_list
 
 # Break each sink's path into stages
-# Stages: pin (port to the trunk's first input), trunk (through the trunk's buffers to the tap net),
+# Stages: pin (port to the trunk's first input, through the port's buffer and the root's pad), trunk (through the trunk's buffers to the tap net),
 # tap (the tap net's wire), balance (delay chains ahead of the group's cell), group (the group's cell),
 # tree (the group tree's levels, to the last driver's output) and last (the last net).
 set columns {pin trunk tap balance group tree last}
