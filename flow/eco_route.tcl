@@ -34,10 +34,27 @@ proc eco_clock_nets {} {
   return $found
 }
 
-# Take the wires off the named nets, list them in a file, and refuse a clock net
+# Find the nets on the scan flip-flops' and gates' SE pins
+# Kept as routed, they left an SE pin beside the ECO's new cells without an access point (DRT-1231 on
+# u_accum.gen_lane[6].u_lane.sum[0][24]/SE, run full21c), as in release 1.1's patch stage; they are
+# routed again with the changed nets.
+proc eco_scan_enable_nets {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Take the wires off the named nets and the scan enable's, list them in a file, and refuse a clock
+# net
 # names: the nets' names; list: the file for them
 proc eco_unroute {names list} {
   set block [ord::get_db_block]
+  set names [concat $names [eco_scan_enable_nets]]
   set clock_nets [eco_clock_nets]
   set channel [open $list w]
   set clocks {}
