@@ -82,3 +82,30 @@ tree21d: the shape that run full21a builds
   stop at the end of their sizes left its error to the next level only once
   each level was sized by its leaves' whole error rather than by what was
   left over from the level above, as run full21a does.
+
+After run full21b
+-----------------
+
+These four ran on the placement of run full21b, on global routes, with the
+changes that run full21b called for.
+
+* tree21e: the root padded with three BUFx4f, and the balance no longer
+  taking down a cell whose edge is slower than 40 ps. The pad added 72 ps to
+  the register mean at SS on the global routes (447.8 against 376.9 ps);
+  the leaves spread -39.6 to +40.9 ps about the mean. The latest group, the
+  gate clone u_cg_s2.u_icg_1_0 at ICGx5, drove five mids that the balance
+  had sized up to BUFx24 at 73 ps of slew and stayed 40 ps late.
+* tree21f: eight leaves a mid, two pad stages. The same clone drove three
+  mids at 76 ps of slew and stayed late; leaves -34.6 to +39.1 ps.
+* tree21g: a BUFx16f driver beside each group's cell, which then drives one
+  short net, and one pad stage: the leaves came -22.0 to +24.7 ps about the
+  register mean before the balance and -30.2 to +21.7 ps after it (429.5 ps
+  mean). The earliest leaves belong to small free-running groups at their
+  smallest sizes; the latest drive clusters 30 to 40 um across.
+* tree21h: leaf clusters cut at 25 um across and more balance rounds: -36.4
+  to +20.8 ps. The flow keeps tree21g's 40 um.
+
+Run full21c, the tree of commit e6614d3 (clusters cut at 20 um, leaves from
+BUFx2) taken through routing at 6 threads, left leaves 49 ps early at the
+tree stage and 668 hold buffers there; its ECO stopped on DRT-1231 at an SE
+pin beside a new cell, whose nets the ECO and the mend now route again.

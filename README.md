@@ -8,13 +8,25 @@ block on ASAP7 with the metal stack cut at M7, with about 56,600 placed cells
 and eight SRAM macros.
 
 **Release 2.0, the 950 MHz grade, is declared on run full20c** (commit
-2b4deed; runs/full20c.rst): release 1.1's function with clk_core at
-1.052 ns (950.6 MHz) in the same slot, with the same outline, pins, pin order
-and abstract, and with spare cells for later metal-only changes. `signoff
-run` gives SIGNOFF PASS with 29 checks at the locked limits and the grade's
-goal (period_ns 1.052, at most 1.0526), `signoff run --release` SIGNOFF PASS with 30 (the record's 17 figures equal),
-and every own check passes. This checkout builds release 2.0: `make signoff`
-in an empty build folder runs the whole flow and signs it.
+2b4deed; runs/full20c.rst) and stays the product: release 1.1's function with
+clk_core at 1.052 ns (950.6 MHz) in the same slot, with the same outline,
+pins, pin order and abstract, and with spare cells for later metal-only
+changes. `signoff run` gives SIGNOFF PASS with 29 checks at the locked limits
+and the grade's goal (period_ns 1.052, at most 1.0526), `signoff run
+--release` SIGNOFF PASS with 30 (the record's 17 figures equal), and every own
+check passes. Release 2.0 signs from commit da0475f by that commit's own
+commands: `make signoff` in an empty build folder runs its whole flow and
+signs it.
+
+**Release 2.1** (clock and power recovery at the same grade) is not declared.
+This checkout builds its candidate: release 2.0's RTL and function with
+clk_core's tree rebuilt to one depth by the project's own scripts, clock nets
+kept as routed through the timing ECO, and the outline as frozen constants.
+Its first routed trial, run full21b (runs/full21b.rst), cut the hold buffers
+from 2,112 to 555 and the logic's power from 18.70 to 15.76 mW with port
+skew 19.9 ps, but missed the models' latency window and two sign-off items;
+the changes for them are in this checkout and have not yet been through a
+full run (see Status).
 
 **Release 1.1** (a saturated block predicts from the default set) is declared
 on commit 3888940 and run full11, as a functional ECO on release 1.0.1's
@@ -76,6 +88,50 @@ inputs for every stage that was not built again; runs/full20c.rst).
 
 ## Status
 
+Release 2.1's targets and where they stand. "Trial" is run full21b: the
+flow of commits 4f9a27d (tree stage, routing) and fff7292 (ECO), built on a
+reused placement of the same flow, with sign-off's layout checks only
+(runs/full21b.rst); it is no release run. Release 2.0's figures are run
+full20c's (runs/breakdown20c.rst).
+
+| target | release 2.0 (full20c) | release 2.1 target | trial full21b | state |
+|---|---|---|---|---|
+| models' clk_core latency against release 1.1's (scripts/compare_releases.py, "mean" rows) | +219.0 / +153.6 / +117.6 ps at SS / TT / FF | within 25 ps at each corner | -52.0 / -30.5 / -23.6 ps | missed at SS and TT; a root pad (one BUFx4f) and a driver for each group now add about 40 ps at SS, not yet routed |
+| port skew | 19.0 / 15.6 / 14.0 ps | at most 52.6 ps in sign-off; tree stage within 30 ps at SS | 19.9 ps in sign-off; +21.7 ps at the tree stage | met in the trial |
+| clock-pin slew | own check 55.2 ps at SS with the wire cut and two splits | own 60 ps check met by the tree as built; tree stage at most 50 ps at SS | sign-off 54.4 ps; own measure 74.2 ps at SS at one register (79.8 ps at the tree stage) | missed; the balance no longer takes a slow-edged cell down, not yet routed |
+| clock nets edited after the tree stage | 45 um cut, 2 splits, swap stage | none | none: the ECO kept all 544 clock nets and re-routed 237 other nets | met |
+| logic power at TT (power_mw less the macros' 47.6 mW) | 18.70 mW | at most 17.9 mW | 15.76 mW (63.40 mW) | met in the trial; the goal on power_mw is not yet set in the configuration |
+| hold buffers | 2,112 (1,763 + 349) | at most 500 | 555 (499 + 56) | missed by 55 |
+| hold at FF in sign-off | +2.7 ps | at least 0 | -1.9 ps at scan_in[3] | missed in the trial |
+| outline | from the synthesized area | frozen constants | 320.76 x 80.19 um die, 316.44 x 75.87 um core from flow/outline.tcl | met |
+
+Closed for release 2.1 in this checkout: the breakdown of release 2.0's
+tree, hold buffers and power (runs/breakdown20c.rst); the tree rebuilt to
+one depth (flow/clock_trunk.tcl, flow/clock_groups.tcl, flow/clock_balance.tcl:
+a trunk with one feed and two branch buffers to eight taps, a driver, mids and
+leaves below each group's cell, the macros' leaves on the taps ahead of their
+registers by design, the balance by sizing with no chain); the tree stage
+timed and balanced on global routes; no wire cut, no clock split, no
+port-register buffer and no swap stage; the ECO and the mend route only the
+nets that they change (and the scan enable's), in one shared block
+(flow/eco_route.tcl), and stop if a clock net is among them; the outline as
+constants; the flags' direct reset checked on the routed database
+(scripts/check_reset_flags.tcl, in `make own-checks`); pred_data judged in
+the four-state run; pins placed in the floorplan and the chains stitched
+after the global placement, which drops the flow's placement without pins
+(207 s in run full20c); review rows R20 to R24 in the design review.
+
+Open for release 2.1: a full run from an empty build folder with the changes
+after the trial (root pad, group drivers, the balance's slew guard, scan
+output buffers, the scan enable's nets in the ECO), its sign-off, views and
+record; the models' latency window, the own clock-network slew check and hold
+at FF on that run; hold buffers under 500; the power goal in the sign-off
+configuration; the integration notes' Changes in release 2.1. The tree's
+register leaves still spread about 60 ps at the tree stage (-30.2 to +21.7 ps
+about their mean, tree stage of run tree21g): the small groups' leaves come
+early at their smallest sizes, and leaves whose clusters span 30 to 40 um come
+late.
+
 Closed for release 2.0: the timing trial at the grade's period
 (runs/trial20.rst: release 1.1's RTL synthesized and placed at 1.052 ns
 meets at placement and misses by 17.5 ps after the tree, while release 1.1's
@@ -98,11 +154,9 @@ review row R13), and the template walk's counters reset as well as clear at
 a block's start (the four-state run of the routed netlist kept one of them
 unknown). The specification's Release 2.0 section lists both.
 
-Open: the mean clock insertion is 571.2 ps at SS against 369.5 ps in release
-1.1, since every register waits for the latest group, and the flow's 45 um
-wire cut and the ECO's clock split both still run (the split now places its
-buffer midway between the net's driver and its slow sinks); CI takes
-about 27 minutes against the aim of 20 (placement now starts as soon as the floorplan exists).
+Release 2.0's own open items, which release 2.1 takes up: the mean clock
+insertion of 571.2 ps at SS (every register waited for the latest group), the
+flow's 45 um wire cut and the ECO's clock split, and CI at about 27 minutes.
 
 RTL freeze of the design: the RTL was frozen at commit fa887b8, with LANES =
 14, a die of 320.76 x 80.19 um, a core of 316.44 x 75.87 um and a starting
@@ -125,10 +179,11 @@ stack cut at M7 under build/.
 | `make mutant-proofs` | proves the mutants that survive the bench equivalent at the ports |
 | `make select-mutants` | the mutants of the hand-over select term, each of which the testbench must fail (about 16 minutes; not in `make test`) |
 | `make place` | synthesis, floorplan and placement under build/flow |
-| `make cts`, `make route` | the trunk tree with its repair, and routing |
-| `make final` | the routed database after the timing ECO and the clock-buffer swap, and the GDS |
+| `make cts`, `make route` | the tree (trunk, group drivers, mids and leaves, balanced by sizing on global routes) with its repair, and routing |
+| `make final` | the routed database after the timing ECO and the hold mend, and the GDS |
 | `make views` | hand-off views under build/views/2.0, one tool session a corner, side by side: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs, the pin table, their comparison with the routed block, the comparison of the LEF and pin table with release 1.1's (scripts/compare_abstract.py), and the top-level session at FF and SS |
-| `make own-checks` | the project's checks on the routed design |
+| `make own-checks` | the project's checks on the routed design, the flags' direct reset among them |
+| `scripts/tree_stages.tcl`, `scripts/hold_classes.tcl`, `scripts/power_classes.py` | the clock tree's stages and figures at one corner, the hold buffers by path class, and the workload's power by cell class (commands in runs/breakdown20c.rst) |
 | `make signoff` | everything above, the feed-point check, the views, the full `signoff run` with `--record`, the clock-path slew check at every corner and mode, and the own checks |
 | `scripts/bench_netlist.sh NETLIST [HERMON_CCP_RELEASE_1_0_1]` | the top-level testbench on a gate netlist |
 | `scripts/trial_timing.tcl`, `scripts/trial_table.py` | a database's failing setup endpoints at SS grouped by unit, cause and register pair (commands in runs/trial20.rst) |
@@ -164,39 +219,36 @@ here; the lane count was chosen against the requirements' 50,000.
 
 ## Known weaknesses
 
-* The trunk puts every clk_core register behind the latest group: the mean
-  insertion is 571.2 ps at SS in run full20c, against 369.5 ps with release
-  1.1's tree, which costs 5% OCV on a longer uncommon clock path. The balance
-  adds BUFx2 chains at the groups' inputs (187 buffers in run full20c), and
-  the largest group sets the target.
-* The timing ECO still splits clock nets whose worst sink reads over 58 ps on
-  its extraction (two in run full20c: 11 sinks up to 76.1 ps and 8 up to
-  62.2 ps), now with the buffer midway between the net's driver and its slow
-  sinks; the flow's 45 um wire cut also still runs. The tree builder's first
-  level below a group's cell drives those slow nets, and no change to the
-  tree has been tried for them.
-* The ECO evens out only early port registers, at the slow corner, by a
-  BUFx2 at a time; a late one is left to the swap stage, which can only
-  change clock buffers' flavour.
-* The swap stage's hold mend, when it acts, routes again with a detailed
-  router that passes over the whole design: on run full20b's database one
-  buffer took 1,615 s, the first pass met 170 violations before the fourth
-  ended at 0, and other nets moved (hold at SS went from +6.3 to +22.3 ps). In
-  run full20c it found nothing to mend.
-* flow/eco_mend.tcl repeats flow/eco.tcl's block that sets the detailed
-  router's arguments, since run full20c was built with eco.tcl as it stands.
-* The outline follows from the synthesized area at a 52% start and rounds to
-  release 1.1's die (52.0% in run full20c); an area change of about 0.7%
-  would move it by a row. The size check's die goal and the views'
-  comparison with release 1.1's LEF would then fail.
-* The handshake flags take their reset straight from the synchronizer's second
-  stage only because flow/reset_flags.tcl rewires them before the tree; a
-  later repair may buffer that net again, and only the flags' output setup in
-  sign-off (worst +98.0 ps at desc_ready in run full20c) would show it.
-* The four-state run checks control outputs only. In every netlist run,
-  release 1.1's included, pred_data is unknown throughout, since the macros'
-  read data stays unknown in that zero-delay simulation; the cause, thought to
-  be a race between the macro clocks and their enables, has not been found.
+* The repair after the tree runs on placement estimates, with clock wires on
+  M5, although the tree is balanced on global routes: the repair on global
+  routes stopped on EST-0104 in the tree stage with or without a fresh global
+  routing (run full21a). Routed, the trial's tree came 9% earlier than its
+  global routes read (323.3 against 355.2 ps at SS).
+* The root's pad (one BUFx4f) and the groups' drivers were sized for the
+  models' latency window from one routed trial; their routed effect is not yet
+  measured.
+* The tree's register leaves spread about 60 ps at the tree stage: the small
+  groups' leaves stay early at the smallest sizes, and leaves whose clusters
+  span 30 to 40 um come late. The balance sizes one level after another and
+  cannot trade a smaller mid for a faster group driver.
+* The macros are clocked ahead of their registers by design (about 60 ps at
+  SS), which the macros' 50 ps input hold asks for; setup into the macros and
+  the read data's hold keep 459 and 137 ps at SS in the trial.
+* The ECO and the mend keep every untouched net's wires, which needs the
+  wires extracted in a session of their own before the repair (an extraction
+  in the same session dropped the router's patches and met 1.66 million
+  violations, run full21b), and routes the scan enable's nets again each time
+  (DRT-1231 on an SE pin, run full21c). The detailed router still passes over
+  the whole design (the ECO's routing took 7:39 in run full21b).
+* The mend judges hold on the ECO's extraction: in run full21b it read
+  +5.2 ps at FF where sign-off read -1.9 ps at scan_in[3] into an SI pin.
+* The four-state run's desc_ready first rises at cycle 73 on the routed
+  netlist and at cycle 13 on the RTL (both known); the ring-to-core copy in
+  the zero-delay netlist simulation is thought to be the cause and was not
+  looked into.
+* The architecture and the review count release 2.0's hold buffers as 1,763
+  + 150; the tree stage's repair inserted 1,763 and the ECO's 349 (its log
+  line counts only those after its repair restarted), 2,112 in all.
 * The locked top-level bench samples its inputs 20 ps before a clk_core
   edge. At one intermediate solver schedule (P = 344), +test=ring_update
   failed when rst_core_n fell inside that window and the bench's reset model
@@ -231,21 +283,8 @@ here; the lane count was chosen against the requirements' 50,000.
 * The solver's and the filter's datapath registers (operands, partial
   products, coefficient sets) are not reset; control, flags and every
   handshake are.
-* The base's timing ECO routes the whole design again after its repair,
-  since the router met the old wires as violations when only the touched
-  nets were unrouted. It takes about 45 minutes.
-* The ECO removes every signal wire and routes again, and the far pins of
-  the heaviest nets move from one re-route to the next: net6221 (99 loads)
-  read 252.1 ps on the flow's route and 268.7 to 348.6 ps after three ECOs
-  (runs full5, full7, full8). The ECO therefore repairs data-pin slew to
-  224 ps, 30% under the limit, and run full9 reads 231.5 ps at worst; a
-  later re-route may move a pin by more than the ratio seen so far (1.38).
-* The ECO and the swap stage read the port registers' arrivals with
-  sign-off's own measure (the SDC's helper), but list the port registers
-  themselves: 233 with clk_ring's, where sign-off counts 132 on clk_core and
-  101 on clk_ring.
 * The tree step buffers each clock port on a new net, which leaves the port's
-  name on the tree's net; the ECO renames the two nets afterwards. A database
+  name on the tree's net; flow/eco_extract.tcl renames the two nets ahead of the ECO. A database
   taken before the ECO has the wrong names in its netlist.
 * The proof harness of mutant 98 holds a hand copy of the top's chroma route
   statements rather than reading them from the RTL.
