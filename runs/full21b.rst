@@ -108,6 +108,53 @@ on port_buffers (scan_out[0] and scan_out[1] meet their flip-flops' logic
 with no buffer between, since the chains are now stitched after the flow's
 port buffers; flow/scan_stitch.tcl now buffers every scan_out port).
 
+Hold buffers and power
+----------------------
+
+scripts/hold_classes.tcl on the final layout (sign-off's extraction) and on
+the tree stage's database on global routes (``HOLD_TREE_WIRES=global``):
+
+=======================  =======  ====  ===  =========  ======  =========  ======  ==========
+class                    buffers  tree  ECO  endpoints  FF min  FF median  SS min  FF w/o min
+=======================  =======  ====  ===  =========  ======  =========  ======  ==========
+scan shift into SI           268   215   53        248    -1.4       21.6    21.9       -44.2
+input ports                  281   281    0         78     8.3       21.4    41.9       -45.0
+inside a group                 0     0    0         21    52.8       55.4   119.4        52.8
+across groups                  4     1    3          4    15.5       17.1    45.8         0.3
+gated and free-running         1     1    0          1    18.9       18.9    66.9         2.4
+scan enable (untimed)          1     1    0          0       -          -       -           -
+all                          555   499   56        352    -1.4       21.9    21.9
+=======================  =======  ====  ===  =========  ======  =========  ======  ==========
+
+The macros' inputs, 447 endpoints behind hold buffers in release 2.0, need
+none: the macros' clocks lead their registers by design. The 64 sample_data
+ports' hold paths need about 45 ps each at FF (3.7 buffers a path), since a
+port's minimum input delay of 0 counts from the reference register at the
+mean and the port registers capture up to 21 ps after it; scan hops across
+groups need about 10 ps. By the script's estimate 218 of the 555 lie on no
+worst path that would fail without them.
+
+Power on the workload at TT by cell class (scripts/power_classes.py, mW):
+
+=====================  ======  ========  =========  =======  ======  ====================
+class                  cells   internal  switching  leakage  total   release 2.0 (full20c)
+=====================  ======  ========  =========  =======  ======  ====================
+clock tree cells          522     1.453      1.936    0.002   3.391  6.069
+balancing buffers           0         -          -        -   0.000  0.267
+clock gates                26     0.031      0.066    0.000   0.096  0.029
+hold buffers              555     0.028      0.015    0.000   0.043  0.190
+registers               7,086     5.806      0.882    0.019   6.708  6.582
+spares                    554     0.119      0.000    0.001   0.119  0.117
+the rest              131,144     2.660      2.666    0.075   5.401  5.448
+logic                                                        15.758  18.703
+=====================  ======  ========  =========  =======  ======  ====================
+
+The 2.95 mW saved comes from the clock network (2.94 mW: half the clock
+cells, no balancing chain, no wire cut) and the hold buffers (0.15 mW); the
+rest is unchanged. Release 2.1's goal of 17.9 mW is met with 2.1 mW to
+spare, which the root's pad and the groups' drivers (about 60 cells) will
+take a little of.
+
 What it says
 ------------
 

@@ -28,3 +28,6 @@ trial20-full11,3888940,release 1.1's routed layout timed at 1.052 ns (sign-off S
 full20a,1a9f9c0,"make signoff THREADS=8 from an empty build (release 2.0 RTL, trunk tree, no spares); swap stage stopped on hold at FF and was passed by hand",14,56979,320.76 x 80.19,53.9,-7.7,-12.8,-1.0,0,0,,SIGNOFF FAIL 26 passed; failed slack (setup SS -7.7 ps, hold FF -1.0 ps); clocks (port skew 58.0 ps at SS against 52.6); crossings (reset synchronizer copies)
 full20b,4359acd,"make signoff THREADS=8 from an empty build (single second stage for the flags, release 1.1's pins, spares, ECO port-register evening)",14,56509,320.76 x 80.19,54.0,17.9,0.0,1.6,0,0,,SIGNOFF FAIL only on three pending rows with nothing under them (crossings; slack; port skew 28.6 ps); own four-state check FAIL on the routed netlist
 full20c,ad51d54..2b4deed,"make signoff THREADS=8 from an empty build (counters' reset added), restarted after the ECO for the swap stage's hold mend",14,56577,320.76 x 80.19,54.0,28.6,0.0,2.7,0,0,8178,SIGNOFF PASS 29 checks; every own check PASS; release 2.0
+full21a,4f9a27d,"tree stage of release 2.1's tree on a reused placement, three tries",14,,320.76 x 80.19,,,,,,,,stopped in the repair after the tree: twice EST-0104 on global routes and once a global-router crash (signal 11) legalizing inside an incremental routing
+full21b,4f9a27d..fff7292,"make final THREADS=8 on a reused placement (pins in the floorplan, chains after global placement), then sign-off's layout checks only",14,,320.76 x 80.19,,1.5,0.0,-1.9,0,,,trial of release 2.1's tree; port skew 19.9 ps; clock-pin slew 54.4 ps; 555 hold buffers; power 63.40 mW (15.76 mW logic); models' latency -52.0/-30.5/-23.6 ps against release 1.1; slack FAIL hold FF -1.9 ps at scan_in[3]; electrical FAIL scan_out[0] and [1] unbuffered
+full21c,e6614d3,"make final THREADS=6 on the same reused placement (leaf clusters cut at 20 um)",14,,320.76 x 80.19,,,,,,,,tree stage with leaves 49 ps early and 668 hold buffers; ECO stopped on DRT-1231 at an SE pin
