@@ -155,6 +155,29 @@ rest is unchanged. Release 2.1's goal of 17.9 mW is met with 2.1 mW to
 spare, which the root's pad and the groups' drivers (about 60 cells) will
 take a little of.
 
+Report excerpts
+---------------
+
+* Worst setup at SS in sign-off (func): +1.5 ps, u_accum.load_delay[1] to
+  u_accum.gen_lane[0].u_lane.product_total[7], with the next two from the
+  same register (+1.9 and +2.3 ps): one register's fan-out to the lanes.
+* Worst hold at FF in sign-off: -1.9 ps, scan_in[3] to
+  u_filter.coef_cr[0][40]/SI (func and shift).
+* Global routing of the routing stage: no overflow; usage M2 31.3%, M3
+  32.1%, M4 14.8%, M5 5.6%, M6 10.0%, M7 0.4%, 17.5% in all.
+* Static drop 2.19% (15.3 mV), sign-off's ir check PASS.
+* Layer check of the views' copy: PASS, nothing on V7 or above in the GDS
+  and the DEF.
+
+The views (``make views`` on the final layout): compare_abstract PASS (LEF
+equal to release 1.1's, 163 signal pins equal); the top-level session timed
+every port at FF and SS; compare_views FAIL on two items, the
+clock-to-output of scan_out[0] and scan_out[1] (table 470.5 and 476.0 ps
+against the block's 444.5 and 449.9 ps), the two unbuffered ports.
+
+Picture: runs/pictures/full21b_clock_tree.png (clk_core's tree after the
+tree stage, from the flow's report).
+
 What it says
 ------------
 
