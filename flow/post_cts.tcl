@@ -59,15 +59,24 @@ global_connect
 # The chip's tree was built for release 1.1's models, and release 2.1 keeps them within 25 ps at SS,
 # TT and FF (review row R20). Routed, the tree of run full21b came out 46.8 ps earlier at SS and
 # 23.7 ps at FF than release 1.1's register latency in sign-off's measure (323.3 against 370.1 ps,
-# 209.1 against 232.8 ps), before each group took a driver of its own. A BUFx4f after the port's
-# buffer, on the part of the tree that every register shares, adds no skew and no OCV between
-# registers; three added 72 ps at SS on the global routes of the tree stage, which read the tree
-# about 9% later than routed (tree stage of run tree21e).
-set pad_stages 1
+# 209.1 against 232.8 ps), before each group took a driver of its own. BUFx4f stages after the
+# port's buffer, on the part of the tree that every register shares, add no skew and no OCV between
+# registers; three at the port added 72 ps at SS on the global routes of the tree stage, which read
+# the tree about 9% later than routed (tree stage of run tree21e).
+# The pad stands beside the feed's first BUFx24, so that the port's BUFx12f drives the long wire: at
+# the port, one BUFx4f drove that wire at 85.1 ps of slew at SS (tree stage of run full21d). Beside
+# the feed, one stage added 24.6 ps less at SS on the global routes (tree stage of run tree21i), so
+# two stand there.
+set pad_stages 2
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set port_buffer [$block findInst clkbuf_port_clk_core]
 set tree_net [[$port_buffer findITerm Y] getNet]
-lassign [$port_buffer getLocation] pad_x pad_y
+set feed_buffer [$block findInst clk_trunk_feed_1]
+if {$feed_buffer eq "NULL"} {
+  error "post_cts: no clk_trunk_feed_1 to pad ahead of"
+}
+lassign [$feed_buffer getLocation] pad_x pad_y
+set pad_x [expr {$pad_x - ($pad_stages + 1) * [$pad_master getWidth]}]
 [$port_buffer findITerm Y] disconnect
 set feed [odb::dbNet_create $block clk_root_pad_net]
 $feed setSigType CLOCK

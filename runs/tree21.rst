@@ -109,3 +109,40 @@ Run full21c, the tree of commit e6614d3 (clusters cut at 20 um, leaves from
 BUFx2) taken through routing at 6 threads, left leaves 49 ps early at the
 tree stage and 668 hold buffers there; its ECO stopped on DRT-1231 at an SE
 pin beside a new cell, whose nets the ECO and the mend now route again.
+
+Run full21d, the flow of commit f4770df (group drivers, one BUFx4f at the
+root, the balance's slew guard, buffered scan outputs, the scan enable's
+nets in the ECO) on the placement of that flow, was routing when this record
+was written; at its tree stage, on its own global routes, after the repair:
+
+==========================================  ===================  ===================
+figure                                      SS                   FF
+==========================================  ===================  ===================
+clk_core latency mean (sign-off's measure)  405.5 ps             257.9 ps
+port registers, farthest from the mean      +16.5 ps             +17.9 ps
+clock-network slew, worst                   85.1 ps (the root    62.6 ps
+                                            pad's wire to the
+                                            feed)
+setup, worst                                -25.2 ps (9 ends)    +248.5 ps
+hold, worst                                 +20.4 ps             +2.2 ps (47 under
+                                                                 10 ps)
+into the macros: setup / hold               +416.4 / +98.9 ps    +658.2 / +25.3 ps
+clock gates' enables, setup                 -6.3 ps              +440.5 ps
+==========================================  ===================  ===================
+
+The register leaves came -29.1 to +19.1 ps about the register mean of
+429.8 ps on the global routes, and the repair inserted 559 hold buffers (291
+endpoints). Against run full21b's tree stage the latency rose by 50.3 ps at
+SS and 28.2 ps at FF; with run full21b's ratio of routed to global-route
+latency (0.91) that would put the routed latency near release 1.1's. The
+root's BUFx4f stood at the port and drove the 80 um wire to the feed's first
+BUFx24 at 85.1 ps: the pad now stands beside that BUFx24.
+
+tree21i, the same flow with the pad beside the feed's first BUFx24 and
+without the repair: latency mean 380.9 ps at SS on the global routes, 24.6 ps
+under run full21d's tree stage with the pad at the port; clock-network slew at
+most 65.0 ps, at u_regress.tap_south[7], the register that its leaf's other
+registers stand 30 um from; before the repair, 22 setup misses at SS (down to
+-279.1 ps at a gate clone's enable, which the repair mends) and 74 hold misses
+at SS. The flow now puts two pad stages beside the feed. None of this has been
+routed yet.

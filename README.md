@@ -83,7 +83,7 @@ inputs for every stage that was not built again; runs/full20c.rst).
 | four-state reset (own check) | no unknown control output after reset | PASS (full9) | PASS on the routed netlist: 256 predictions, no unknown control output in 3,500 cycles (and on the RTL) |
 | spare cells | about 1% of the cells, every cell within about 40 um of an island (grade) | none | 554 cells in 16 islands (1.00%), every row site within 37.9 um of an island |
 | hand-off views | models optimistic by at most 1 ps; LEF and pin table equal to release 1.1's (grade) | PASS (full11a) | compare_views PASS; compare_abstract PASS: LEF equal line for line, 163 signal pins equal |
-| CI | at most 180 minutes, aim 20 | 20.2 minutes (commit d81f01f) | 26.8 minutes on commit 4359acd, beside two flow runs (placement 920 s after the floorplan at 512 s) |
+| CI | at most 180 minutes, aim 20 | 20.2 minutes (commit d81f01f) | 26.8 minutes on commit 4359acd, beside two flow runs (placement 920 s after the floorplan at 512 s); this checkout: 17.9 minutes on commit 6d71b55, beside one flow run (synthesis and floorplan 395 s, placement 559 s without the placement that ignored pins, early check 113 s; the function group's 663 s beside them) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (full11) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
 
 ## Status
@@ -96,9 +96,9 @@ full20c's (runs/breakdown20c.rst).
 
 | target | release 2.0 (full20c) | release 2.1 target | trial full21b | state |
 |---|---|---|---|---|
-| models' clk_core latency against release 1.1's (scripts/compare_releases.py, "mean" rows) | +219.0 / +153.6 / +117.6 ps at SS / TT / FF | within 25 ps at each corner | -52.0 / -30.5 / -23.6 ps | missed at SS and TT; a root pad (one BUFx4f) and a driver for each group now add about 40 ps at SS, not yet routed |
+| models' clk_core latency against release 1.1's (scripts/compare_releases.py, "mean" rows) | +219.0 / +153.6 / +117.6 ps at SS / TT / FF | within 25 ps at each corner | -52.0 / -30.5 / -23.6 ps | missed at SS and TT; a driver for each group and two BUFx4f at the root now add about 40 ps at SS by the tree stage's reading (runs/tree21.rst), not yet routed |
 | port skew | 19.0 / 15.6 / 14.0 ps | at most 52.6 ps in sign-off; tree stage within 30 ps at SS | 19.9 ps in sign-off; +21.7 ps at the tree stage | met in the trial |
-| clock-pin slew | own check 55.2 ps at SS with the wire cut and two splits | own 60 ps check met by the tree as built; tree stage at most 50 ps at SS | sign-off 54.4 ps; own measure 74.2 ps at SS at one register (79.8 ps at the tree stage) | missed; the balance no longer takes a slow-edged cell down, not yet routed |
+| clock-pin slew | own check 55.2 ps at SS with the wire cut and two splits | own 60 ps check met by the tree as built; tree stage at most 50 ps at SS | sign-off 54.4 ps; own measure 74.2 ps at SS at one register (79.8 ps at the tree stage) | missed; with the balance's slew guard the same register still read 65.0 ps at the tree stage (tree21i): a register 30 um from its leaf's others |
 | clock nets edited after the tree stage | 45 um cut, 2 splits, swap stage | none | none: the ECO kept all 544 clock nets and re-routed 237 other nets | met |
 | logic power at TT (power_mw less the macros' 47.6 mW) | 18.70 mW | at most 17.9 mW | 15.76 mW (63.40 mW) | met in the trial; the goal on power_mw is not yet set in the configuration |
 | hold buffers | 2,112 (1,763 + 349) | at most 500 | 555 (499 + 56) | missed by 55 |
@@ -224,7 +224,7 @@ here; the lane count was chosen against the requirements' 50,000.
   routes stopped on EST-0104 in the tree stage with or without a fresh global
   routing (run full21a). Routed, the trial's tree came 9% earlier than its
   global routes read (323.3 against 355.2 ps at SS).
-* The root's pad (one BUFx4f) and the groups' drivers were sized for the
+* The root's pad (two BUFx4f) and the groups' drivers were sized for the
   models' latency window from one routed trial; their routed effect is not yet
   measured.
 * The tree's register leaves spread about 60 ps at the tree stage: the small
@@ -246,6 +246,9 @@ here; the lane count was chosen against the requirements' 50,000.
   netlist and at cycle 13 on the RTL (both known); the ring-to-core copy in
   the zero-delay netlist simulation is thought to be the cause and was not
   looked into.
+* Small procedures (a net's driver, a corner's Liberty, a stage's loading)
+  repeat across scripts; the duplicates tool lists 8 such pairs against
+  release 2.0.
 * The architecture and the review count release 2.0's hold buffers as 1,763
   + 150; the tree stage's repair inserted 1,763 and the ECO's 349 (its log
   line counts only those after its repair restarted), 2,112 in all.
