@@ -119,13 +119,15 @@ constants; the flags' direct reset checked on the routed database
 (scripts/check_reset_flags.tcl, in `make own-checks`); pred_data judged in
 the four-state run; pins placed in the floorplan and the chains stitched
 after the global placement, which drops the flow's placement without pins
-(207 s in run full20c); review rows R20 to R24 in the design review.
+(207 s in run full20c); CI at 17.9 minutes (commit 6d71b55); review rows
+R20 to R24 in the design review.
 
 Open for release 2.1: a full run from an empty build folder with the changes
 after the trial (root pad, group drivers, the balance's slew guard, scan
 output buffers, the scan enable's nets in the ECO), its sign-off, views and
 record; the models' latency window, the own clock-network slew check and hold
-at FF on that run; hold buffers under 500; the power goal in the sign-off
+at FF on that run; hold buffers under 500 (the tree stage of run full21d,
+with the group drivers, inserted 559); the power goal in the sign-off
 configuration; the integration notes' Changes in release 2.1. The tree's
 register leaves still spread about 60 ps at the tree stage (-30.2 to +21.7 ps
 about their mean, tree stage of run tree21g): the small groups' leaves come
