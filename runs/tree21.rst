@@ -144,5 +144,31 @@ under run full21d's tree stage with the pad at the port; clock-network slew at
 most 65.0 ps, at u_regress.tap_south[7], the register that its leaf's other
 registers stand 30 um from; before the repair, 22 setup misses at SS (down to
 -279.1 ps at a gate clone's enable, which the repair mends) and 74 hold misses
-at SS. The flow now puts two pad stages beside the feed. None of this has been
-routed yet.
+at SS. The flow now puts two pad stages beside the feed, which has not been routed
+yet.
+
+Run full21d routed, before its ECO (the ECO's own extraction by the kit's
+rules, scripts/tree_stages.tcl on 5_4_eco_input.odb):
+
+==========================================  ===================  ===================
+figure                                      SS                   FF
+==========================================  ===================  ===================
+clk_core latency mean (sign-off's measure)  367.9 ps             234.0 ps
+release 1.1's (run full11a)                 370.1 ps             232.8 ps
+port registers, farthest from the mean      +17.7 ps             +18.1 ps
+clock-network slew, worst                   65.6 ps (the pad's   51.0 ps
+                                            wire to the feed)
+setup, worst                                +10.9 ps             +254.5 ps
+hold, worst                                 -29.6 ps (1 end)     -15.5 ps (1 end; 67
+                                                                 under 10 ps)
+into the macros: setup / hold               +443.5 / +86.8 ps    +673.8 / +18.9 ps
+clock gates' enables, setup                 +56.8 ps             +467.8 ps
+==========================================  ===================  ===================
+
+With the groups' drivers and one pad stage, the routed latency came within
+2.2 ps of release 1.1's at SS and 1.2 ps at FF in sign-off's measure (run
+full21b: 46.8 and 23.7 ps early); routed over global routes read 0.907 at
+SS, as in run full21b. The ECO then kept 562 clock nets as routed and took
+the wires off 444 nets (280 that it changed, the rest the scan enable's).
+The models' figures of run full21d were not taken in this record.
+

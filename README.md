@@ -96,7 +96,7 @@ full20c's (runs/breakdown20c.rst).
 
 | target | release 2.0 (full20c) | release 2.1 target | trial full21b | state |
 |---|---|---|---|---|
-| models' clk_core latency against release 1.1's (scripts/compare_releases.py, "mean" rows) | +219.0 / +153.6 / +117.6 ps at SS / TT / FF | within 25 ps at each corner | -52.0 / -30.5 / -23.6 ps | missed at SS and TT; a driver for each group and two BUFx4f at the root now add about 40 ps at SS by the tree stage's reading (runs/tree21.rst), not yet routed |
+| models' clk_core latency against release 1.1's (scripts/compare_releases.py, "mean" rows) | +219.0 / +153.6 / +117.6 ps at SS / TT / FF | within 25 ps at each corner | -52.0 / -30.5 / -23.6 ps | missed at SS and TT; with a driver for each group and one pad stage, run full21d routed (before its ECO) within 2.2 ps of release 1.1's register latency at SS and 1.2 ps at FF in sign-off's measure (runs/tree21.rst); its models were not taken, and the pad now stands beside the feed in two stages |
 | port skew | 19.0 / 15.6 / 14.0 ps | at most 52.6 ps in sign-off; tree stage within 30 ps at SS | 19.9 ps in sign-off; +21.7 ps at the tree stage | met in the trial |
 | clock-pin slew | own check 55.2 ps at SS with the wire cut and two splits | own 60 ps check met by the tree as built; tree stage at most 50 ps at SS | sign-off 54.4 ps; own measure 74.2 ps at SS at one register (79.8 ps at the tree stage) | missed; with the balance's slew guard the same register still read 65.0 ps at the tree stage (tree21i): a register 30 um from its leaf's others |
 | clock nets edited after the tree stage | 45 um cut, 2 splits, swap stage | none | none: the ECO kept all 544 clock nets and re-routed 237 other nets | met |
