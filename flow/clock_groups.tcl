@@ -25,6 +25,10 @@ set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set small_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set macro_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# A register file's leaf drives its two clock pins, and its BUFx12f met 64.1 ps of slew at its own
+# output at SS once routed (clk_leaf_macro_6, run full21d, own clock-slew check on the ECO's
+# extraction); those leaves take a BUFx16f.
+set macro_pair_leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
 # Cut points {x y item} into parts of at most limit points and at most reach um across, by halving
 # across the wider side
@@ -106,7 +110,8 @@ dict for {inst_name mterm_names} $macro_pins {
   } else {
     set leaf_x [expr {[$body xMax] / $dbu + 4.0 + $width / 2.0}]
   }
-  set leaf [tree_buffer $macro_leaf_master clk_leaf_macro_$index $leaf_x $y]
+  set master [expr {[llength $mterm_names] > 1 ? $macro_pair_leaf_master : $macro_leaf_master}]
+  set leaf [tree_buffer $master clk_leaf_macro_$index $leaf_x $y]
   foreach mterm_name $mterm_names {
     [$inst findITerm $mterm_name] connect [[$leaf findITerm Y] getNet]
   }

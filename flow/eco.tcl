@@ -122,7 +122,8 @@ note "clock nets kept as routed: $kept"
 set slew_margin 30
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-repair_timing -hold -hold_margin $hold_margin -verbose
+source [file join [file dirname [info script]] delay_cells.tcl]
+hold_repair_with_delay_cells [list repair_timing -hold -hold_margin $hold_margin -verbose]
 
 # Repair slew again on the nets that the hold buffers loaded
 # In run full3 a repair buffer met 330 ps at the slow corner once hold buffers hung on its net.
@@ -199,7 +200,8 @@ note "new cells $new_cells, resized or moved $changed_cells, removed $removed_ce
 set unwired [eco_unroute [dict keys $touched] $::env(REPORTS_DIR)/5_4_eco_nets.txt]
 note "wires taken off $unwired nets, listed in 5_4_eco_nets.txt"
 global_route -end_incremental
-eco_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set tries [eco_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_nets.txt]
+note "routed in $tries tries"
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)

@@ -9,22 +9,32 @@
 # The caller has loaded the database with the ECO's parasitics, defined note and timing_summary, and
 # sourced flow/eco_route.tcl.
 set mend_margin 2.0
-set mend_limit 20
+set mend_limit 40
+# Paths from an input port take a wider margin: in run full21b this stage read +5.2 ps at FF from
+# scan_in[3] into a chain's first SI, where sign-off's extraction read -1.9 ps (the flow's estimate of
+# the port's wire and sign-off's differ most there).
+set mend_port_margin 10.0
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
 # Find the endpoints under the margin
 set mend_pins {}
-foreach path [sta::find_timing_paths -path_delay min -group_path_count $mend_limit -endpoint_path_count 1 \
-                -slack_max $mend_margin] {
+foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max [expr {max($mend_margin, $mend_port_margin)}]] {
   set pin [get_property $path endpoint]
+  set slack [get_property $path slack]
+  set start [get_property $path startpoint]
+  set from_port [expr {[$start is_top_level_port]}]
+  if {$slack >= ($from_port ? $mend_port_margin : $mend_margin)} {
+    continue
+  }
   if {[$pin is_top_level_port]} {
     note "[get_full_name $pin] is an output port, left to sign-off"
     continue
   }
-  lappend mend_pins [list $pin [get_property $path slack]]
+  lappend mend_pins [list $pin $slack]
 }
-note "[llength $mend_pins] hold endpoints under [format %.1f $mend_margin] ps"
+note "[llength $mend_pins] hold endpoints under [format %.1f $mend_margin] ps, or [format %.1f $mend_port_margin] ps from an input port"
 if {[llength $mend_pins] >= $mend_limit} {
   error "mend: $mend_limit or more endpoints under the margin; the ECO itself must repair them"
 }
@@ -79,7 +89,7 @@ if {[llength $mend_pins] > 0} {
   }
   note "wires taken off [eco_unroute [dict keys $touched] $::env(REPORTS_DIR)/5_5_mend_nets.txt] nets, listed in 5_5_mend_nets.txt"
   global_route -end_incremental
-  eco_route $::env(REPORTS_DIR)/5_5_mend_drc.rpt
+  note "routed in [eco_route $::env(REPORTS_DIR)/5_5_mend_drc.rpt $::env(REPORTS_DIR)/5_5_mend_nets.txt] tries"
 
   # Fill and connect the supplies
   filler_placement $::env(FILL_CELLS)

@@ -81,7 +81,13 @@ proc eco_unroute {names list} {
 }
 
 # Route the nets without wires with the flow's settings
-proc eco_route {drc_report} {
+# A net that keeps its wires can still be ripped up by the router's repair beside the new routes; in
+# run full21d the router then stopped on DRT-1231 at u_filter.s2_double[2][0]/D, a pin of a net that
+# the ECO had not touched, after two passes. The router names the pin: that pin's net loses its wires
+# too, joins the list, and the routing starts again, at most max_tries times. A clock pin stops the
+# stage, since clock nets stay as routed. The router's own output is kept in the log as well.
+# drc_report: the router's marker report; list: the file of re-routed nets, which grows
+proc eco_route {drc_report list {max_tries 4}} {
   set additional_args ""
   append_env_var additional_args dbProcessNode -db_process_node 1
   append_env_var additional_args OR_SEED -or_seed 1
@@ -91,8 +97,43 @@ proc eco_route {drc_report} {
   append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $drc_report {*}$additional_args -verbose 1
+  set block [ord::get_db_block]
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report {*}$additional_args -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "eco: the router stopped: $message"
+    }
+    if {$try >= $max_tries} {
+      error "eco: the router stopped on DRT-1231 at $pin_name in try $try of $max_tries"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 named $pin_name, which the database lacks"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 named $pin_name, which has no net"
+    }
+    set net [$iterm getNet]
+    if {[dict exists [eco_clock_nets] [$net getName]]} {
+      error "eco: DRT-1231 at $pin_name on clock net [$net getName], which stays as routed"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set channel [open $list a]
+    puts $channel [$net getName]
+    close $channel
+    puts "eco: try $try stopped on DRT-1231 at $pin_name; its net [$net getName] is routed again with the others"
+  }
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets after routing $drc_report's nets"
   }
+  return $try
 }

@@ -80,10 +80,10 @@ $(PD_STAMPS)/floorplan.hash: pd_force $(PD_STAMPS)/synth.done
 $(PD_STAMPS)/place.hash: pd_force $(PD_STAMPS)/floorplan.done
 	$(call pd_hash,$@,$(PD_PLACE_INPUTS) $(PD_STAMPS)/floorplan.done,)
 
-PD_CTS_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk pre_cts.tcl reset_flags.tcl clock_trunk.tcl clock_groups.tcl post_cts.tcl clock_balance.tcl) \
+PD_CTS_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk pre_cts.tcl reset_flags.tcl clock_trunk.tcl clock_groups.tcl post_cts.tcl clock_balance.tcl delay_cells.tcl) \
   $(PD_REPOSITORY)/constraints/flow.sdc
 PD_ROUTE_INPUTS = $(PD_REPOSITORY)/flow/config.mk
-PD_ECO_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk eco_extract.tcl eco.tcl eco_route.tcl)
+PD_ECO_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk eco_extract.tcl eco.tcl eco_route.tcl delay_cells.tcl)
 PD_MEND_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk mend.tcl eco_mend.tcl eco_route.tcl)
 PD_FINAL_INPUTS = $(PD_REPOSITORY)/flow/config.mk
 

@@ -55,6 +55,38 @@ foreach port_name {clk_core clk_ring} {
 }
 global_connect
 
+# Repeat clk_ring's long wire from its port's buffer to the tree's root
+# The tree builder places clk_ring's root at the centre of its registers, about 150 um from the
+# port, and the port's BUFx12f met 87.0 ps of slew at that root's input at SS once routed (run full21d,
+# own clock-slew check on the ECO's extraction). A BUFx12f midway halves the wire.
+set ring_buffer [$block findInst clkbuf_port_clk_ring]
+set ring_net [[$ring_buffer findITerm Y] getNet]
+set ring_sinks {}
+foreach iterm [$ring_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ring_sinks $iterm
+  }
+}
+if {[llength $ring_sinks] != 1} {
+  error "post_cts: clk_ring's port buffer drives [llength $ring_sinks] pins, not the tree's root alone"
+}
+lassign [[$ring_buffer findITerm Y] getAvgXY] found from_x from_y
+lassign [[lindex $ring_sinks 0] getAvgXY] found to_x to_y
+set ring_length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
+if {$ring_length > 100.0} {
+  set repeater [odb::dbInst_create $block $port_buffer clkbuf_repeat_clk_ring]
+  $repeater setLocation [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  set repeat_net [odb::dbNet_create $block clk_ring_repeat]
+  $repeat_net setSigType CLOCK
+  [lindex $ring_sinks 0] disconnect
+  [lindex $ring_sinks 0] connect $repeat_net
+  [$repeater findITerm Y] connect $repeat_net
+  [$repeater findITerm A] connect $ring_net
+  puts "post_cts: clk_ring's [format %.1f $ring_length] um from its port's buffer to its root repeated midway"
+}
+global_connect
+
 # Pad clk_core's root to release 1.1's latency
 # The chip's tree was built for release 1.1's models, and release 2.1 keeps them within 25 ps at SS,
 # TT and FF (review row R20). Routed, the tree of run full21b came out 46.8 ps earlier at SS and
@@ -169,7 +201,9 @@ close $branch_report
 # above, which keeps the groups' arrivals close to the routed ones where hold depends on them; the
 # estimate's common offset in the trunk moves launch and capture alike.
 estimate_parasitics -placement
-repair_timing_helper
+source [file join [file dirname [info script]] delay_cells.tcl]
+repair_timing_helper -setup
+hold_repair_with_delay_cells {repair_timing_helper -hold}
 
 # Legalize what repair moved
 # The routing stage routes every net again; inside an incremental routing, legalizing the repair's

@@ -16,6 +16,14 @@ gds = "build/flow/results/asap7/hermon_ccp/base/6_final.gds"
 figure = "period_ns"
 max = 1.0526
 
+# Release 2.1: the workload's power at TT, the macros' 47.6 mW and at most 17.9 mW of logic
+# Founded on the breakdown by cell class of release 2.0 (runs/breakdown20c.rst: logic 18.70 mW, of
+# it 6.37 mW in the clock network) and confirmed on run full21b's (runs/full21b.rst: logic 15.76 mW
+# with the rebuilt tree and 555 hold buffers).
+[[goal]]
+figure = "power_mw"
+max = 65.5
+
 # Reduced stack built by flow/platform/make_platform.py
 [platform]
 lef = [
