@@ -8,14 +8,20 @@
 # mids, sized up to BUFx24 by the balance, at 73 ps of slew and stayed 40 ps late at ICGx5 (tree stage
 # of run tree21e); with eight, it drives three.
 #
-# Each macro's clock pins take a leaf of their own beside the pins, straight on the region's tap, so
-# that the macros are clocked a group cell and a mid, about 35 ps at FF, ahead of the registers around
-# them. The macros' only view asks 50 ps of hold at every data input, which took about 450 of run
-# full20c's hold buffers with the macros at the registers' depth; setup into the macros had 400 ps to
-# spare at SS and the read data's hold at the capture registers 179 ps (tree stage of run tree21b),
+# Each macro's clock pins take a leaf of their own beside the pins, on a BUFx24 beside the region's tap
+# (at the tap's depth), so that the macros are clocked a group cell and a mid, about 35 ps at FF, ahead
+# of the registers around them. The macros' only view asks 50 ps of hold at every data input, which
+# took about 450 of run full20c's hold buffers with the macros at the registers' depth; setup into the
+# macros had 400 ps to spare at SS and the read data's hold at the capture registers 179 ps (tree
+# stage of run tree21b),
 # which the earlier clock takes about 60 ps from at SS (review row R21).
 set leaf_limit 20
 set leaf_reach 40.0
+# No register farther than leaf_radius um (across plus up) from its leaf
+# u_regress.tap_south[7], 30 um from its leaf's other registers, met 59.6 ps at SS on the global
+# routes of the tree stage (run tree21j), the spare flip-flops of island 14 53.8 ps; at 22 um the
+# slowest register read 47.6 ps (tree stage of run tree21l).
+set leaf_radius 22.0
 set mid_limit 8
 set mid_reach 40.0
 set group_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
@@ -27,28 +33,34 @@ set small_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set macro_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 # A register file's leaf drives its two clock pins, and its BUFx12f met 64.1 ps of slew at its own
 # output at SS once routed (clk_leaf_macro_6, run full21d, own clock-slew check on the ECO's
-# extraction); those leaves take a BUFx16f.
-set macro_pair_leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# extraction); a BUFx16f left 50.4 ps at the pins at SS on the global routes of the tree stage (run
+# tree21o), so those leaves take a BUFx24.
+set macro_pair_leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 
 # Cut points {x y item} into parts of at most limit points and at most reach um across, by halving
 # across the wider side
 # A reach of 20 um left clusters of one to three registers whose leaves came 49 ps early even at
 # BUFx2 (tree stage of run full21c), and one of 25 um left the earliest leaves 36 ps early (tree stage
 # of run tree21h); at 40 um only a register far from its group's others takes a leaf of its own.
-proc split_points {points limit reach} {
+proc split_points {points limit reach {radius 1e9}} {
   set count [llength $points]
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count == 1 || ($count <= $limit && max($width, $height) <= $reach)} {
+  lassign [points_centre $points] centre_x centre_y
+  set farthest 0.0
+  foreach point $points {
+    set farthest [expr {max($farthest, abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y))}]
+  }
+  if {$count == 1 || ($count <= $limit && max($width, $height) <= $reach && $farthest <= $radius)} {
     return [list $points]
   }
   set parts [expr {max(2, int(ceil($count / double($limit))))}]
   set first [expr {int(round($count * ($parts / 2) / double($parts)))}]
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
-  return [concat [split_points [lrange $sorted 0 [expr {$first - 1}]] $limit $reach] \
-    [split_points [lrange $sorted $first end] $limit $reach]]
+  return [concat [split_points [lrange $sorted 0 [expr {$first - 1}]] $limit $reach $radius] \
+    [split_points [lrange $sorted $first end] $limit $reach $radius]]
 }
 
 # Find the centre of points {x y item}
@@ -120,10 +132,23 @@ dict for {inst_name mterm_names} $macro_pins {
   incr index
 }
 
-# Hang each macro's leaf on its region's tap
+# Hang each region's macro leaves on a BUFx24 of their own beside the region's tap, fed as the tap is
+# The tap that drove its group cells and the macro leaves met 61.1 ps of slew at the leaves of
+# u_chroma0 and u_chroma1, 45 um north of it, at SS on the global routes of the tree stage (run
+# tree21k); a leaf moved halfway to its tap met 89.1 ps at the register file's pins (run tree21l), as
+# the wire to the macro's pins then runs along its edge. On a driver of their own the leaves' inputs
+# read under 47.6 ps (run tree21o), one stage from the branch point as before.
+set macro_taps [dict create]
 foreach entry $macro_leaves {
   lassign $entry x y leaf
-  [$leaf findITerm A] connect [lindex $level_nodes [region_of $x] 1]
+  set region [region_of $x]
+  if {![dict exists $macro_taps $region]} {
+    set tap [[[lindex $level_nodes $region 1] getFirstOutput] getInst]
+    lassign [$tap getLocation] tap_x tap_y
+    dict set macro_taps $region [clock_cell [$tap getMaster] clk_trunk_mtap_$region [expr {$tap_x / $dbu}] \
+      [expr {$tap_y / $dbu + 1.0}] [[$tap findITerm A] getNet]]
+  }
+  [$leaf findITerm A] connect [dict get $macro_taps $region]
 }
 
 # Build each group's leaves and mids
@@ -146,7 +171,7 @@ foreach name $::clock_groups {
   # Cluster the registers under leaves
   set leaves {}
   set index 0
-  foreach cluster [split_points $sinks $leaf_limit $leaf_reach] {
+  foreach cluster [split_points $sinks $leaf_limit $leaf_reach $leaf_radius] {
     lassign [points_centre $cluster] x y
     set master [expr {[llength $cluster] <= $leaf_limit / 2 ? $small_leaf_master : $leaf_master}]
     set leaf [tree_buffer $master clk_leaf_${group_index}_$index $x $y]
@@ -184,7 +209,13 @@ foreach name $::clock_groups {
   foreach entry $mids {
     [[lindex $entry 2] findITerm A] connect [[$driver findITerm Y] getNet]
   }
-  $cell setLocation [expr {int(($x - [[$cell getMaster] getWidth] / $dbu / 2.0 - 2.0) * $dbu)}] [expr {int($y * $dbu)}]
+  # The group's cell stands halfway from its tap to its driver
+  # Beside its driver, the tap's wire to it met 52.4 ps at a gate clone's CLK and 59.8 ps at a free
+  # group's buffer at SS on the global routes of the tree stage (runs tree21k and tree21l); halfway,
+  # both kept under 47.6 ps (tree stage of run tree21m).
+  set cell_input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+  lassign [[[[$cell_input getNet] getFirstOutput] getInst] getLocation] tap_x tap_y
+  $cell setLocation [expr {int(($x * $dbu + $tap_x) / 2)}] [expr {int(($y * $dbu + $tap_y) / 2)}]
   incr mid_count $index
   puts "clock_groups: $name, [llength $sinks] registers, [llength $leaves] leaves, $index mids"
   incr group_index

@@ -2,7 +2,7 @@
 
 # Split clk_core's registers into regions across the core, feed each region from a tap buffer at its
 # centre, and drive the taps from the west pin through a binary trunk in which every tap lies behind
-# the same buffers and the same length of wire. Below each tap, one cell starts each group of at most
+# the same buffers and about the same length of wire, a BUFx24 at least every 40 um. Below each tap, one cell starts each group of at most
 # group_limit registers: a clone of the group's clock gate, or a buffer for free-running registers.
 # flow/clock_groups.tcl then builds every group's tree to one depth, macros included, and the tree
 # builder builds clk_ring alone.
@@ -21,6 +21,11 @@ set group_limit 250
 set gated_limit 400
 set gated_least 60
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# At most stage_reach um of wire between two trunk stages
+# With 80 um from the feed's last BUFx24 to each branch buffer, the branch buffer's input met 67.6 ps
+# of slew at SS on the global routes of the tree stage (run tree21j); at 40 um every trunk pin kept
+# under 50 ps (tree stage of run tree21k).
+set stage_reach 40.0
 set free_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 # Place a clock cell with its input on a net and its output on a new net
@@ -90,7 +95,7 @@ set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 set centre_x [expr {($core_west + $core_east) / 2.0}]
 # The port's own buffer (flow/post_cts.tcl) sits at the pin, so the feed's first buffer stands one
 # step east of it and its last at the centre.
-set feed_step 80.0
+set feed_step $stage_reach
 set feed_count [expr {int(ceil(($centre_x - $core_west) / $feed_step))}]
 set net $root_net
 for {set step 1} {$step <= $feed_count} {incr step} {
@@ -98,9 +103,10 @@ for {set step 1} {$step <= $feed_count} {incr step} {
   set y [expr {$pin_y + ($trunk_y - $pin_y) * $step / $feed_count}]
   set net [clock_cell $trunk_master clk_trunk_feed_$step $x $y $net]
 }
-# Halve the span at each branching level, and let the last branch feed all the taps of its part
+# Halve the span at each branching level, with a repeater in every stretch over stage_reach, and let
+# the last branch feed all the taps of its part
 # A binary level more cost a buffer stage of about 35 ps at SS on every path (tree stage of run
-# tree21b); one branch buffer drives its four taps, 20 and 59 um either side, within a few ps.
+# tree21b).
 set level_nodes [list [list $centre_x $net]]
 set span [expr {$core_east - $core_west}]
 for {set level 1} {$level <= $trunk_levels - 2} {incr level} {
@@ -111,7 +117,13 @@ for {set level 1} {$level <= $trunk_levels - 2} {incr level} {
     foreach side {-1 1} {
       set child_x [expr {$x + $side * $span / 2.0}]
       set index [llength $next]
-      lappend next [list $child_x [clock_cell $trunk_master clk_trunk_${level}_$index $child_x $trunk_y $net]]
+      set input $net
+      set pieces [expr {int(ceil(abs($child_x - $x) / $stage_reach))}]
+      for {set piece 1} {$piece < $pieces} {incr piece} {
+        set input [clock_cell $trunk_master clk_trunk_${level}_${index}_r$piece \
+          [expr {$x + ($child_x - $x) * $piece / $pieces}] $trunk_y $input]
+      }
+      lappend next [list $child_x [clock_cell $trunk_master clk_trunk_${level}_$index $child_x $trunk_y $input]]
     }
   }
   set level_nodes $next
@@ -120,9 +132,20 @@ set taps {}
 set tap_count [expr {$region_count / [llength $level_nodes]}]
 foreach node $level_nodes {
   lassign $node x net
+  # Each tap takes a BUFx24 of its own beside the branch point
+  # One branch buffer that drove its four taps, 20 and 59 um either side, met 51.9 ps at the outer
+  # taps' inputs at SS on the global routes (tree stage of run tree21k), and a second one for the two
+  # outer taps 54.4 ps (run tree21n); one buffer a tap, each on a single wire, 47.6 ps (run tree21o).
+  set branch [[$net getFirstOutput] getInst]
+  set tap_nets [list $net]
+  for {set index 1} {$index < $tap_count} {incr index} {
+    lappend tap_nets [clock_cell $trunk_master [$branch getName]_d$index $x [expr {$trunk_y + $index}] \
+      [[$branch findITerm A] getNet]]
+  }
   for {set index 0} {$index < $tap_count} {incr index} {
     set tap_x [expr {$x - $span / 2.0 + ($index + 0.5) * $span / $tap_count}]
-    lappend taps [list $tap_x [clock_cell $trunk_master clk_trunk_tap_[llength $taps] $tap_x $trunk_y $net]]
+    lappend taps [list $tap_x [clock_cell $trunk_master clk_trunk_tap_[llength $taps] $tap_x $trunk_y \
+      [lindex $tap_nets $index]]]
   }
 }
 set level_nodes $taps

@@ -97,9 +97,12 @@ global_connect
 # the tree about 9% later than routed (tree stage of run tree21e).
 # The pad stands beside the feed's first BUFx24, so that the port's BUFx12f drives the long wire: at
 # the port, one BUFx4f drove that wire at 85.1 ps of slew at SS (tree stage of run full21d). Beside
-# the feed, one stage added 24.6 ps less at SS on the global routes (tree stage of run tree21i), so
-# two stand there.
-set pad_stages 2
+# the feed, one stage added 24.6 ps less at SS on the global routes (tree stage of run tree21i), and
+# two stood there in run tree21j (401.5 ps at SS on the global routes). The trunk with a stage every
+# 40 um (flow/clock_trunk.tcl) adds those stages itself: without a pad it read 414.0 ps at SS and
+# 267.4 ps at FF on the global routes (tree stage of run tree21o), about 376 and 243 ps routed at
+# run full21d's ratio of 0.907, against release 1.1's 370.1 and 232.8 ps. No pad stage is left.
+set pad_stages 0
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set port_buffer [$block findInst clkbuf_port_clk_core]
 set tree_net [[$port_buffer findITerm Y] getNet]
@@ -109,22 +112,24 @@ if {$feed_buffer eq "NULL"} {
 }
 lassign [$feed_buffer getLocation] pad_x pad_y
 set pad_x [expr {$pad_x - ($pad_stages + 1) * [$pad_master getWidth]}]
-[$port_buffer findITerm Y] disconnect
-set feed [odb::dbNet_create $block clk_root_pad_net]
-$feed setSigType CLOCK
-[$port_buffer findITerm Y] connect $feed
-for {set stage 0} {$stage < $pad_stages} {incr stage} {
-  set pad [odb::dbInst_create $block $pad_master clk_root_pad_$stage]
-  $pad setLocation [expr {$pad_x + ($stage + 1) * [$pad_master getWidth]}] $pad_y
-  $pad setPlacementStatus PLACED
-  [$pad findITerm A] connect $feed
-  if {$stage == $pad_stages - 1} {
-    set feed $tree_net
-  } else {
-    set feed [odb::dbNet_create $block clk_root_pad_${stage}_net]
-    $feed setSigType CLOCK
+if {$pad_stages > 0} {
+  [$port_buffer findITerm Y] disconnect
+  set feed [odb::dbNet_create $block clk_root_pad_net]
+  $feed setSigType CLOCK
+  [$port_buffer findITerm Y] connect $feed
+  for {set stage 0} {$stage < $pad_stages} {incr stage} {
+    set pad [odb::dbInst_create $block $pad_master clk_root_pad_$stage]
+    $pad setLocation [expr {$pad_x + ($stage + 1) * [$pad_master getWidth]}] $pad_y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $feed
+    if {$stage == $pad_stages - 1} {
+      set feed $tree_net
+    } else {
+      set feed [odb::dbNet_create $block clk_root_pad_${stage}_net]
+      $feed setSigType CLOCK
+    }
+    [$pad findITerm Y] connect $feed
   }
-  [$pad findITerm Y] connect $feed
 }
 detailed_placement
 puts "post_cts: clk_core's root padded with $pad_stages [$pad_master getName]"

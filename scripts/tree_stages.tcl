@@ -328,18 +328,34 @@ judge [format "clk_core latency mean %.1f ps (sign-off's measure); %d port regis
   $mean $counted $worst_offset $worst_register]
 
 # Find the slowest edge at clk_core's clock pins and at its tree cells' inputs
+# Every pin's slowest edge goes to tree_slews_<corner>.tsv, slowest first.
 set worst_slew 0.0
 set worst_pin ""
+set pin_slews {}
 foreach sink [concat [lmap sink $sinks {lrange $sink 1 2}] $network_inputs] {
   lassign $sink inst pin
+  set pin_worst ""
   foreach property {slew_max_rise slew_max_fall} {
     set slew [get_property [get_pins [$inst getName]/$pin] $property]
-    if {[string is double -strict $slew] && $slew > $worst_slew} {
+    if {![string is double -strict $slew]} {
+      fail "no $property at [$inst getName]/$pin"
+    }
+    if {$pin_worst eq "" || $slew > $pin_worst} {
+      set pin_worst $slew
+    }
+    if {$slew > $worst_slew} {
       set worst_slew $slew
       set worst_pin [$inst getName]/$pin
     }
   }
+  lappend pin_slews [list $pin_worst [$inst getName]/$pin [[$inst getMaster] getName]]
 }
+set channel [open $out/tree_slews_$corner.tsv w]
+puts $channel "# pin\tmaster\tslew ps (slower edge)"
+foreach entry [lsort -real -decreasing -index 0 $pin_slews] {
+  puts $channel [format "%s\t%s\t%.1f" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+}
+close $channel
 judge [format "clock-network slew at most %.1f ps (%s)" $worst_slew $worst_pin]
 
 # Count setup and hold misses, and the macros' and gates' own checks
