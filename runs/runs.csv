@@ -25,9 +25,17 @@ full11-base,1da1f55,"make signoff RELEASE=1.0.1 THREADS=6 on a copy of the base'
 trial20-place,7d3d72a,placement at 1.052 ns (ideal clocks),14,,320.76 x 80.19,52,26.3,0.0,,,n/a,12665,release 1.1 RTL synthesized and placed at the grade's period; no failing endpoint
 trial20-cts,7d3d72a,clock tree of release 1.1 and its repair at 1.052 ns,14,,320.76 x 80.19,52,-17.5,-114.0,,,n/a,,13 failing endpoints all from pred_ready (port budget)
 trial20-full11,3888940,release 1.1's routed layout timed at 1.052 ns (sign-off SPEF),14,56603,320.76 x 80.19,53.5,-113.3,-17660.7,,0,0,8063,376 failing endpoints; hand-over path result_q to coef_cb worst
-full20a,1a9f9c0,"make signoff THREADS=8 from an empty build (release 2.0 RTL, trunk tree, no spares); swap stage stopped on hold at FF and was passed by hand",14,56979,320.76 x 80.19,53.9,-7.7,-12.8,-1.0,0,0,,SIGNOFF FAIL 26 passed; failed slack (setup SS -7.7 ps, hold FF -1.0 ps); clocks (port skew 58.0 ps at SS against 52.6); crossings (reset synchronizer copies)
+full20a,1a9f9c0,"make signoff THREADS=8 from an empty build (release 2.0 RTL, trunk tree, no spares); swap stage stopped on hold at FF and was passed by hand",14,56979,320.76 x 80.19,53.9,-7.7,-12.8,-1.0,0,0,,"SIGNOFF FAIL 26 passed; failed slack (setup SS -7.7 ps, hold FF -1.0 ps); clocks (port skew 58.0 ps at SS against 52.6); crossings (reset synchronizer copies)"
 full20b,4359acd,"make signoff THREADS=8 from an empty build (single second stage for the flags, release 1.1's pins, spares, ECO port-register evening)",14,56509,320.76 x 80.19,54.0,17.9,0.0,1.6,0,0,,SIGNOFF FAIL only on three pending rows with nothing under them (crossings; slack; port skew 28.6 ps); own four-state check FAIL on the routed netlist
 full20c,ad51d54..2b4deed,"make signoff THREADS=8 from an empty build (counters' reset added), restarted after the ECO for the swap stage's hold mend",14,56577,320.76 x 80.19,54.0,28.6,0.0,2.7,0,0,8178,SIGNOFF PASS 29 checks; every own check PASS; release 2.0
 full21a,4f9a27d,"tree stage of release 2.1's tree on a reused placement, three tries",14,,320.76 x 80.19,,,,,,,,stopped in the repair after the tree: twice EST-0104 on global routes and once a global-router crash (signal 11) legalizing inside an incremental routing
 full21b,4f9a27d..fff7292,"make final THREADS=8 on a reused placement (pins in the floorplan, chains after global placement), then sign-off's layout checks only",14,,320.76 x 80.19,,1.5,0.0,-1.9,0,,,trial of release 2.1's tree; port skew 19.9 ps; clock-pin slew 54.4 ps; 555 hold buffers; power 63.40 mW (15.76 mW logic); models' latency -52.0/-30.5/-23.6 ps against release 1.1; slack FAIL hold FF -1.9 ps at scan_in[3]; electrical FAIL scan_out[0] and [1] unbuffered
 full21c,e6614d3,"make final THREADS=6 on the same reused placement (leaf clusters cut at 20 um)",14,,320.76 x 80.19,,,,,,,,tree stage with leaves 49 ps early and 668 hold buffers; ECO stopped on DRT-1231 at an SE pin
+full21d,f4770df..641f72d,"make final THREADS=8 on its own placement (group drivers, one pad stage at the port); ECO run again with the router's retry",14,,320.76 x 80.19,,10.4,0.0,9.8,0,,,routed before the ECO: latency 367.9/234.0 ps at SS/FF in sign-off's measure (release 1.1 370.1/232.8); 559 hold buffers at the tree stage; first ECO stopped on DRT-1231 at an untouched net's pin; with the retry routed in 2 tries; setup and hold from the ECO's and the mend's own extraction
+tree21j,641f72d,"make cts THREADS=4 on run full21d's placement, tree_stages.tcl on global routes",14,,320.76 x 80.19,,-29.7,,,,,,delay cells in the hold repair: 319 hold cells; latency 401.5/257.9 ps at SS/FF; slowest clock pin 67.6 ps at SS (trunk branch)
+tree21k,641f72d + trial,"as tree21j",14,,320.76 x 80.19,,-19.6,,,,,,a BUFx24 every 40 um in the trunk: 349 hold cells; latency 421.6/270.8 ps; slowest pin 61.1 ps (macro leaf input); 26 pins over 50 ps
+tree21l,641f72d + trial,"as tree21j",14,,320.76 x 80.19,,-18.2,,,,,,leaves within 22 um and macro leaves halfway: 89.1 ps at a register file's pins; 15 pins over 50 ps
+tree21m,641f72d + trial,"as tree21j",14,,320.76 x 80.19,,-16.7,,,,,,group cells halfway to their drivers: 11 pins over 50 ps (all at the macros)
+tree21n,641f72d + trial,"as tree21j",14,,320.76 x 80.19,,-17.0,,,,,,macro leaves on their own BUFx24 beside the tap and a second branch buffer for the outer taps: 4 pins over 50 ps (54.4 ps at an outer tap's input)
+tree21o,641f72d + trial,"as tree21j",14,,320.76 x 80.19,,-20.0,,,,,,one branch buffer a tap: 2 pins over 50 ps (50.4 ps at u_matrix1's clocks); 346 hold cells; latency 414.0/267.4 ps
+tree21p,5300d11,"as tree21j",14,,320.76 x 80.19,,-20.0,,,,,,the flow of commit 5300d11: every clk_core pin at most 47.6 ps at SS on the global routes; 347 hold cells; latency 414.0/267.4 ps; port registers +8.6/+12.8 ps

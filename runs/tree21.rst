@@ -172,3 +172,80 @@ SS, as in run full21b. The ECO then kept 562 clock nets as routed and took
 the wires off 444 nets (280 that it changed, the rest the scan enable's).
 The models' figures of run full21d were not taken in this record.
 
+Run full21d's ECO, run again with the router's retry (commit 641f72d): its
+first routing stopped on DRT-1231 at u_filter.s2_double[2][0]/D, a pin of a
+net that the ECO had not touched (_012418_), after two of the router's passes.
+flow/eco_route.tcl now takes the wires off the named pin's net as well and
+routes again, at most four times, and stops if that net is a clock net. The
+second try routed clean: after the ECO setup +10.4 ps at SS and hold +0.3 ps
+at FF on the ECO's extraction, and the mend's one buffer (at
+u_filter.coef_cr[0][40]/SI) left hold at +9.8 ps at FF.
+
+Tree-stage trials on run full21d's placement
+--------------------------------------------
+
+Each trial is ``make cts THREADS=4`` on a copy of run full21d's placement with
+the flow of the commit named, then scripts/tree_stages.tcl at SS and FF on the
+stage's own global routes (TREE_SPEF=global); the script now also lists every
+clock pin's slew, slowest first (tree_slews_SS.tsv). Hold cells are the
+instances that the tree stage's hold repair inserted (named hold*). The
+release's bar for the tree stage is 50 ps of slew at SS at every clk_core pin.
+
+=======  =================================  ==========  ==========  =============  =======================  ===========  ========  =====
+trial    flow                               latency SS  latency FF  port regs      slowest pin at SS        pins over    setup SS  hold
+                                            (ps)        (ps)        SS / FF (ps)                            50 ps at SS  (ps)      cells
+=======  =================================  ==========  ==========  =============  =======================  ===========  ========  =====
+tree21j  commit 641f72d: two pad stages     401.5       257.9       +16.7 / +17.8  67.6 clk_trunk_1_0/A     29           -29.7     319
+         beside the feed, delay cells in
+         the hold repair
+tree21k  a BUFx24 every 40 um in the feed   421.6       270.8       +12.7 / +13.9  61.1 clk_leaf_macro_0/A  26           -19.6     349
+         and the branches, no pad
+tree21l  tree21k, leaves within 22 um of    418.5       268.5       +14.3 / +14.4  89.1 u_matrix1 rclk      15           -18.2     367
+         their registers, macro leaves
+         halfway to the tap
+tree21m  tree21l, group cells halfway       417.3       267.0       +14.2 / +14.9  89.1 u_matrix1 rclk      11           -16.7     352
+         from tap to driver
+tree21n  tree21m, macro leaves back beside  412.6       264.5       +9.3 / +12.8   54.4 clk_trunk_tap_4/A   4            -17.0     382
+         their pins on a BUFx24 beside the
+         tap, a second branch buffer for
+         the outer taps
+tree21o  tree21n with one branch buffer a   414.0       267.4       +8.6 / +12.8   50.4 u_matrix1 rclk      2            -20.0     346
+         tap
+=======  =================================  ==========  ==========  =============  =======================  ===========  ========  =====
+
+What each trial showed:
+
+* tree21j: the delay cells (flow/delay_cells.tcl) cut the tree stage's hold
+  cells from run full21d's 559 to 319 on the same placement. The slowest
+  pins were the trunk's: 80 um from the feed's last BUFx24 to each branch
+  buffer (67.6 ps), 90 um from the port's buffer to the pads beside the feed,
+  and 110 um from the feed's first BUFx24 to its last (55.7 ps); then the
+  macro leaves' inputs 45 um north of their tap (61.1 ps), one register 30 um
+  from its leaf's others (u_regress.tap_south[7], 59.6 ps), the spare
+  flip-flops of island 14 (53.8 ps), the taps' inputs (up to 52.6 ps) and
+  the gate clones' CLK 40 to 48 um from their tap (52.5 ps).
+* tree21k: a BUFx24 at least every 40 um took every trunk pin but the outer
+  taps' inputs under 50 ps; the two new stages in every path replace the two
+  pads (latency +20.1 ps at SS).
+* tree21l: a register's leaf within 22 um (across plus up) took every register
+  under 50 ps; a macro leaf moved halfway to its tap met 89.1 ps at the
+  register file's pins, since its wire then runs along the macro's edge to
+  the pins.
+* tree21m: each group's cell halfway from its tap to its driver took the gate
+  clones' and free groups' inputs under 50 ps.
+* tree21n: with the macro leaves back beside their pins on a BUFx24 of their
+  own beside the tap, their inputs kept under 47 ps; a second branch buffer
+  for the two outer taps still drove 120 um of wire (54.4 ps).
+* tree21o: one branch buffer a tap, each on a single wire: the slowest trunk
+  pin 47.6 ps; two pins over 50 ps, the register file u_matrix1's clocks at
+  50.4 ps behind their BUFx16f leaf, which the flow now makes a BUFx24.
+
+The flow of commit 5300d11 is tree21o with that leaf (trial tree21p, the same
+placement): every clk_core pin at most 47.6 ps at SS (clk_trunk_tap_3/A) and
+45.2 ps at FF, none over 50 ps; latency 414.0 ps at SS and 267.4 ps at FF;
+port registers within +8.6 ps at SS and +12.8 ps at FF of the mean; setup
+-20.0 ps at SS before routing (6 endpoints, which the ECO takes on after
+routing); hold at least +5.7 ps at FF; 347 hold cells; into the macros, hold
++9.9 ps at FF beyond their 50 ps (u_matrix1 waddr_in[5]). Its latency on the
+global routes comes to about 376 and 243 ps routed at run full21d's ratio of
+0.907, against release 1.1's 370.1 and 232.8 ps, so the root takes no pad.
