@@ -276,7 +276,8 @@ records and the tree's scripts. Bench runs are named by their plusarg.
        on the views); a delay at the root may pad a tree that comes out
        earlier.
      - The views' comparison with release 1.1's at every corner in the run
-       record of the release.
+       record of the release (runs/full21e.rst: +24.7, +18.2 and +14.9 ps at
+       SS, TT and FF, no pad).
    * - R21
      - Balanced without delay chains, the eight macro clocks and the gate
        clones would run about 200 ps ahead of their capture registers: the
@@ -287,7 +288,9 @@ records and the tree's scripts. Bench runs are named by their plusarg.
        experiments.
      - serious
      - The macros and clones are part of the depth target. Each macro's leaf
-       hangs on its region's tap, about 35 ps at FF and 60 ps at SS ahead of
+       hangs on a BUFx24 beside its region's tap, at the tap's depth (the tap
+       itself met 61.1 ps of slew at two leaves, run tree21k), about 35 ps at
+       FF and 60 ps at SS ahead of
        the registers around it, by design: the macros' only view asks 50 ps
        of hold at every data input, setup into the macros has about 400 ps
        to spare at SS and the read data's hold at its capture registers about
@@ -295,7 +298,9 @@ records and the tree's scripts. Bench runs are named by their plusarg.
        own delay and two buffers; its enable is repaired after the tree.
      - scripts/tree_stages.tcl at the tree stage and on sign-off's
        extraction: setup and hold into and out of every macro, and the
-       clones' enables (runs/tree21.rst, runs/full21b.rst).
+       clones' enables (runs/tree21.rst, runs/full21b.rst, runs/full21e.rst:
+       hold into the macros +10.5 ps at FF beyond their 50 ps, none of the
+       404 hold buffers at a macro input).
    * - R22
      - The timing ECO took the wires off every net, clock nets included, and
        routed them again, so each re-route moved clock-pin slew and port
@@ -311,7 +316,9 @@ records and the tree's scripts. Bench runs are named by their plusarg.
        tree stage is judged on its own estimate on global routes.
      - The ECO's list of re-routed nets (reports/5_4_eco_nets.txt) and its
        refusal of a clock net; the tree stage's figures beside sign-off's in
-       the run record.
+       the run record (runs/full21e.rst: 637 clock nets kept by the ECO and
+       the mend; a pin that the router found without access point, DRT-1231,
+       re-routes its own net, never a clock net).
    * - R23
      - Lowering the repair's hold margin cannot bring the hold buffers under
        500 without failing hold at FF: release 2.0 routed at -17.0 ps at SS
@@ -324,9 +331,12 @@ records and the tree's scripts. Bench runs are named by their plusarg.
        of hold, port inputs count from an early reference register, and
        scan hops cross groups. The tree puts the macros ahead, balances every
        group to one depth on global routes, and keeps the clock nets as
-       routed.
+       routed. The hold repairs take the kit's HB delay cells, which carry
+       about 34 ps each at FF against 13 ps for a BUFx2 (flow/delay_cells.tcl:
+       319 against 559 at the tree stage on one placement, trial tree21j).
      - scripts/hold_classes.tcl on release 2.0's and release 2.1's runs;
-       hold at FF in sign-off.
+       hold at FF in sign-off (runs/full21e.rst: 404 hold buffers, 347 of the
+       tree stage, 56 of the ECO and 1 of the mend; hold +4.5 ps at FF).
    * - R24
      - The power goal of 17.2 mW of logic power was release 1.1's 15.4 mW
        scaled by the clock alone, but release 2.1 keeps release 2.0's
@@ -339,4 +349,5 @@ records and the tree's scripts. Bench runs are named by their plusarg.
        cell class before the goal is set (runs/breakdown20c.rst: the clock
        network takes 6.37 mW and the hold buffers 0.19 mW of 18.70 mW).
      - The power breakdown of release 2.0 and of release 2.1 in the run
-       records; the goal in sign-off once confirmed.
+       records; the goal in sign-off once confirmed (signoff/hermon_ccp.toml:
+       power_mw at most 65.5; run full21e 63.79 mW, 16.15 mW of logic).

@@ -7,21 +7,99 @@ camera and video SoC. It is routed on ASAP7 with the metal stack cut at M7, so
 signal routing and the power grid share M1 to M7. The outline is
 320.76 x 80.19 um with its long edges north and south, fixed at RTL freeze. It
 holds the standard cells of one flat level, six fakeram_256x64 macros and two
-fakeregfile_64x64 macros, and runs clk_core at 950.6 MHz (release 2.0; 850 MHz
-in releases 1.0 to 1.1) and the configuration ring on clk_ring at up to
+fakeregfile_64x64 macros, and runs clk_core at 950.6 MHz (releases 2.0 and
+2.1; 850 MHz in releases 1.0 to 1.1) and the configuration ring on clk_ring at up to
 100 MHz. Everything that is seen at the ports is specified in Hermon-CCP
 interface, and the design in Hermon-CCP specification.
 
 This guide tells you how to place the block, connect its clocks, resets,
 supplies and scan, program its ring, and read its views. The current release
-is 2.0, the 950 MHz grade, built and signed off in run full20c; the section
-Changes in release 2.0 says what changed for you and gives that run's
-figures, which replace those of the tables below wherever the two differ.
+is 2.1, a new layout of the 950 MHz grade, built and signed off in run
+full21e; the section Changes in release 2.1 says what changed for you against
+releases 1.1 and 2.0 and gives that run's figures. Release 2.0 (run full20c)
+is described in Changes in release 2.0; the figures of those two sections
+replace those of the tables below wherever they differ, release 2.1's first.
 The tables headed "Figures of run full10" hold the figures of release
 1.0.1 (run full10, described in the run record "Hand-off views under the
 sign-off derates, run full10"), which release 1.1 kept within 2 ps, as
 Changes in release 1.1 lists. Figures outside those
 tables are requirements and do not change from run to run.
+
+
+Changes in release 2.1
+======================
+
+Release 2.1 is a new layout of release 2.0: the same RTL, function, ports,
+handshakes, grade (clk_core at 1.052 ns) and slot, with the same outline,
+pins, pin order and LEF abstract. Its clock tree is rebuilt so that a chip
+tree balanced for release 1.1's models fits again, and the logic's power and
+the hold buffers are recovered. It is built and signed off in run full21e
+(runs/full21e.rst: SIGNOFF PASS at the locked limits, the grade's goal and
+the power goal, every own check PASS). The figures below come from that run.
+
+Abstract and pins. ``make views`` compares the views' LEF line for line with
+release 1.1's and the pin table's 163 signal rows with release 1.1's: both
+are equal, as in release 2.0. Nothing changes at the ports' shapes, layers or
+order.
+
+Clock latency. scripts/compare_releases.py on the views of runs full11,
+full20c and full21e gives the models' mean register insertion of clk_core
+(the sign-off derates; ps):
+
+======  ======  =============  =============  =============  ======================
+corner  edge    release 1.1    release 2.0    release 2.1    2.1 against 1.1 / 2.0
+======  ======  =============  =============  =============  ======================
+SS      rise    356.1          557.2          367.0          +11.0 / -190.2
+SS      fall    381.0          600.0          405.6          +24.6 / -194.4
+TT      rise    272.4          419.2          285.5          +13.0 / -133.7
+TT      fall    284.1          437.8          302.3          +18.1 / -135.5
+FF      rise    226.2          340.9          238.9          +12.7 / -102.1
+FF      fall    232.8          350.4          247.7          +14.9 / -102.7
+======  ======  =============  =============  =============  ======================
+
+Release 2.1's clk_core insertion lies within 25 ps of release 1.1's at every
+corner (the nominal rows differ from these by under 0.2 ps; the largest is
++24.7 ps at SS on the falling edge). A chip tree balanced to release 1.1's
+models takes release 2.1 without a change of more than 25 ps; one balanced
+to release 2.0's must lose about 190 ps at SS, 135 ps at TT and 100 ps at FF.
+Inside the block the port registers stand within 13.2 ps of the mean at SS
+(sign-off's port skew; 11.1 ps at TT, 12.1 ps at FF). clk_ring's insertion
+moves by under 4 ps from release 1.1's (mean 187.4 ps rise at SS).
+
+Port timing. Against release 1.1's views, at SS: input setup up to 304.1 ps
+shorter (pred_ready), input hold up to 132.1 ps shorter (scan_in[15] on
+clk_ring), output late (clock to output) up to 224.1 ps earlier
+(sample_ready) and output early up to 152.2 ps earlier (scan_out[12]);
+against release 2.0's, output late up to 350.4 ps earlier (sample_ready) and
+input hold up to 339.3 ps shorter (desc_data[3]), with input setup up to
+330.3 ps longer (desc_data[3]). Check the new models against your budgets; the
+port budgets of Timing at the block edge are unchanged.
+
+The output transitions rose. In the views the largest late transition at SS
+is 401.6 ps (scan_out[9]) against 239.2 ps in release 1.1 and 241.8 ps in
+release 2.0, and the mean of the 80 output rows 140.3 ps against 60.6 and
+66.0 ps; pred_data[0] reads 131.4 ps (35.8 ps in release 1.1). The output
+ports' buffers stand farther from their pins in this layout (100.6 um on
+average against 48.4 um in release 2.0). Sign-off judges the port drivers at
+its own 5 fF load and passes (at most 246.9 ps at SS, limit 320 ps), but
+check your receivers' transition limits with these models. The same long
+port wires make the models' output hold up to 21.5 ps optimistic against the
+flat block in the views' top-level session at SS (19.8 ps at FF,
+scan_out[13]; release 2.0: 9.5 ps at FF): keep that margin on the block's
+output hold at the top. A later layout puts each output buffer beside its
+pin.
+
+Power. The workload's power at TT falls from 66.3 to 63.8 mW, 47.6 mW of it
+the macros' estimates; the logic's share falls from 18.70 to 16.15 mW: 2.65
+mW less in the clock network (616 clock cells in place of 782 and 187
+balancing buffers, and 404 hold cells in place of 2,112 buffers), 0.12 mW
+more in the registers. The static drop is 2.16% on VDD
+and 2.20% on VSS, within 3%.
+
+Spare cells. scripts/spare_list.tcl on run full21e's database writes a list
+equal line for line to doc/spares_release20.csv: the 554 spare cells stand
+where they stood in release 2.0, and the map of Changes in release 2.0 holds
+for this layout. Every placed cell lies within 37.6 um of an island.
 
 
 Changes in release 2.0

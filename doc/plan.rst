@@ -496,35 +496,44 @@ clk_core's tree is built for the long outline, to one depth, by the
 project's own scripts (flow/clock_trunk.tcl, flow/clock_groups.tcl and
 flow/clock_balance.tcl); the tree builder builds clk_ring's tree alone. A
 trunk of BUFx24 buffers runs from the west pin to the centre of the core,
-with the port's own BUFx12f at the pin and one feed buffer on the way; from
-the centre two branch buffers each feed the four tap buffers of their half,
-at the centres of eight regions about 40 um wide, so that every tap lies
-behind the same buffers and about the same length of wire. Below each tap,
-one cell starts each group of registers: a BUFx4f for up to 250
-free-running registers, or a clone of a stage's clock gate (ICGx4) for up to
-400 of its registers in each region that holds at least 60 of them; the
-fewer registers of other regions join the nearest clone.
+with the port's own BUFx12f at the pin and a BUFx24 at least every 40 um on
+the way (four feed buffers); from the centre each half's branch, repeated
+midway, ends at a branch point where each of the half's four tap buffers
+takes a BUFx24 driver of its own on a single wire. The taps stand at the
+centres of eight regions about 40 um wide, so that every tap lies behind
+the same buffers and about the same length of wire. Below each tap, one cell
+starts each group of registers: a BUFx4f for up to 250 free-running
+registers, or a clone of a stage's clock gate (ICGx4) for up to 400 of its
+registers in each region that holds at least 60 of them; the fewer registers
+of other regions join the nearest clone.
 
-Below each group's cell every register lies behind exactly two buffers: a
-leaf at the centre of a cluster of at most 20 registers and a mid at the
-centre of at most five leaves, the clusters cut by halving across the wider
-side. The group's cell stands at its mids' centre, so that the tap's BUFx24
-drives the long wire. Each macro's clock pins take a leaf of their own
-beside the pins, straight on their region's tap, so that the macros are
-clocked about 35 ps at FF ahead of the registers around them: the macros'
-only view asks 50 ps of hold at every data input, setup into the macros has
-about 400 ps to spare at SS and the read data's hold at the capture
-registers about 180 ps (review row R21). The tree stage routes globally,
-then sizes the groups' cells, the mids and the leaves, one level after
-another and one step a round, until each lies within a few ps of the
-register mean on the global routes; no cell is added to balance and the
-depth stays the same. The repair after the tree times on the same global
-routes. Each clock port gets a BUFx12f at its pin.
+Below each group's cell every register lies behind exactly three buffers: a
+BUFx16f driver at its mids' centre, a mid at the centre of at most eight
+leaves, and a leaf at the centre of a cluster of at most 20 registers, at
+most 40 um across and with no register more than 22 um (across plus up) from
+the leaf; the clusters are cut by halving across the wider side. The group's
+cell stands halfway from its tap to its driver. Each macro's clock pins take
+a leaf of their own beside the pins (a BUFx24 for a register file's two
+pins), fed by a BUFx24 beside their region's tap at the tap's depth, so that
+the macros are clocked about 35 ps at FF ahead of the registers around them:
+the macros' only view asks 50 ps of hold at every data input, setup into the
+macros has about 400 ps to spare at SS and the read data's hold at the
+capture registers about 100 ps (review row R21). The root takes no pad: the
+trunk's stages bring the models' latency within 25 ps of release 1.1's (run
+full21e). The tree stage routes globally, then sizes the groups' cells, the
+drivers, the mids and the leaves, one level after another and one step a
+round, until each lies within a few ps of the register mean on the global
+routes; no cell is added to balance and the depth stays the same. The
+repair after the tree times on placement estimates, and its hold repair, as
+the ECO's, takes the kit's HB delay cells (flow/delay_cells.tcl), which
+every other repair leaves alone. Each clock port gets a BUFx12f at its pin,
+and clk_ring's long wire from its port to its root a BUFx12f midway.
 
 The flow SDC limits clock-path slew to 60 ps, sign-off's clock-pin bar at the
 typical corner, at every corner: on the pins near that bar the wire sets the
 slew, and the slow corner read 1.00 to 1.09 times the typical one (run full1).
-The tree's sizes keep its slew within about 50 ps at SS. make signoff reads
+The tree keeps every clk_core pin under 50 ps at SS at the tree stage (47.6
+ps in run full21e) and under 46 ps routed. make signoff reads
 the slew at every clock-network pin of the routed layout at each corner and
 mode (scripts/check_clock_slew.sh) and fails where one is over. The flow
 reports the arrival of each group after the tree

@@ -39,3 +39,4 @@ tree21m,641f72d + trial,"as tree21j",14,,320.76 x 80.19,,-16.7,,,,,,group cells 
 tree21n,641f72d + trial,"as tree21j",14,,320.76 x 80.19,,-17.0,,,,,,macro leaves on their own BUFx24 beside the tap and a second branch buffer for the outer taps: 4 pins over 50 ps (54.4 ps at an outer tap's input)
 tree21o,641f72d + trial,"as tree21j",14,,320.76 x 80.19,,-20.0,,,,,,one branch buffer a tap: 2 pins over 50 ps (50.4 ps at u_matrix1's clocks); 346 hold cells; latency 414.0/267.4 ps
 tree21p,5300d11,"as tree21j",14,,320.76 x 80.19,,-20.0,,,,,,the flow of commit 5300d11: every clk_core pin at most 47.6 ps at SS on the global routes; 347 hold cells; latency 414.0/267.4 ps; port registers +8.6/+12.8 ps
+full21e,53e8b80..5300d11,"make place THREADS=8 from an empty build folder, then make signoff THREADS=8 in the same folder (placement inputs equal)",14,54385,320.76 x 80.19,52.9,16.1,0.0,4.5,0,0,7924,"SIGNOFF PASS 29 checks, goals period_ns and power_mw (63.79 mW) pass; every own check PASS; release 2.1: models within 25 ps of release 1.1 (+24.7/+18.2/+14.9 ps); 404 hold buffers; logic 16.15 mW"

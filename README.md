@@ -4,29 +4,26 @@ Hermon-CCP is the convolutional cross-component chroma predictor of one video
 decoder pipe. For each 10-bit 4:2:0 chroma block of up to 16x16 it fits a
 seven-tap filter to the reconstructed neighbours by least squares, with a
 fixed-point LDL solver, and applies it to the collocated luma. It is one flat
-block on ASAP7 with the metal stack cut at M7, with about 56,600 placed cells
+block on ASAP7 with the metal stack cut at M7, with about 54,400 placed cells
 and eight SRAM macros.
 
-**Release 2.0, the 950 MHz grade, is declared on run full20c** (commit
-2b4deed; runs/full20c.rst) and stays the product: release 1.1's function with
-clk_core at 1.052 ns (950.6 MHz) in the same slot, with the same outline,
-pins, pin order and abstract, and with spare cells for later metal-only
-changes. `signoff run` gives SIGNOFF PASS with 29 checks at the locked limits
-and the grade's goal (period_ns 1.052, at most 1.0526), `signoff run
---release` SIGNOFF PASS with 30 (the record's 17 figures equal), and every own
-check passes. Release 2.0 signs from commit da0475f by that commit's own
-commands: `make signoff` in an empty build folder runs its whole flow and
-signs it.
+**Release 2.1, a new layout of the 950 MHz grade, is declared on run
+full21e** (built and signed on commit 5300d11, with runs/signoff.csv as
+that run recorded it; runs/full21e.rst) and is the product: release 2.0's
+RTL and function with clk_core at 1.052 ns (950.6 MHz) in the same slot, with the same outline,
+pins, pin order and abstract, and with clk_core's tree rebuilt to one depth
+by the project's own scripts so that the models' clock insertion lies within
+25 ps of release 1.1's again, the clock nets kept as routed through the
+timing ECO, 404 hold buffers in place of 2,112 and 16.15 mW of logic power in
+place of 18.70. `signoff run` gives SIGNOFF PASS with 29 checks at the locked
+limits, the grade's goal (period_ns 1.052, at most 1.0526) and the power goal
+(power_mw 63.79, at most 65.5), `signoff run --release` SIGNOFF PASS with 30,
+and every own check passes. `make signoff` in an empty build folder runs the
+whole flow and signs it.
 
-**Release 2.1** (clock and power recovery at the same grade) is not declared.
-This checkout builds its candidate: release 2.0's RTL and function with
-clk_core's tree rebuilt to one depth by the project's own scripts, clock nets
-kept as routed through the timing ECO, and the outline as frozen constants.
-Its first routed trial, run full21b (runs/full21b.rst), cut the hold buffers
-from 2,112 to 555 and the logic's power from 18.70 to 15.76 mW with port
-skew 19.9 ps, but missed the models' latency window and two sign-off items;
-the changes for them are in this checkout and have not yet been through a
-full run (see Status).
+**Release 2.0** (run full20c, commit 2b4deed; runs/full20c.rst) signs from
+commit da0475f by that commit's own commands: `make signoff` in an empty build
+folder runs its whole flow and signs it.
 
 **Release 1.1** (a saturated block predicts from the default set) is declared
 on commit 3888940 and run full11, as a functional ECO on release 1.0.1's
@@ -38,12 +35,13 @@ commit's commands: `make signoff` for release 1.1 and `make signoff
 RELEASE=1.0.1` for release 1.0.1. Commits before 7803d00 now fail the lock's
 comparison of the top-level bench, which changed since they were made.
 
-![Routed layout, run full20c](doc/layout.png)
+![Routed layout, run full21e](doc/layout.png)
 
-The picture is the routed database of run full20c: the six template SRAMs
+The picture is the routed database of run full21e: the six template SRAMs
 and the two matrix register files along the north edge, the M7 supply straps
 running north to south every 5.4 um, and the cells below and beside the
-macros. runs/pictures/full20c_clock_tree.png shows clk_core's tree.
+macros. runs/pictures/full21e_clock_tree.png shows clk_core's tree after the
+tree stage.
 
 ## Targets and results
 
@@ -54,85 +52,89 @@ the base from an empty build folder) and run full11, which signs the same
 database; rows that name run full9 are figures of the layout that release 1.1
 inherits. Release 2.0's figures come from run full20c, `make signoff
 THREADS=8` from an empty build folder (commits ad51d54 to 2b4deed, with equal
-inputs for every stage that was not built again; runs/full20c.rst).
+inputs for every stage that was not built again; runs/full20c.rst). Release
+2.1's come from run full21e: `make place THREADS=8` in an empty build folder
+on commit 53e8b80 and `make signoff THREADS=8` in the same folder on commit
+5300d11, whose synthesis, floorplan and placement inputs are equal
+(runs/full21e.rst).
 
-| target | limit (grade target) | release 1.1 | release 2.0, run full20c |
-|---|---|---|---|
-| clk_core period | at most 1.176 ns (grade: 1.0526 ns) | 1.176 ns | 1.052 ns |
-| block throughput, 16x16 | at most 800 cycles a block | 745 cycles (full11a) | 745 cycles |
-| solver latency | at most 720 cycles | 304 cycles (full11a) | 358 cycles |
-| lane count | 14 to 21, placed count nearest 50,000 | 14 lanes, 56,603 placed (full11a) | 14 lanes, 56,577 placed |
-| outline | 4:1, long edges north and south; die at most 25,722 um2 | 320.76 x 80.19 um die, core 316.44 x 75.87 um | the same |
-| utilization | 52% at the start | 52.2% at the floorplan, 53.5% routed (full9) | 52.0% at the floorplan, 54.0% routed |
-| setup, 5% OCV, func and shift | slack at least 0 at SS, TT, FF | +10.7 ps at SS (full11a) | +28.6 ps at SS, +168.9 ps at TT, +212.1 ps at FF |
-| hold, func and shift | slack at least 0 at SS, TT, FF | +3.1 ps at FF (full11a) | +2.7 ps at FF, +6.1 ps at TT, +10.2 ps at SS |
-| port skew | 5% of the period (grade: 52.6 ps) | 55.7 ps (full11a) | 19.0 ps at SS, 15.6 ps at TT, 14.0 ps at FF |
-| clock-pin slew (sign-off) | 60 ps at TT | 26.5 ps (full9) | 35.6 ps |
-| clock-network slew (own check) | 60 ps at every corner and mode, every pin of the tree | 54.6 / 51.9 / 53.3 ps at SS / TT / FF (full11a) | 55.2 / 49.8 / 49.7 ps at SS / TT / FF |
-| clock insertion (reported) | none | clk_core mean 369.5 ps at SS, 302 to 456 ps (full11a) | clk_core mean 571.2 ps at SS, 428.6 ps at TT, 347.5 ps at FF; clock skew 122.3 ps |
-| slew on data pins | Liberty's 320 ps at SS | 242.8 ps (full11a) | 235.0 ps |
-| static IR drop | 3% a rail, fed at the M7 strap ends | 2.02% VDD, 2.00% VSS (full11a) | 2.18% VDD (15.2 mV), 2.23% VSS (15.6 mV); as a what-if with the macro estimates scaled by 950/850 (signoff/whatif_macro_power.toml, not sign-off), 2.23% VDD (15.6 mV) and 2.28% VSS (16.0 mV) at 68.8 mW |
-| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | 0 router markers, 0 DRC (21,881 stock markers), LVS PASS (full11a) | 0 router markers, 0 DRC (21,524 stock markers), LVS PASS |
-| RTL against netlist, equivalence | proved equal | PASS (full11a) | PASS (equiv and rtl) |
-| crossings | pass | PASS (full9) | PASS |
-| power | reported | 60.3 mW, 44.9 mW in the macros (full11a) | 66.3 mW, 47.6 mW in the macros |
-| signal layers | M1 to M7, nothing on V7 or above | PASS (full9, own checks) | PASS (own check) |
-| grid straps on M7 | at most 25% of M7 tracks | 23.3% (full9) | 23.3% (1,170 of 5,012 tracks) |
-| SLVT share | at most 28% of cells | 8.1% (full11a) | 11.4% of 56,360 cells |
-| scan chains | at most 500 flip-flops; at most 7,500 on clk_core (grade) | 16 chains, at most 450 (full9) | 15 chains of at most 469 on clk_core (7,021 with 98 spare flip-flops), 159 on clk_ring; shift simulation PASS |
-| four-state reset (own check) | no unknown control output after reset | PASS (full9) | PASS on the routed netlist: 256 predictions, no unknown control output in 3,500 cycles (and on the RTL) |
-| spare cells | about 1% of the cells, every cell within about 40 um of an island (grade) | none | 554 cells in 16 islands (1.00%), every row site within 37.9 um of an island |
-| hand-off views | models optimistic by at most 1 ps; LEF and pin table equal to release 1.1's (grade) | PASS (full11a) | compare_views PASS; compare_abstract PASS: LEF equal line for line, 163 signal pins equal |
-| CI | at most 180 minutes, aim 20 | 20.2 minutes (commit d81f01f) | 26.8 minutes on commit 4359acd, beside two flow runs (placement 920 s after the floorplan at 512 s); this checkout: 17.9 minutes on commit 6d71b55, beside one flow run (synthesis and floorplan 395 s, placement 559 s without the placement that ignored pins, early check 113 s; the function group's 663 s beside them) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (full11) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
+| target | limit (grade target) | release 1.1 | release 2.0, run full20c | release 2.1, run full21e |
+|---|---|---|---|---|
+| clk_core period | at most 1.176 ns (grade: 1.0526 ns) | 1.176 ns | 1.052 ns | 1.052 ns |
+| block throughput, 16x16 | at most 800 cycles a block | 745 cycles (full11a) | 745 cycles | 745 cycles |
+| solver latency | at most 720 cycles | 304 cycles (full11a) | 358 cycles | 358 cycles |
+| lane count | 14 to 21, placed count nearest 50,000 | 14 lanes, 56,603 placed (full11a) | 14 lanes, 56,577 placed | 14 lanes, 54,385 placed |
+| outline | 4:1, long edges north and south; die at most 25,722 um2 | 320.76 x 80.19 um die, core 316.44 x 75.87 um | the same | the same, from committed constants (flow/outline.tcl) |
+| utilization | 52% at the start | 52.2% at the floorplan, 53.5% routed (full9) | 52.0% at the floorplan, 54.0% routed | 52.0% at the floorplan, 52.9% routed |
+| setup, 5% OCV, func and shift | slack at least 0 at SS, TT, FF | +10.7 ps at SS (full11a) | +28.6 ps at SS, +168.9 ps at TT, +212.1 ps at FF | +16.1 ps at SS, +184.1 ps at TT, +232.8 ps at FF |
+| hold, func and shift | slack at least 0 at SS, TT, FF | +3.1 ps at FF (full11a) | +2.7 ps at FF, +6.1 ps at TT, +10.2 ps at SS | +4.5 ps at FF, +17.3 ps at TT, +25.5 ps at SS |
+| port skew | 5% of the period (grade: 52.6 ps) | 55.7 ps (full11a) | 19.0 ps at SS, 15.6 ps at TT, 14.0 ps at FF | 13.2 ps at SS, 11.1 ps at TT, 12.1 ps at FF |
+| clock-pin slew (sign-off) | 60 ps at TT | 26.5 ps (full9) | 35.6 ps | 35.5 ps |
+| clock-network slew (own check) | 60 ps at every corner and mode, every pin of the tree | 54.6 / 51.9 / 53.3 ps at SS / TT / FF (full11a) | 55.2 / 49.8 / 49.7 ps at SS / TT / FF | 45.6 / 43.7 / 44.0 ps at SS / TT / FF, the tree as built |
+| clock insertion (reported) | none | clk_core mean 369.5 ps at SS, 302 to 456 ps (full11a) | clk_core mean 571.2 ps at SS, 428.6 ps at TT, 347.5 ps at FF; clock skew 122.3 ps | clk_core mean 381.2 ps at SS, 294.9 ps at TT, 245.5 ps at FF; clock skew 36.1 ps; the models within 25 ps of release 1.1's at every corner |
+| slew on data pins | Liberty's 320 ps at SS | 242.8 ps (full11a) | 235.0 ps | 246.9 ps |
+| static IR drop | 3% a rail, fed at the M7 strap ends | 2.02% VDD, 2.00% VSS (full11a) | 2.18% VDD (15.2 mV), 2.23% VSS (15.6 mV); as a what-if with the macro estimates scaled by 950/850 (signoff/whatif_macro_power.toml, not sign-off), 2.23% VDD (15.6 mV) and 2.28% VSS (16.0 mV) at 68.8 mW | 2.16% VDD (15.1 mV), 2.20% VSS (15.4 mV); the what-if was not run on this layout |
+| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | 0 router markers, 0 DRC (21,881 stock markers), LVS PASS (full11a) | 0 router markers, 0 DRC (21,524 stock markers), LVS PASS | 0 router markers, 0 DRC (21,556 stock markers), LVS PASS |
+| RTL against netlist, equivalence | proved equal | PASS (full11a) | PASS (equiv and rtl) | PASS (equiv and rtl) |
+| crossings | pass | PASS (full9) | PASS | PASS |
+| power | reported | 60.3 mW, 44.9 mW in the macros (full11a) | 66.3 mW, 47.6 mW in the macros | 63.79 mW, 47.6 mW in the macros (goal: at most 65.5 mW) |
+| signal layers | M1 to M7, nothing on V7 or above | PASS (full9, own checks) | PASS (own check) | PASS (own check) |
+| grid straps on M7 | at most 25% of M7 tracks | 23.3% (full9) | 23.3% (1,170 of 5,012 tracks) | 23.3% (1,170 of 5,012 tracks) |
+| SLVT share | at most 28% of cells | 8.1% (full11a) | 11.4% of 56,360 cells | 11.6% of 54,168 cells |
+| scan chains | at most 500 flip-flops; at most 7,500 on clk_core (grade) | 16 chains, at most 450 (full9) | 15 chains of at most 469 on clk_core (7,021 with 98 spare flip-flops), 159 on clk_ring; shift simulation PASS | 15 chains of at most 469 on clk_core (7,021), 159 on clk_ring; shift simulation PASS |
+| four-state reset (own check) | no unknown control output after reset | PASS (full9) | PASS on the routed netlist: 256 predictions, no unknown control output in 3,500 cycles (and on the RTL) | PASS on the routed netlist: 256 predictions with known data, no unknown control output in 3,500 cycles |
+| spare cells | about 1% of the cells, every cell within about 40 um of an island (grade) | none | 554 cells in 16 islands (1.00%), every row site within 37.9 um of an island | the same 554 cells at the same places; every placed cell within 37.6 um of an island |
+| hand-off views | models optimistic by at most 1 ps; LEF and pin table equal to release 1.1's (grade) | PASS (full11a) | compare_views PASS; compare_abstract PASS: LEF equal line for line, 163 signal pins equal | compare_views PASS; compare_abstract PASS: LEF equal line for line, 163 signal pins equal |
+| CI | at most 180 minutes, aim 20 | 20.2 minutes (commit d81f01f) | 26.8 minutes on commit 4359acd, beside two flow runs (placement 920 s after the floorplan at 512 s) | 13.8 minutes (830 s) on commit 7b5b1eb, beside run full21e's flow (placement 466 s, function group 458 s, early check 86 s) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (full11) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
 
 ## Status
 
-Release 2.1's targets and where they stand. "Trial" is run full21b: the
-flow of commits 4f9a27d (tree stage, routing) and fff7292 (ECO), built on a
-reused placement of the same flow, with sign-off's layout checks only
-(runs/full21b.rst); it is no release run. Release 2.0's figures are run
+Release 2.1's targets and run full21e's figures (flow of commit 5300d11;
+the record, this README and the integration notes were written after the
+run, on the same flow). Run full21b (runs/full21b.rst) is the first routed
+trial of the tree, on a reused placement, and release 2.0's figures are run
 full20c's (runs/breakdown20c.rst).
 
-| target | release 2.0 (full20c) | release 2.1 target | trial full21b | state |
-|---|---|---|---|---|
-| models' clk_core latency against release 1.1's (scripts/compare_releases.py, "mean" rows) | +219.0 / +153.6 / +117.6 ps at SS / TT / FF | within 25 ps at each corner | -52.0 / -30.5 / -23.6 ps | missed at SS and TT; with a driver for each group and one pad stage, run full21d routed (before its ECO) within 2.2 ps of release 1.1's register latency at SS and 1.2 ps at FF in sign-off's measure (runs/tree21.rst); its models were not taken, and the pad now stands beside the feed in two stages |
-| port skew | 19.0 / 15.6 / 14.0 ps | at most 52.6 ps in sign-off; tree stage within 30 ps at SS | 19.9 ps in sign-off; +21.7 ps at the tree stage | met in the trial |
-| clock-pin slew | own check 55.2 ps at SS with the wire cut and two splits | own 60 ps check met by the tree as built; tree stage at most 50 ps at SS | sign-off 54.4 ps; own measure 74.2 ps at SS at one register (79.8 ps at the tree stage) | missed; with the balance's slew guard the same register still read 65.0 ps at the tree stage (tree21i): a register 30 um from its leaf's others |
-| clock nets edited after the tree stage | 45 um cut, 2 splits, swap stage | none | none: the ECO kept all 544 clock nets and re-routed 237 other nets | met |
-| logic power at TT (power_mw less the macros' 47.6 mW) | 18.70 mW | at most 17.9 mW | 15.76 mW (63.40 mW) | met in the trial; the goal on power_mw is not yet set in the configuration |
-| hold buffers | 2,112 (1,763 + 349) | at most 500 | 555 (499 + 56) | missed by 55 |
-| hold at FF in sign-off | +2.7 ps | at least 0 | -1.9 ps at scan_in[3] | missed in the trial |
-| outline | from the synthesized area | frozen constants | 320.76 x 80.19 um die, 316.44 x 75.87 um core from flow/outline.tcl | met |
+| target | release 2.0 (full20c) | release 2.1 target | trial full21b | release 2.1, run full21e | state |
+|---|---|---|---|---|---|
+| models' clk_core latency against release 1.1's (scripts/compare_releases.py, largest of the "mean" rows) | +219.0 / +153.6 / +117.6 ps at SS / TT / FF | within 25 ps at each corner | -52.0 / -30.5 / -23.6 ps | +24.7 / +18.2 / +14.9 ps (falling edge; rising +11.0 / +13.0 / +12.7 ps) | met, 0.3 ps to spare at SS |
+| port skew | 19.0 / 15.6 / 14.0 ps | at most 52.6 ps in sign-off; tree stage within 30 ps at SS | 19.9 ps; +21.7 ps at the tree stage | 13.2 / 11.1 / 12.1 ps; +8.6 ps at the tree stage | met |
+| clock-pin slew | own check 55.2 ps at SS with the wire cut and two splits | own 60 ps check met by the tree as built; tree stage at most 50 ps at SS | own 74.2 ps at SS | own 45.6 / 43.7 / 44.0 ps; every clk_core pin at most 47.6 ps at SS at the tree stage | met |
+| clock nets edited after the tree stage | 45 um cut, 2 splits, swap stage | none | none | none: the ECO and the mend kept all 637 clock nets as routed | met |
+| logic power at TT (power_mw less the macros' 47.6 mW) | 18.70 mW | at most 17.9 mW; goal on power_mw at most 65.5 | 15.76 mW | 16.15 mW (63.79 mW); the goal passes in sign-off | met |
+| hold buffers | 2,112 (1,763 + 349) | at most 500 | 555 | 404 (347 tree, 56 ECO, 1 mend) | met |
+| hold at FF in sign-off | +2.7 ps | at least 0 | -1.9 ps | +4.5 ps (scan_in[1] into an SI) | met |
+| outline | from the synthesized area | frozen constants | frozen constants | 320.76 x 80.19 um die, 316.44 x 75.87 um core from flow/outline.tcl | met |
 
-Closed for release 2.1 in this checkout: the breakdown of release 2.0's
-tree, hold buffers and power (runs/breakdown20c.rst); the tree rebuilt to
-one depth (flow/clock_trunk.tcl, flow/clock_groups.tcl, flow/clock_balance.tcl:
-a trunk with one feed and two branch buffers to eight taps, a driver, mids and
-leaves below each group's cell, the macros' leaves on the taps ahead of their
-registers by design, the balance by sizing with no chain); the tree stage
-timed and balanced on global routes; no wire cut, no clock split, no
-port-register buffer and no swap stage; the ECO and the mend route only the
-nets that they change (and the scan enable's), in one shared block
-(flow/eco_route.tcl), and stop if a clock net is among them; the outline as
-constants; the flags' direct reset checked on the routed database
-(scripts/check_reset_flags.tcl, in `make own-checks`); pred_data judged in
-the four-state run; pins placed in the floorplan and the chains stitched
-after the global placement, which drops the flow's placement without pins
-(207 s in run full20c); CI at 17.9 minutes (commit 6d71b55); review rows
-R20 to R24 in the design review.
+Closed for release 2.1: the breakdown of release 2.0's tree, hold buffers
+and power (runs/breakdown20c.rst); the tree rebuilt to one depth
+(flow/clock_trunk.tcl, flow/clock_groups.tcl, flow/clock_balance.tcl: a
+BUFx24 trunk with a stage at least every 40 um and a driver for each tap, a
+driver, mids and leaves below each group's cell, the macros' leaves on a
+BUFx24 beside their tap, ahead of their registers by design, the balance by
+sizing with no chain, no pad at the root); the hold repairs with the kit's
+HB delay cells (flow/delay_cells.tcl); the tree stage timed and balanced on
+global routes, with every clock pin's slew listed (scripts/tree_stages.tcl;
+the trials in runs/tree21.rst); no wire cut, no clock split, no port-register
+buffer and no swap stage; the ECO and the mend route only the nets that they
+change (and the scan enable's, and the net of any pin that the router finds
+without access point), in one shared block (flow/eco_route.tcl), and stop if
+a clock net is among them; the outline as constants; the flags' direct reset
+checked on the routed database (scripts/check_reset_flags.tcl, in `make
+own-checks`); pred_data judged in the four-state run; pins placed in the
+floorplan and the chains stitched after the global placement; the power goal
+in the sign-off configuration; the integration notes' Changes in release
+2.1; CI at 13.8 minutes (commit 7b5b1eb); review rows R20 to R24 in the design review, each
+with the run that holds it; run full21e signed off with `--release`.
 
-Open for release 2.1: a full run from an empty build folder with the changes
-after the trial (root pad, group drivers, the balance's slew guard, scan
-output buffers, the scan enable's nets in the ECO), its sign-off, views and
-record; the models' latency window, the own clock-network slew check and hold
-at FF on that run; hold buffers under 500 (the tree stage of run full21d,
-with the group drivers, inserted 559); the power goal in the sign-off
-configuration; the integration notes' Changes in release 2.1. The tree's
-register leaves still spread about 60 ps at the tree stage (-30.2 to +21.7 ps
-about their mean, tree stage of run tree21g): the small groups' leaves come
-early at their smallest sizes, and leaves whose clusters span 30 to 40 um come
-late.
+Open after release 2.1: the output ports' buffers stand far from their pins
+(100.6 um on average against 48.4 um in release 2.0), so the models' output
+transitions are about twice release 2.0's (at most 401.6 ps at SS against
+241.8 ps) and their output hold up to 21.5 ps optimistic at the top; the
+next layout puts each output buffer beside its pin after the global
+placement. The falling edge's insertion at SS sits 0.3 ps inside the 25 ps
+window.
 
 Closed for release 2.0: the timing trial at the grade's period
 (runs/trial20.rst: release 1.1's RTL synthesized and placed at 1.052 ns
@@ -156,9 +158,10 @@ review row R13), and the template walk's counters reset as well as clear at
 a block's start (the four-state run of the routed netlist kept one of them
 unknown). The specification's Release 2.0 section lists both.
 
-Release 2.0's own open items, which release 2.1 takes up: the mean clock
-insertion of 571.2 ps at SS (every register waited for the latest group), the
-flow's 45 um wire cut and the ECO's clock split, and CI at about 27 minutes.
+Release 2.0's own open items, which release 2.1 closed: the mean clock
+insertion of 571.2 ps at SS (every register waited for the latest group; now
+381.2 ps), the flow's 45 um wire cut and the ECO's clock split (now none),
+and CI at about 27 minutes.
 
 RTL freeze of the design: the RTL was frozen at commit fa887b8, with LANES =
 14, a die of 320.76 x 80.19 um, a core of 316.44 x 75.87 um and a starting
@@ -181,9 +184,9 @@ stack cut at M7 under build/.
 | `make mutant-proofs` | proves the mutants that survive the bench equivalent at the ports |
 | `make select-mutants` | the mutants of the hand-over select term, each of which the testbench must fail (about 16 minutes; not in `make test`) |
 | `make place` | synthesis, floorplan and placement under build/flow |
-| `make cts`, `make route` | the tree (trunk, group drivers, mids and leaves, balanced by sizing on global routes) with its repair, and routing |
+| `make cts`, `make route` | the tree (trunk, group drivers, mids and leaves, balanced by sizing on global routes) with its repair (hold with the kit's delay cells), and routing |
 | `make final` | the routed database after the timing ECO and the hold mend, and the GDS |
-| `make views` | hand-off views under build/views/2.0, one tool session a corner, side by side: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs, the pin table, their comparison with the routed block, the comparison of the LEF and pin table with release 1.1's (scripts/compare_abstract.py), and the top-level session at FF and SS |
+| `make views` | hand-off views under build/views/2.1, one tool session a corner, side by side: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs, the pin table, their comparison with the routed block, the comparison of the LEF and pin table with release 1.1's (scripts/compare_abstract.py), and the top-level session at FF and SS |
 | `make own-checks` | the project's checks on the routed design, the flags' direct reset among them |
 | `scripts/tree_stages.tcl`, `scripts/hold_classes.tcl`, `scripts/power_classes.py` | the clock tree's stages and figures at one corner, the hold buffers by path class, and the workload's power by cell class (commands in runs/breakdown20c.rst) |
 | `make signoff` | everything above, the feed-point check, the views, the full `signoff run` with `--record`, the clock-path slew check at every corner and mode, and the own checks |
@@ -221,29 +224,45 @@ here; the lane count was chosen against the requirements' 50,000.
 
 ## Known weaknesses
 
+* The output ports' buffers stand far from their pins in release 2.1's
+  layout (100.6 um on average, 271.3 um at scan_out[14], against 48.4 um in
+  release 2.0): with the pins placed in the floorplan, the one global
+  placement pulls each buffer to its logic. The models' output transitions
+  reach 401.6 ps at SS (scan_out[9]; 241.8 ps in release 2.0), and the
+  views' top-level session finds the models' output hold up to 21.5 ps
+  optimistic at SS (scan_out[13]). Sign-off's electrical check, at its own
+  5 fF port load, passes at 246.9 ps. Found after run full21e's views; a new
+  layout is needed to fix it.
+* The models' clk_core insertion at SS on the falling edge is 24.7 ps later
+  than release 1.1's, 0.3 ps inside the release's window: the BUFx24 trunk
+  delays the falling edge more than the rising one (rising +11.0 ps).
 * The repair after the tree runs on placement estimates, with clock wires on
   M5, although the tree is balanced on global routes: the repair on global
   routes stopped on EST-0104 in the tree stage with or without a fresh global
-  routing (run full21a). Routed, the trial's tree came 9% earlier than its
-  global routes read (323.3 against 355.2 ps at SS).
-* The root's pad (two BUFx4f) and the groups' drivers were sized for the
-  models' latency window from one routed trial; their routed effect is not yet
-  measured.
-* The tree's register leaves spread about 60 ps at the tree stage: the small
-  groups' leaves stay early at the smallest sizes, and leaves whose clusters
-  span 30 to 40 um come late. The balance sizes one level after another and
-  cannot trade a smaller mid for a faster group driver.
+  routing (run full21a). Routed, run full21e's tree came 7.6% earlier than
+  its global routes read (382.5 against 414.0 ps at SS).
+* The register leaves' spread about their mean was last measured at the tree
+  stage of run tree21g (-30.2 to +21.7 ps), before the trunk and leaf changes
+  of release 2.1; on run full21e's layout only sign-off's clock skew (36.1 ps)
+  and port skew (13.2 ps at SS) were read.
 * The macros are clocked ahead of their registers by design (about 60 ps at
   SS), which the macros' 50 ps input hold asks for; setup into the macros and
-  the read data's hold keep 459 and 137 ps at SS in the trial.
+  the read data's hold keep 454.9 and 104.7 ps at SS in run full21e, and hold
+  into the macros 10.5 ps at FF beyond their 50 ps.
 * The ECO and the mend keep every untouched net's wires, which needs the
   wires extracted in a session of their own before the repair (an extraction
   in the same session dropped the router's patches and met 1.66 million
   violations, run full21b), and routes the scan enable's nets again each time
-  (DRT-1231 on an SE pin, run full21c). The detailed router still passes over
-  the whole design (the ECO's routing took 7:39 in run full21b).
-* The mend judges hold on the ECO's extraction: in run full21b it read
-  +5.2 ps at FF where sign-off read -1.9 ps at scan_in[3] into an SI pin.
+  (DRT-1231 on an SE pin, run full21c). The router can still stop on DRT-1231
+  at a pin of an untouched net beside the new cells (u_filter.s2_double[2][0]/D
+  in runs full21d and full21e); the ECO then routes that net again as well
+  and starts the routing again, which doubled the ECO's routing time in run
+  full21e. The cause inside the router was not found.
+* The mend judges hold on the ECO's extraction, which reads input-port paths
+  more kindly than sign-off's: in run full21b it read +5.2 ps at FF where
+  sign-off read -1.9 ps at scan_in[3]; it now mends port paths under 10 ps
+  (others under 2 ps), and in run full21e sign-off read +4.5 ps at scan_in[1]
+  into an SI that the mend had left alone.
 * The four-state run's desc_ready first rises at cycle 73 on the routed
   netlist and at cycle 13 on the RTL (both known); the ring-to-core copy in
   the zero-delay netlist simulation is thought to be the cause and was not
