@@ -1038,3 +1038,13 @@ cleared, now reset as well: in run full20a's netlist synthesis built one
 counter's clear from two gates that both read its old value, and the
 project's four-state simulation kept that value unknown until pred_valid
 was unknown too. Neither change moves a latency.
+
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's RTL, function, ports, handshakes and latencies
+unchanged; it is a new layout at the same period. clk_core's tree is the one
+described in Clock trees, built so that the models' clk_core insertion lies
+within 25 ps of release 1.1's at SS, TT and FF, and the hold repairs take the
+kit's delay cells. Nothing of the function changes: the top-level testbench
+and its vectors pass unchanged on the RTL and the routed netlist.

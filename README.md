@@ -241,10 +241,13 @@ here; the lane count was chosen against the requirements' 50,000.
   routes stopped on EST-0104 in the tree stage with or without a fresh global
   routing (run full21a). Routed, run full21e's tree came 7.6% earlier than
   its global routes read (382.5 against 414.0 ps at SS).
-* The register leaves' spread about their mean was last measured at the tree
-  stage of run tree21g (-30.2 to +21.7 ps), before the trunk and leaf changes
-  of release 2.1; on run full21e's layout only sign-off's clock skew (36.1 ps)
-  and port skew (13.2 ps at SS) were read.
+* The registers' clock arrivals still spread: on run full21e's layout, at SS
+  on sign-off's extraction (late arrivals with the derate,
+  scripts/tree_stages.tcl), the 7,023 clk_core registers come -24.6 to
+  +14.6 ps about their mean of 409.3 ps, up to 20.5 ps inside one group
+  (u_cg_s3.u_icg_5_0); sign-off's clock skew reads 36.1 ps. The balance
+  sizes one level after another and cannot trade a smaller mid for a faster
+  group driver.
 * The macros are clocked ahead of their registers by design (about 60 ps at
   SS), which the macros' 50 ps input hold asks for; setup into the macros and
   the read data's hold keep 454.9 and 104.7 ps at SS in run full21e, and hold
