@@ -138,7 +138,7 @@ own-checks: final
 	CHECK_ODB=$(PD_FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl || rc=1; \
 	CHECK_ODB=$(PD_FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/check_reset_flags.tcl || rc=1; \
 	$(PD_ORFS_FINAL) run RUN_SCRIPT=$(PD_REPOSITORY)/scripts/final_figures.tcl RUN_LOG_NAME_STEM=6_figures || rc=1; \
-	$(MAKE) --no-print-directory check_floorplan || rc=1; \
+	CHECK_ROUTED=$(PD_FINAL)/6_final.odb $(MAKE) --no-print-directory check_floorplan || rc=1; \
 	if [ $$rc -ne 0 ]; then echo "own-checks: FAIL"; else echo "own-checks: PASS"; fi; exit $$rc
 
 # Feed points of the static drop analysis, written from the routed database's M7 straps

@@ -62,6 +62,10 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPOSITORY)/flow/spares.tcl
+# Every signal port's buffer is placed at its pin and fixed by flow/port_buffers.tcl, not by the
+# flow's port buffering, whose buffers the global placement moved anywhere from pin to logic.
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_REPOSITORY)/flow/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_REPOSITORY)/flow/scan_stitch.tcl
 
 # Clock tree: repair after the port budgets are counted from the tree

@@ -29,12 +29,12 @@ PD_SYNTH_INPUTS = $(PD_RTL) $(PD_REPOSITORY)/flow/config.mk $(PD_REPOSITORY)/flo
   $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
 PD_FLOORPLAN_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk regions.tcl outline.tcl \
   scan_replace.tcl place_io.tcl pins_table.tcl pins_release11.csv macros.tcl pdn.tcl derate.tcl) $(addprefix $(PD_REPOSITORY)/constraints/,flow.sdc func.sdc)
-PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk spares.tcl scan_stitch.tcl place_report.tcl)
+PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk spares.tcl port_buffers.tcl scan_stitch.tcl place_report.tcl)
 
 .PHONY: platform synth floorplan place cts route eco mend final check_floorplan pd_force
 
 # The release that this checkout builds, and the folders of its results
-RELEASE := 2.1
+RELEASE := 2.2
 PD_FINAL = $(PD_RESULTS)
 PD_FINAL_DONE = $(PD_STAMPS)/final.done
 PD_ORFS_FINAL = $(PD_ORFS)

@@ -32,6 +32,13 @@ foreach net [$block getNets] {
   }
 }
 
+# Keep the signal ports' nets again, from pin to port buffer (flow/port_buffers.tcl)
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND CLOCK} && [$bterm getName] ni {clk_core clk_ring} && [$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 # Buffer each clock port at its pin
 # The SDC drives the clock ports through a BUFx2, which met the wire to the root buffer at 76 ps at the
 # slow corner on clk_ring (run full1). The buffer takes that wire over.

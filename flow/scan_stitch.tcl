@@ -54,10 +54,26 @@ dict for {inst clock} $clock_of {
   }
 }
 
-# Connect an output port to a new driver and remove the tie cells left without a load
+# Find the buffer on a port's net that flow/port_buffers.tcl placed at its pin
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  set cells {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      lappend cells [$iterm getInst]
+    }
+  }
+  if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    error "scan_stitch: [$bterm getName] has no port buffer of its own"
+  }
+  return [lindex $cells 0]
+}
+
+# Connect an output port's buffer to a new driver and remove the tie cells left without a load
 proc move_output_port {bterm net} {
-  set old [$bterm getNet]
-  $bterm connect $net
+  set input [[port_buffer $bterm] findITerm A]
+  set old [$input getNet]
+  $input connect $net
   while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set loads 0
     set drivers {}
@@ -87,32 +103,6 @@ proc move_output_port {bterm net} {
       }
     }
   }
-}
-
-# Put a buffer between an output port and the flip-flop that drives it
-# The chains are stitched after the flow's port buffers (flow/config.mk), whose buffer on a scan_out
-# port went with its tie cell; sign-off's electrical check failed scan_out[0] and [1], which met their
-# flip-flops' logic with no buffer between (run full21b).
-proc buffer_output_port {bterm} {
-  set block [ord::get_db_block]
-  set net [$bterm getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq ""} {
-    error "scan_stitch: no driver on [$bterm getName]"
-  }
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] output_$name]
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block ${name}_port]
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
 }
 
 # The clock branch of a flip-flop: the clock gate that drives its clock pin, or the clock port
@@ -242,8 +232,8 @@ dict for {clock count} $chain_clocks {
       set order [concat [lreplace $order $index $index] [list $moved]]
     }
 
-    # Connect scan_in, each QN to the next SI, and the last QN to scan_out
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Connect scan_in's buffer, each QN to the next SI, and the last QN to scan_out's buffer
+    set previous [[[port_buffer [$block findBTerm "scan_in\[$chain\]"]] findITerm Y] getNet]
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -253,7 +243,6 @@ dict for {clock count} $chain_clocks {
       }
     }
     move_output_port [$block findBTerm "scan_out\[$chain\]"] $previous
-    buffer_output_port [$block findBTerm "scan_out\[$chain\]"]
 
     puts "scan_stitch: chain $chain on $clock, [llength $order] flip-flops, $crossings branch crossings, [[lindex $order 0] getName] to [[lindex $order end] getName]"
     puts $record "chain $chain $clock [llength $order]"

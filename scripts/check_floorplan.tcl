@@ -16,6 +16,7 @@ set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core
 set chain_limit 500
 set removed_layers {V7 M8 V8 M9 V9 Pad}
 set tolerance 0.05
+set port_cell_limit 10.0
 
 set failures 0
 proc check {passed message} {
@@ -28,7 +29,10 @@ proc check {passed message} {
   }
 }
 
+source [file join [file dirname [info script]] port_cells.tcl]
+
 # Open the flow's databases
+# CHECK_ROUTED, when set, names the routed database, whose port cells are checked too.
 foreach name {CHECK_RESULTS CHECK_CONFIG} {
   if {![info exists ::env($name)]} {
     puts "check_floorplan: FAIL $name is not set"
@@ -229,6 +233,44 @@ foreach bterm [$block getBTerms] {
 check [expr {[llength $pin_faults] == 0}] "pins: sample_* north above the load region, pred_* south below the template region, others west ([llength $pin_faults] off) [lrange $pin_faults 0 3]"
 check [expr {[llength $supply_faults] == 0 && [llength [[$block findNet VDD] getBTerms]] > 0 && [llength [[$block findNet VSS] getBTerms]] > 0}] \
   "supply pins on $max_layer at the north and south edges [lrange $supply_faults 0 3]"
+
+# Check each port's first or last cell: a buffer of its own within the limit of its pin
+# Signal ports on the placed database and, when given, the routed one; the clock ports' first tree
+# cells on the routed one. An input that no cell reads has no cell to check and is counted apart.
+proc check_port_cells {port_block stage kinds} {
+  set faults {}
+  set checked 0
+  set unused 0
+  set farthest 0.0
+  set farthest_port -
+  foreach row [port_cells $port_block] {
+    lassign $row port direction kind cell master distance cells
+    if {$kind ni $kinds} {
+      continue
+    }
+    if {$cells == 0 && $direction eq "input"} {
+      incr unused
+      continue
+    }
+    incr checked
+    if {$cells != 1 || ($kind eq "signal" && ![string match BUF* $master]) || $distance > $::port_cell_limit} {
+      lappend faults "$port ($cells cells, $master $cell at $distance um)"
+    }
+    if {$distance ne "-" && $distance > $farthest} {
+      set farthest $distance
+      set farthest_port $port
+    }
+  }
+  check [expr {[llength $faults] == 0 && $checked > 0}] [format "%s: %d %s ports, each on one buffer or tree cell within %.0f um of its pin, farthest %.2f um at %s, %d unread inputs apart (%d off) %s"     $stage $checked [join $kinds /] $::port_cell_limit $farthest $farthest_port $unused [llength $faults] [lrange $faults 0 3]]
+}
+check_port_cells $block "placed port cells" signal
+if {[info exists ::env(CHECK_ROUTED)]} {
+  if {![file exists $::env(CHECK_ROUTED)]} {
+    check 0 "routed database $::env(CHECK_ROUTED) is missing"
+  } else {
+    check_port_cells [open_block $::env(CHECK_ROUTED)] "routed port cells" {signal clock}
+  }
+}
 
 # Check the routing layers of the flow and the stack
 set config [open $::env(CHECK_CONFIG)]
