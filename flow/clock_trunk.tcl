@@ -21,11 +21,21 @@ set group_limit 250
 set gated_limit 400
 set gated_least 60
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# The first feed_fast feed stages take the SLVT BUFx24, to centre the insertion in release 1.1's window
+# On the tree stage's global routes against run full21e's tree (414.0 / 321.1 / 267.4 ps at SS / TT /
+# FF), the mean latency moved -8.9 / -4.9 / -3.0 ps with three LVT feed stages (trial t22b), -24.7 /
+# -15.2 / -8.2 ps with three SLVT ones (t22d) and -39.2 / -24.5 / -12.9 ps with every trunk cell SLVT
+# (t22c). Both edges lie within 15 ps of release 1.1's for a move between -26.0 and -9.7 ps at SS,
+# -28.0 and -3.2 at TT and -27.7 and +0.1 at FF; two SLVT stages, about -19 / -12 / -6 ps, keep
+# every corner at least 6 ps inside.
+set feed_fast 2
+set feed_fast_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 # At most stage_reach um of wire between two trunk stages
 # With 80 um from the feed's last BUFx24 to each branch buffer, the branch buffer's input met 67.6 ps
-# of slew at SS on the global routes of the tree stage (run tree21j); at 40 um every trunk pin kept
-# under 50 ps (tree stage of run tree21k).
-set stage_reach 40.0
+# of slew at SS on the global routes of the tree stage (run tree21j). At 40 um the feed's inputs met
+# 18.4 to 24.7 ps (run full21e), a stage more than the slew bar needs; at 60 um, three feed stages of
+# 52.8 um, they met 32.0 to 38.9 ps and every tree pin at most 48.2 ps (trial t22b).
+set stage_reach 60.0
 set free_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 # Place a clock cell with its input on a net and its output on a new net
@@ -101,7 +111,8 @@ set net $root_net
 for {set step 1} {$step <= $feed_count} {incr step} {
   set x [expr {$core_west + 1.0 + $step * ($centre_x - $core_west - 1.0) / $feed_count}]
   set y [expr {$pin_y + ($trunk_y - $pin_y) * $step / $feed_count}]
-  set net [clock_cell $trunk_master clk_trunk_feed_$step $x $y $net]
+  set master [expr {$step <= $feed_fast ? $feed_fast_master : $trunk_master}]
+  set net [clock_cell $master clk_trunk_feed_$step $x $y $net]
 }
 # Halve the span at each branching level, with a repeater in every stretch over stage_reach, and let
 # the last branch feed all the taps of its part
