@@ -3,8 +3,9 @@
 
 # Reads the port tables (work/ports_CORNER.tsv) that the views of two releases measured under the
 # sign-off derates, matches their rows, and prints for each corner, kind and quantity the number of
-# rows, the largest change and where it is. Fails when a row is in one table only, or a table is
-# missing or unreadable.
+# rows, the largest change and where it is. Fails when a row of the earlier table is missing from the
+# later one, or a table is missing or unreadable. Rows in the later table only (release 2.2's outputs
+# timed at several loads) are counted and not compared.
 
 import argparse
 import sys
@@ -38,10 +39,13 @@ def main():
     for corner in arguments.corners:
         old = read_table("%s/work/ports_%s.tsv" % (arguments.old, corner))
         new = read_table("%s/work/ports_%s.tsv" % (arguments.new, corner))
-        unmatched = set(old) ^ set(new)
-        if unmatched:
+        missing = set(old) - set(new)
+        added = set(new) - set(old)
+        if missing:
             failed = True
-            print("%-6s FAIL, %d rows in one table only, for example %s" % (corner, len(unmatched), sorted(unmatched)[0]))
+            print("%-6s FAIL, %d rows of the earlier table missing from the later, for example %s" % (corner, len(missing), sorted(missing)[0]))
+        if added:
+            print("%-6s note, %d rows in the later table only, not compared, for example %s" % (corner, len(added), sorted(added)[0]))
         groups = {}
         for key in sorted(set(old) & set(new)):
             change = new[key] - old[key]

@@ -5,15 +5,13 @@ import argparse
 import re
 import sys
 
-# Derate on the change of an output's arrival over the load, that of its driving cell
-SLOPE = {"late": 1.05, "early": 0.95}
-
 TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint", "rise_transition", "fall_transition")
 
 
 def read_ports(path):
     """Read the block's port timing under the sign-off derates: {(kind, port, clock, quantity, edge): ps},
-    and each input's figures over the input transitions measured: {key: {ps: ps}}."""
+    and each input's figures over the input transitions and each output's over the loads measured:
+    {key: {ps or fF: ps}}."""
     rows = {}
     sweeps = {}
     with open(path) as handle:
@@ -30,18 +28,11 @@ def read_ports(path):
             else:
                 rows[key] = float(value)
 
-    # Add the figure of the ideal edge
+    # Add the figure of the ideal edge to each input
     for key, sweep in sweeps.items():
-        if key in rows:
+        if key[0] == "input" and key in rows:
             sweep[0.0] = rows[key]
     return rows, sweeps
-
-
-def interpolate(axis, values, load):
-    low = 0 if load <= axis[0] else len(axis) - 2 if load >= axis[-1] else \
-        max(index for index in range(len(axis) - 1) if axis[index] <= load)
-    fraction = (load - axis[low]) / (axis[low + 1] - axis[low])
-    return values[low] + fraction * (values[low + 1] - values[low])
 
 
 def indent(line):
@@ -123,22 +114,32 @@ def derate(model_path, rows, sweeps, timing, library_name, comment):
                 line = line.replace(found.group(1), ",".join(f"{sweep[point]:.5f}" for point in transitions))
         elif kind == "rising_edge":
 
-            # Move the driver's table to the block's arrival and transition at the constraints' load
-            # The table's change over the load takes the cell derate of the timing.
+            # Write the block's arrival and transition at the pin over the loads measured
+            # A timer reads the table at the external load plus the pin's capacitance, which is
+            # the port net's own, so each load is moved by it. The driver's table that
+            # write_timing_model gives leaves out the port wire between the last cell and the pin.
             quantity = "output" if table.startswith("cell_") else "slew"
             key = (quantity, pin, related, timing, edge)
-            load = rows.get(("load", pin, related, "capacitance", "-"))
+            sweep = sweeps.get(key)
             found_index = re.match(r'index_1\("([^"]*)"\);', lines[-1].strip())
-            if key not in rows or load is None or not found_index:
-                failures.append(f"the block has no {quantity} of {pin} ({edge}) at its load")
+            if sweep is None or len(sweep) < 2 or not found_index:
+                failures.append(f"the block has no {quantity} of {pin} ({edge}) over its load")
                 lines.append(line)
                 continue
-            axis = [float(number) for number in found_index.group(1).split(",")]
-            values = [float(number) for number in found.group(1).split(",")]
-            anchor = interpolate(axis, values, load + capacitance)
-            scale = SLOPE[timing] if quantity == "output" else 1.0
-            line = line.replace(found.group(1), ",".join(
-                f"{rows[key] + scale * (value - anchor):.5f}" for value in values))
+            loads = sorted(sweep)
+
+            # Check that the figures grow with the load and hold the one at the constraints' load
+            # A load set on stale parasitics gives the same arrival at every load.
+            load = rows.get(("load", pin, related, "capacitance", "-"))
+            if any(sweep[low] >= sweep[high] for low, high in zip(loads, loads[1:])):
+                failures.append(f"the {quantity} of {pin} ({edge}) does not grow with the load: "
+                                + ", ".join(f"{sweep[point]:.1f} ps at {point:g} fF" for point in loads))
+            if key not in rows or load not in sweep or abs(sweep[load] - rows[key]) > 0.01:
+                failures.append(f"the {quantity} of {pin} ({edge}) over its load does not hold the "
+                                f"figure at the constraints' load")
+            lines[-1] = indent(lines[-1]) + 'index_1("' + ", ".join(
+                f"{load + capacitance:.5f}" for load in loads) + '");'
+            line = line.replace(found.group(1), ",".join(f"{sweep[load]:.5f}" for load in loads))
         elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
             key = ("clock", pin, pin, kind.split("_")[0], edge)
             if key not in rows:

@@ -45,7 +45,14 @@ set netlist [setting TOP_NETLIST $views/hermon_ccp.v]
 set parasitics [setting TOP_SPEF $views/hermon_ccp_$corner.spef]
 set flop [setting TOP_FLOP DFFHQNx1_ASAP7_75t_R]
 set threads [setting TOP_THREADS 4]
-set limit_ps 1.0
+set limit_ps 2.0
+
+# Take an extra top load on some block outputs, in fF
+set extra_load [expr {[info exists ::env(TOP_LOAD)] ? $::env(TOP_LOAD) : 0}]
+set loaded_ports [expr {[info exists ::env(TOP_LOAD_PORTS)] ? $::env(TOP_LOAD_PORTS) : ""}]
+if {![string is double -strict $extra_load] || $extra_load < 0} {
+  fail "TOP_LOAD '$extra_load' is not a load in fF"
+}
 foreach file [concat $late_model $early_model $cell_libraries $macro_libraries $constraints $netlist $parasitics] {
   if {![file readable $file]} {
     fail "$file is not readable"
@@ -202,6 +209,22 @@ proc report_hold {port direction register} {
   }
   report_checks {*}$selection -path_delay min -format full_clock_expanded \
     -fields {slew cap input_pins} -digits 2
+}
+
+# Write the arrival and transition at the top register of each loaded output
+proc measure_loads {file} {
+  set table [open $file w]
+  puts $table "# port\tload_ff\tlate_rise_ps\tlate_fall_ps\tearly_rise_ps\tearly_fall_ps\tslew_rise_ps\tslew_fall_ps"
+  foreach port $::loaded_ports {
+    set register [lindex $::ports [lsearch -exact $::ports $port]+3]
+    set pin [get_pins $register/$::flop_data]
+    set figures {}
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall slew_max_rise slew_max_fall} {
+      lappend figures [format %.3f [get_property $pin $property]]
+    }
+    puts $table [join [list $port $::extra_load {*}$figures] "\t"]
+  }
+  close $table
 }
 
 # Read the table of block ports that the model session wrote
@@ -396,6 +419,18 @@ switch -- $session {
     set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
     set_timing_derate -late 1.0 -cell_delay [get_cells u_block]
     progress "derates set: the top's as in [file tail $constraints], 1.0 on u_block"
+
+    # Load the chosen outputs' top nets
+    # This run reads no parasitics, so the load is the net's wire capacitance.
+    foreach port $loaded_ports {
+      if {[lsearch -exact $ports $port] < 0 || [lindex $ports [lsearch -exact $ports $port]+1] ne "output"} {
+        fail "TOP_LOAD_PORTS names $port, which is no output of the block with a top register"
+      }
+      set_load $extra_load [get_nets $port]
+    }
+    if {[llength $loaded_ports] > 0} {
+      progress "$extra_load fF added on the top nets of [join $loaded_ports {, }]"
+    }
   }
 
   flat {
@@ -436,9 +471,19 @@ switch -- $session {
         }
       }
       if {$driver eq "" || [llength $nodes] == 0} continue
-      puts $wiring "\n*D_NET [get_full_name $net] 0\n*CONN\n[join $driver]"
+
+      # Hang the extra load on the register's data pin
+      set load 0
+      if {[get_full_name $net] in $loaded_ports} {
+        set load $extra_load
+        set register [lindex $ports [lsearch -exact $ports [get_full_name $net]]+3]
+      }
+      puts $wiring "\n*D_NET [get_full_name $net] $load\n*CONN\n[join $driver]"
       foreach node $nodes {
         puts $wiring [join $node]
+      }
+      if {$load > 0} {
+        puts $wiring "*CAP\n1 $register:$flop_data $load"
       }
       puts $wiring "*RES"
       set index 0
@@ -500,7 +545,10 @@ switch -- $session {
     file delete $out/hermon_ccp_${corner}_ports.spef
     progress "parasitics $parasitics read into u_block, joined to $top_nets top nets from $out/top.spef"
 
-    # Check that each port net carries the block's whole capacitance
+    # Check that each port net carries the block's whole capacitance, and its extra load
+    foreach port $loaded_ports {
+      dict set port_caps $port [expr {[dict get $port_caps $port] + $extra_load}]
+    }
     set worst_cap {0.0 -}
     dict for {port cap} $port_caps {
       with_output_to_variable text [list report_net -digits 4 $port]
@@ -616,6 +664,10 @@ if {$session in {model flat}} {
   report_worst_slack -min
   set rows [measure_ports $out/${session}_slack.tsv]
   progress "slacks of [expr {[llength $rows] / 2}] block ports written to $out/${session}_slack.tsv"
+  if {[llength $loaded_ports] > 0} {
+    measure_loads $out/${session}_loads.tsv
+    progress "arrivals of [join $loaded_ports {, }] at their top registers written to $out/${session}_loads.tsv"
+  }
 
   # Print the worst hold path, the model's worst in both sessions
   if {$session eq "model"} {
@@ -705,7 +757,7 @@ proc say {text} {
 say "top $corner: $late_model (-max) and $early_model (-min) against $netlist with $parasitics"
 say [format "  %-12s %5s  %-33s  %-33s" class items "worst optimism, model - flat" "worst pessimism, model - flat"]
 set failures {}
-set optimism {}
+set optimistic {}
 foreach class {"input hold" "input setup" "output hold" "output setup"} {
   if {![dict exists $classes $class]} {
     say [format "  %-12s %5d" $class 0]
@@ -713,18 +765,17 @@ foreach class {"input hold" "input setup" "output hold" "output setup"} {
     continue
   }
   set items [lsort -real -index 0 [dict get $classes $class]]
-  lassign [lindex $items end] most most_port most_model most_flat
+  lassign [lindex $items end] most most_port
   lassign [lindex $items 0] least least_port
   say [format "  %-12s %5d  %+8.2f ps %-20s  %+8.2f ps %-20s" $class [llength $items] \
          $most $most_port $least $least_port]
-  set optimistic 0
   foreach item $items {
-    if {[lindex $item 0] > $limit_ps} {
-      incr optimistic
+    lassign $item difference port model_slack flat_slack
+    if {$difference > $limit_ps} {
+      lappend optimistic [list $difference [format "%s %s: model slack %.2f ps, flat slack %.2f ps, model less flat %+.2f ps" \
+                                             $port $class $model_slack $flat_slack $difference]]
     }
   }
-  lappend optimism [format "%s: %d of %d ports optimistic by more than %.1f ps, worst %s (model %.2f ps, flat %.2f ps, %+.2f ps)" \
-                      $class $optimistic [llength $items] $limit_ps $most_port $most_model $most_flat $most]
 }
 if {[info exists times]} {
   say "  sessions: model [dict get $times model] s, flat [dict get $times flat] s"
@@ -733,21 +784,24 @@ foreach item $unmatched {
   lappend failures "$item"
 }
 
-# Report the optimism, then give the verdict
-# The difference from the flat block is reported and not judged. The models hold the block's own
-# figures at its pins with an ideal edge and the constraints' load, which scripts/compare_views.py
-# judges, and a Liberty cell cannot carry how the port wire inside the block shares the top's
-# driver and load.
-foreach line $optimism {
-  say "top $corner: not judged, $line"
+# Judge the models against the flat block
+# A model whose slack is more than the limit above the flat block's lets the top pass what the
+# block fails. The worst comes last, next to the verdict, where a log's tail shows it.
+foreach item [lsort -real -index 0 $optimistic] {
+  say "top $corner: FAIL, optimistic by more than $limit_ps ps at [lindex $item 1]"
 }
 foreach failure $failures {
   say "top $corner: FAIL $failure"
 }
 if {[llength $failures] > 0} {
   say "top $corner: FAIL, a port is timed in one session only or in neither (table $out/comparison.tsv)"
+}
+if {[llength $optimistic] > 0} {
+  say "top $corner: FAIL, [llength $optimistic] port checks with the model more than $limit_ps ps optimistic (table $out/comparison.tsv)"
+}
+if {[llength $failures] > 0 || [llength $optimistic] > 0} {
   close $report
   exit 1
 }
-say "top $corner: PASS, every block port timed in both sessions (table $out/comparison.tsv)"
+say "top $corner: PASS, every block port timed in both sessions, none with the model more than $limit_ps ps optimistic (table $out/comparison.tsv)"
 close $report

@@ -70,9 +70,10 @@ set_clock_latency -source 0 [all_clocks]
 
 # Read the parasitics again
 # A load changed after the timer has updated is timed with the load before it until the parasitics
-# are read again (scripts/load_sweep.tcl on run full11's database: 5 fF then 10 fF at scan_out[6]
-# read 600.8 ps both times at SS, against 621.1 ps for 10 fF). The SDC sets its loads before its
-# first timing query, so they were timed right; reading again keeps it so if that order changes.
+# are read again, since the port net's reduced parasitics keep the old load (scan_out[13] of
+# release 2.1 at SS reads 617.0 ps early at 0, 5 and 20 fF, against 593.1, 617.0 and 687.7 ps
+# with the parasitics read after each load). The SDC sets its loads before its first timing query,
+# so they were timed right; reading again keeps it so if that order changes.
 read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
@@ -201,6 +202,7 @@ proc measure_outputs {condition} {
       fail "no register on [join [lmap clock [all_clocks] {get_name $clock}] { or }] launches output $name"
     }
     set clock [dict get $clocked $name]
+    dict set ::output_clocks $name $clock
     set pin [sta::get_port_pin $port]
     foreach edge {rise fall} {
       row output $name $clock late $edge $condition [get_property $pin arrival_max_$edge]
@@ -211,6 +213,36 @@ proc measure_outputs {condition} {
     row load $name $clock capacitance - $condition \
       [format %.3f [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]]
   }
+}
+
+# Arrival and transition of each output over its load
+# The model's table is written from these figures, since the port wire between the last cell and
+# the pin makes the pin's arrival move far more with load than the last cell's own table (release
+# 2.1, scan_out[13] at SS: 5.3 ps/fF at the pin, 0.45 ps/fF in write_timing_model's table). Every
+# load is read with the parasitics read again, then each port's own load is restored.
+proc measure_loads {condition loads} {
+  set outputs [all_outputs]
+  set kept [lmap port $outputs {sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]}]
+  foreach load $loads {
+    set_load $load $outputs
+    read_spef $::spef
+    foreach port $outputs {
+      set name [get_full_name $port]
+      set clock [dict get $::output_clocks $name]
+      set pin [sta::get_port_pin $port]
+      foreach edge {rise fall} {
+        row output $name $clock late $edge $condition/$load [get_property $pin arrival_max_$edge]
+        row output $name $clock early $edge $condition/$load [get_property $pin arrival_min_$edge]
+        row slew $name $clock late $edge $condition/$load [get_property $pin slew_max_$edge]
+        row slew $name $clock early $edge $condition/$load [get_property $pin slew_min_$edge]
+      }
+    }
+    progress "outputs timed at $load fF"
+  }
+  foreach port $outputs load $kept {
+    set_load $load $port
+  }
+  read_spef $::spef
 }
 
 # Insertion of each clock at the register clock pins, macros included
@@ -253,8 +285,9 @@ proc measure_clocks {condition} {
 # Timing is brought up to date before any property is read, since OpenSTA crashes on a pin's
 # arrival read from a graph that write_timing_model left stale. Under the derates the inputs are
 # also measured at several transitions (ps), since a real driver's edge slows the block's first
-# cell.
+# cell, and the outputs at several loads (fF).
 set input_transitions {20 50 100 200}
+set output_loads {0 2 5 10 20 50}
 foreach condition {signoff nominal} {
   if {$condition eq "nominal"} {
     unset_timing_derate
@@ -268,6 +301,7 @@ foreach condition {signoff nominal} {
     foreach transition $input_transitions {
       measure_inputs $condition $transition
     }
+    measure_loads $condition $output_loads
   }
   progress "port timing measured ($condition)"
 }
