@@ -40,3 +40,10 @@ tree21n,641f72d + trial,"as tree21j",14,,320.76 x 80.19,,-17.0,,,,,,macro leaves
 tree21o,641f72d + trial,"as tree21j",14,,320.76 x 80.19,,-20.0,,,,,,one branch buffer a tap: 2 pins over 50 ps (50.4 ps at u_matrix1's clocks); 346 hold cells; latency 414.0/267.4 ps
 tree21p,5300d11,"as tree21j",14,,320.76 x 80.19,,-20.0,,,,,,the flow of commit 5300d11: every clk_core pin at most 47.6 ps at SS on the global routes; 347 hold cells; latency 414.0/267.4 ps; port registers +8.6/+12.8 ps
 full21e,53e8b80..5300d11,"make place THREADS=8 from an empty build folder, then make signoff THREADS=8 in the same folder (placement inputs equal)",14,54385,320.76 x 80.19,52.9,16.1,0.0,4.5,0,0,7924,"SIGNOFF PASS 29 checks, goals period_ns and power_mw (63.79 mW) pass; every own check PASS; release 2.1: models within 25 ps of release 1.1 (+24.7/+18.2/+14.9 ps); 404 hold buffers; logic 16.15 mW"
+p22a,af82c61 + trial,"global placement to detailed placement on run full21e's pin placement",14,,320.76 x 80.19,,,,,,,,"every signal port's buffer fixed beside its pin before the global placement: inputs 2.7 um, outputs 2.5 um from their pins on average (full21e 16.3 and 105.1 um), at most 3.6 um"
+t22a,af82c61 + trial,"tree stage on p22a's placement, global routes",14,,320.76 x 80.19,,8.3,0.0,5.4,,,,"release 2.1's trunk on the new placement: latency 422.0/328.4/274.1 ps (full21e's tree stage 414.0/321.1/267.4); a register clock pin at 57.8 ps"
+t22b,af82c61 + trial,"as t22a",14,,320.76 x 80.19,,18.8,0.0,10.3,,,,"three feed stages 52.8 um apart: latency 405.1/316.2/264.4 ps; every tree pin at most 48.2 ps at SS"
+t22d,af82c61 + trial,"as t22a",14,,320.76 x 80.19,,18.9,0.0,12.4,,,,"as t22b with SLVT feed stages: latency 389.3/305.9/259.2 ps"
+t22c,af82c61 + trial,"as t22a",14,,320.76 x 80.19,,24.2,0.0,12.6,,,,"as t22b with every trunk cell SLVT: latency 374.8/296.6/254.5 ps"
+views21a,5300d11 views,"make views-build on run full21e's routed database",14,54385,320.76 x 80.19,52.9,,,,,,,"release 2.1's views rebuilt: the top-level session finds output hold +21.47 ps (SS) and +19.77 ps (FF) optimistic at scan_out[13]; the 2 ps check fails (17 and 25 port checks)"
+views21b,089b546 views,"as views21a with the outputs' tables written over their loads",14,54385,320.76 x 80.19,52.9,,,,,,,"the session's output hold optimism +0.07 ps (SS) and +0.03 ps (FF); the 2 ps check passes"
