@@ -12,7 +12,11 @@ reset and crossing changes. Row C1 records the function change of release
 specification and release 1.1's run records. Rows R20 to R24 come from the
 review of the plan for release 2.1, the clock and power recovery at the same
 grade, by one reviewer with the requirements, the plan, release 2.0's run
-records and the tree's scripts. Bench runs are named by their plusarg.
+records and the tree's scripts. Rows R25 to R28 come from the review of the
+plan for release 2.2, the port drivers beside their pins, by one reviewer
+with the requirements and the plan; the port budgets were recomputed (547 ps
+for sample inputs, 377 ps for descriptor inputs and 487 ps for prediction
+outputs at 1.052 ns) and hold. Bench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +355,59 @@ records and the tree's scripts. Bench runs are named by their plusarg.
      - The power breakdown of release 2.0 and of release 2.1 in the run
        records; the goal in sign-off once confirmed (signoff/hermon_ccp.toml:
        power_mw at most 65.5; run full21e 63.79 mW, 16.15 mW of logic).
+   * - R25
+     - The 2 ps bar on the top-level session can fail at every output with
+       every buffer at its pin: the models' clock-to-output tables did not
+       move with load as the block's pin does, so a model read below the
+       constraints' 5 fF is optimistic in hold. The plan moved the buffers
+       first and looked for this cause afterwards, at the cost of a layout.
+     - serious
+     - Before any layout change, the block's own timing, the views' writer and
+       the top-level session were run on release 2.1's database at 0, 5 and
+       20 fF. The writer now times each output at 0 to 50 fF with the
+       parasitics read again after each load and writes the model's tables
+       from those figures; the session judges at 2 ps inside ``make views``.
+       All of release 2.1's 21.5 ps came from the load handling; the port
+       wire is why it mattered (run record "Release 2.1's views: output load
+       in the models").
+     - The load sweep (scripts/load_sweep.tcl) and the session on release
+       2.1's views before and after the correction (runs views21a: fails,
+       +21.47 ps; views21b: +0.07 ps) and on release 2.2's views (run
+       full22a).
+   * - R26
+     - Whole trunk stages cannot centre both edges: at SS the falling edge
+       sits 13.7 ps after the rising one, so both lie within 15 ps of
+       release 1.1's only if the rising change is between -15.0 and +1.3 ps,
+       and one stage moves both by about 20 ps.
+     - minor
+     - The slew bar sets the stage count (three feed stages 52.8 um apart,
+       every tree pin at most 48.2 ps at SS, trial t22b); the insertion is
+       centred by the feed cells' speed (the first two feed stages SLVT),
+       judged at the tree stage on every corner (run record "Release 2.2's port
+       buffers and tree before the full run"). The
+       falling edge limits: each BUFx24 passes it 3.6 to 4.1 ps later at SS.
+     - The models' insertion against release 1.1's at SS, TT and FF on both
+       edges and the tree stage's slew at every pin, run full22a.
+   * - R27
+     - With the buffer at the pin, the long wire is driven by the block's
+       buffer, so an input path can arrive sooner and need more hold delay,
+       not less (a scan input whose first flip-flop is about 270 um away).
+     - minor
+     - The budget of 500 hold buffers keeps release 2.1's 109 input cells;
+       the hold cells are counted by class after the move.
+     - The hold classes of run full22a beside run full21e's; hold at FF in
+       sign-off.
+   * - R28
+     - Buffers fixed "before detailed placement" lie after the last stage
+       that CI runs, so a change that loses the step passes CI; the clock
+       ports' first tree cells do not exist at placement.
+     - minor
+     - flow/port_buffers.tcl inserts, places and fixes each signal port's
+       buffer before the global placement; CI's placement check fails on
+       any more than 10 um from its pin; the own floorplan check on the
+       routed layout holds the clock ports' first cells to the same 10 um.
+     - The placement check, seen to fail on a copy of trial p22a's database
+       with output_pred_data_0 moved 30 um (run record "Release 2.2's port
+       buffers and tree before the full run") and on run
+       full21e's databases; the own floorplan check on run full22a's routed
+       layout.

@@ -7,23 +7,113 @@ camera and video SoC. It is routed on ASAP7 with the metal stack cut at M7, so
 signal routing and the power grid share M1 to M7. The outline is
 320.76 x 80.19 um with its long edges north and south, fixed at RTL freeze. It
 holds the standard cells of one flat level, six fakeram_256x64 macros and two
-fakeregfile_64x64 macros, and runs clk_core at 950.6 MHz (releases 2.0 and
-2.1; 850 MHz in releases 1.0 to 1.1) and the configuration ring on clk_ring at up to
+fakeregfile_64x64 macros, and runs clk_core at 950.6 MHz (releases 2.0 to
+2.2; 850 MHz in releases 1.0 to 1.1) and the configuration ring on clk_ring at up to
 100 MHz. Everything that is seen at the ports is specified in Hermon-CCP
 interface, and the design in Hermon-CCP specification.
 
 This guide tells you how to place the block, connect its clocks, resets,
 supplies and scan, program its ring, and read its views. The current release
-is 2.1, a new layout of the 950 MHz grade, built and signed off in run
-full21e; the section Changes in release 2.1 says what changed for you against
-releases 1.1 and 2.0 and gives that run's figures. Release 2.0 (run full20c)
-is described in Changes in release 2.0; the figures of those two sections
-replace those of the tables below wherever they differ, release 2.1's first.
+is 2.2, a new layout of the 950 MHz grade with every port's buffer beside its
+pin, built and signed off in run full22a; the section Changes in release 2.2
+says what changed for you against releases 2.1 and 1.1 and gives that run's
+figures. Releases 2.1 (run full21e) and 2.0 (run full20c) are described in
+their own sections; the figures of those three sections replace those of the
+tables below wherever they differ, the latest release's first.
 The tables headed "Figures of run full10" hold the figures of release
 1.0.1 (run full10, described in the run record "Hand-off views under the
 sign-off derates, run full10"), which release 1.1 kept within 2 ps, as
 Changes in release 1.1 lists. Figures outside those
 tables are requirements and do not change from run to run.
+
+
+Changes in release 2.2
+======================
+
+Release 2.2 is a new layout of release 2.1: the same RTL, function, ports,
+handshakes, grade (clk_core at 1.052 ns) and slot, with the same outline,
+pins, pin order, LEF abstract and spare cells. It is built and signed off in
+run full22a (runs/full22a.rst: SIGNOFF PASS at the locked limits, the grade's
+goal and the power goal, every own check PASS). The figures below come from
+that run.
+
+Port drivers. Every signal port that a cell reads has a BUFx2 of its own on
+the sites nearest its pin, at most 3.6 um away (release 2.1: the outputs'
+buffers 100.6 um away on average, up to 271.2 um); the 26 descriptor inputs
+that no cell reads have none. The wire from pin to logic now lies inside the
+block behind that buffer, so what you see at an output is the BUFx2's own
+edge at your load, and at an input the BUFx2's pin capacitance. The models'
+output transitions at the constraints' 5 fF, largest late row of each
+corner:
+
+======  ===========================  ===========================  =========================
+corner  release 1.1 (run full11)     release 2.1 (run full21e)    release 2.2 (run full22a)
+======  ===========================  ===========================  =========================
+SS      239.2 ps (mean 60.6 ps)      401.6 ps (mean 140.3 ps)     40.8 ps (mean 34.5 ps)
+TT      -                            -                            26.2 ps (mean 23.3 ps)
+FF      -                            -                            19.1 ps (mean 17.4 ps)
+======  ===========================  ===========================  =========================
+
+Output tables over the load. The models now carry each output's arrival
+and transition as the routed block gives them at 0, 2, 5, 10, 20 and 50 fF
+under the sign-off derates, indexed by the load plus the pin's own
+capacitance. Release 2.1's models held the last cell's table, which moved
+0.45 ps/fF where the pin moved 5.3 ps/fF (scan_out[13] at SS), so they were
+optimistic in hold below 5 fF and in setup above it. In the views' top-level
+session (below) the models' slack now lies within 0.22 ps of the flat
+block's at every port at SS and FF (release 2.1: output hold up to 21.5 ps
+optimistic at SS and 19.8 ps at FF, scan_out[13]):
+
+=============  =========================  =========================
+class          SS, model less flat        FF, model less flat
+=============  =========================  =========================
+input hold     -5.24 ps (ring_in)         -2.01 ps (pred_ready)
+input setup    +0.22 ps (scan_in[3])      +0.07 ps (scan_in[15])
+output hold    +0.03 ps (sample_ready)    -0.00 ps (scan_out[13])
+output setup   -0.00 ps (pred_data[17])   +0.01 ps (pred_data[18])
+=============  =========================  =========================
+
+A positive figure is the models' worst optimism; ``make views`` now fails
+above 2 ps.
+
+Clock latency. The models' mean register insertion of clk_core under the
+sign-off derates (ps):
+
+======  ======  =============  =============  =============  ======================
+corner  edge    release 1.1    release 2.1    release 2.2    2.2 against 1.1 / 2.1
+======  ======  =============  =============  =============  ======================
+SS      rise    356.1          367.0          343.2          -12.9 / -23.8
+SS      fall    381.0          405.6          376.5          -4.5 / -29.1
+TT      rise    272.4          285.5          270.3          -2.1 / -15.2
+TT      fall    284.1          302.3          286.6          +2.5 / -15.7
+FF      rise    226.2          238.9          229.4          +3.2 / -9.5
+FF      fall    232.8          247.7          238.9          +6.1 / -8.8
+======  ======  =============  =============  =============  ======================
+
+Release 2.2's clk_core insertion lies within 15 ps of release 1.1's at every
+corner on both edges: a chip tree balanced to release 1.1's models takes
+release 2.2 with at most 12.9 ps of difference (SS, rising). The port
+registers stand within 18.1 ps of the mean at SS (sign-off's port skew;
+16.2 ps at TT, 15.1 ps at FF). clk_ring's insertion is earlier than before:
+mean 150.0 ps rising at SS against 185.2 ps in release 1.1 and 187.4 ps in
+release 2.1 (122.6 and 107.0 ps at TT and FF); at 100 MHz or less, asynchronous
+to clk_core, this moves no budget of Timing at the block edge.
+
+Port timing. Against release 2.1's views, at SS: input setup up to 164.8 ps
+longer (sample_data[50] at a 20 ps edge, -180.6 to -15.7 ps) and input hold
+up to 156.7 ps shorter, since the sample inputs take hold delay cells behind
+their new buffers; output late (clock to output) up to 134.5 ps earlier
+(scan_out[15]). Against release 1.1's, input setup up to 224.9 ps shorter
+(pred_ready) and output late up to 232.2 ps earlier (desc_ready). Every input
+setup requirement stays inside the port budgets of Timing at the block edge,
+which sign-off checks. Check the new models against your budgets.
+
+Power. The workload's power at TT is 63.72 mW (release 2.1: 63.79 mW), 16.08
+mW of it logic. The static drop is 2.14% on VDD and 2.19% on VSS.
+
+Spare cells. scripts/spare_list.tcl on run full22a's database writes the list
+of doc/spares_release20.csv: the 554 spare cells stand where they stood in
+releases 2.0 and 2.1. Every placed cell lies within 37.6 um of an island.
 
 
 Changes in release 2.1
@@ -437,15 +527,18 @@ and fails the target on any of these:
   measured (0, 20, 50, 100 and 200 ps), the latest clock-to-output (late
   model) or the earliest (early model) at the constraints' load and the pin's
   own capacitance, and the clock insertion at the earliest and the latest
-  register clock pin. A smaller setup or hold requirement, an earlier latest
+  register clock pin; from release 2.2 the clock-to-output at each load
+  measured (0, 2, 5, 10, 20 and 50 fF). A smaller setup or hold requirement, an earlier latest
   or a later earliest change, and a later earliest or an earlier latest
   insertion count as optimistic. Pessimism is reported with its figure.
 * an output transition of a model that differs by more than 1 ps from the
-  block's at the constraints' load
+  block's at the constraints' load, and from release 2.2 at each load
+  measured
 * a setup, hold or clock insertion figure of write_timing_model's table that
   differs by more than 1 ps from the block's own figure without the derates,
-  or a clock-to-output figure of that table that is more than 1 ps faster or
-  more than 5% slower
+  or a clock-to-output figure of that table that is more than 1 ps faster
+  (one more than 5% slower is noted: from release 2.2 the models take every
+  output's tables from the block's own figures, not from this table)
 * an arc in any model that the block does not show, a figure of the block
   that a model lacks, or a late and an early model whose arcs differ
 * a pin of the abstract whose layer or rectangles differ from the routed
@@ -459,8 +552,13 @@ The late and early models are written from the same measurement that the
 comparison reads, so the comparison holds the files to that measurement, and
 write_timing_model's table to the block. The top-level session under Reading
 the models at the top times the models against the block's own netlist and
-parasitics in a top and is the independent view of them. Its differences are
-reported, not judged, and are given under What the models leave out.
+parasitics in a top and is the independent view of them. Up to release 2.1
+its differences were reported, not judged; from release 2.2 ``make views``
+fails when the models' slack exceeds the flat block's by more than 2 ps at
+any port, in setup or hold, at SS or FF. The check was seen to fail on
+release 2.1's views (17 port checks at SS and 25 at FF over 2 ps, run
+views21a in the run record "Release 2.1's views: output load in the
+models").
 
 The comparison was seen to fail on run full1's views, on a model with one
 setup value raised by 200 ps, on the FF model offered as the SS model, on an
@@ -905,13 +1003,16 @@ The timing models are what the routed block shows at its pins at their
 corner under the sign-off derates, with the limits given under Checks of the
 views. These parts of the block's timing are not in them.
 
-* The port wires. A Liberty cell has one capacitance for each pin, so your
-  driver sees the block's port wire as a lumped load, and your capturing
-  register sees the output at the pin as the block times it with the
-  constraints' 5 fF. In the top-level session the flat block gives some
-  ports less slack than the models do, most at the outputs on long wires
-  and in hold (see the table below). Allow that margin in hold at the block's
-  ports, or time those ports flat from the netlist and parasitics.
+* The port wires, in part. A Liberty cell has one capacitance for each pin,
+  so your driver sees the block's port wire as a lumped load, and the models
+  give an output at the pin for a lumped load (from release 2.2, tables over
+  0 to 50 fF). From release 2.2 every port's buffer stands within 3.6 um of
+  its pin, so that wire is a few microns, and the top-level session finds the
+  models within 0.22 ps of the flat block (Changes in release 2.2). A
+  resistive wire of yours on an output is still seen as its capacitance
+  alone; the session's top wires carry none. Up to release 2.1 the flat block
+  gave some ports less slack than the models did, most at the outputs on
+  long wires and in hold (see the table below).
 * The shift mode. The models are of the func mode, with scan_en held at 0, so
   scan_en has no arc. Time the shift mode flat, with hermon_ccp_shift.sdc.
 * Power and noise. The models carry no power tables and no noise data. The
@@ -1054,12 +1155,13 @@ run full9's, and run full10 gives the same.
 * In the top-level session of run full10 the models give more hold slack
   than the flat block at 14 outputs at FF (up to 9.6 ps, scan_out[6]) and at
   three inputs at FF (up to 4.9 ps, desc_data[5]), as What the models leave
-  out describes. The session reports this and does not judge it.
-* The block's own timing gives the same arrival at an output pin for any
-  load from 0 to 20 fF (scan_out[6] at SS), while the flat run of the
-  top-level session, with the capturing register on the pin, gives an
-  earlier one. The models follow the block's own timing, which sign-off
-  shares.
+  out describes. Release 2.2 closes this: its models lie within 0.22 ps of
+  the flat block, and the session fails above 2 ps.
+* The block's own timing gave the same arrival at an output pin for any
+  load from 0 to 20 fF (scan_out[6] at SS), since a load set after the timer
+  had run was timed with the old load until the parasitics were read again.
+  From release 2.2 the views read the parasitics again after each load, and
+  the models' tables follow the load.
 
 These weaknesses do not depend on the run.
 

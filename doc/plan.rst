@@ -496,8 +496,10 @@ clk_core's tree is built for the long outline, to one depth, by the
 project's own scripts (flow/clock_trunk.tcl, flow/clock_groups.tcl and
 flow/clock_balance.tcl); the tree builder builds clk_ring's tree alone. A
 trunk of BUFx24 buffers runs from the west pin to the centre of the core,
-with the port's own BUFx12f at the pin and a BUFx24 at least every 40 um on
-the way (four feed buffers); from the centre each half's branch, repeated
+with the port's own BUFx12f at the pin and a BUFx24 at least every 60 um on
+the way (three feed buffers 52.8 um apart, the first two of them SLVT, which
+centre the models' clk_core insertion in release 1.1's window; review row
+R26); from the centre each half's branch, repeated
 midway, ends at a branch point where each of the half's four tap buffers
 takes a BUFx24 driver of its own on a single wire. The taps stand at the
 centres of eight regions about 40 um wide, so that every tap lies behind
@@ -519,8 +521,8 @@ the macros are clocked about 35 ps at FF ahead of the registers around them:
 the macros' only view asks 50 ps of hold at every data input, setup into the
 macros has about 400 ps to spare at SS and the read data's hold at the
 capture registers about 100 ps (review row R21). The root takes no pad: the
-trunk's stages bring the models' latency within 25 ps of release 1.1's (run
-full21e). The tree stage routes globally, then sizes the groups' cells, the
+trunk's stages bring the models' latency within 15 ps of release 1.1's on
+both edges at every corner (run full22a). The tree stage routes globally, then sizes the groups' cells, the
 drivers, the mids and the leaves, one level after another and one step a
 round, until each lies within a few ps of the register mean on the global
 routes; no cell is added to balance and the depth stays the same. The
@@ -532,8 +534,8 @@ and clk_ring's long wire from its port to its root a BUFx12f midway.
 The flow SDC limits clock-path slew to 60 ps, sign-off's clock-pin bar at the
 typical corner, at every corner: on the pins near that bar the wire sets the
 slew, and the slow corner read 1.00 to 1.09 times the typical one (run full1).
-The tree keeps every clk_core pin under 50 ps at SS at the tree stage (47.6
-ps in run full21e) and under 46 ps routed. make signoff reads
+The tree keeps every clk_core pin under 50 ps at SS at the tree stage (48.2
+ps in run full22a) and under 52 ps routed (51.0 ps at clk_trunk_feed_2/A). make signoff reads
 the slew at every clock-network pin of the routed layout at each corner and
 mode (scripts/check_clock_slew.sh) and fails where one is over. The flow
 reports the arrival of each group after the tree
@@ -763,7 +765,15 @@ Pins
 
 The 66 sample pins spread over about 30 um of the north edge, about 0.45 um
 apart. The 22 prediction pins sit on the south edge below the filter. The west
-edge carries 75 pins on its 72 um. The coefficients move from the solver to the
+edge carries 75 pins on its 72 um. Every signal port that a cell reads, and every scan
+input, has a BUFx2 of its own on the free sites nearest its pin, placed and
+fixed before the global placement (flow/port_buffers.tcl), and the net from
+pin to buffer is kept from every repair: the wire between pin and logic lies
+inside the block behind that buffer, and an output's transition at the pin
+is the buffer's own at the top's load (review rows R27 and R28). The floorplan
+check holds each such buffer within 10 um of its pin, as placed and as
+routed, and the clock ports' first tree cells within 10 um on the routed
+layout. The 26 descriptor inputs that no cell reads get no buffer. The coefficients move from the solver to the
 filter once a block, through registers at both ends. The long east-west
 distance between them is not timing-critical.
 
@@ -1048,3 +1058,20 @@ described in Clock trees, built so that the models' clk_core insertion lies
 within 25 ps of release 1.1's at SS, TT and FF, and the hold repairs take the
 kit's delay cells. Nothing of the function changes: the top-level testbench
 and its vectors pass unchanged on the RTL and the routed netlist.
+
+
+Release 2.2
+-----------
+
+Release 2.2 has release 2.1's RTL, function, ports, handshakes and latencies
+unchanged; it is a new layout at the same period, in the same slot, with the
+same outline, pins, pin order, abstract and spare list. Every signal port's
+buffer stands beside its pin (Pins), and clk_core's trunk has one feed stage
+fewer, the first two of its three feed stages SLVT, so that the models'
+clk_core insertion lies within 15 ps of release 1.1's at SS, TT and FF on
+both edges (Clock trees). The hand-off models take each output's arrival and
+transition over its load from the block's own timing, and ``make views``
+fails when the views' top-level session finds a model more than 2 ps
+optimistic against the flat block at any port. Nothing of the function
+changes: the top-level testbench and its vectors pass unchanged on the RTL
+and the routed netlist.
