@@ -120,8 +120,8 @@ figure                               release 2.1 (run full21e)        release 2.
 ===================================  ===============================  ===============================
 period                               1.052 ns                         1.052 ns
 setup SS / TT / FF, func             +16.1 / +184.1 / +232.8 ps       +44.0 / +204.7 / +248.7 ps
-setup SS, shift                      +789.7 ps                        +759.3 ps
-hold SS / TT / FF                    +25.5 / +17.3 / +4.5 ps          +26.0 / +16.4 / +9.5 ps
+setup SS / TT / FF, shift            +789.7 / +880.4 / +929.3 ps      +759.3 / +857.4 / +910.7 ps
+hold SS / TT / FF, func and shift    +25.5 / +17.3 / +4.5 ps          +26.0 / +16.4 / +9.5 ps
 port skew SS / TT / FF               13.2 / 11.1 / 12.1 ps            18.1 / 16.2 / 15.1 ps
 insertion mean SS / TT / FF          381.2 / 294.9 / 245.5 ps         357.4 / 279.7 / 236.0 ps
 (sign-off's measure)
