@@ -8,9 +8,10 @@ signal routing and the power grid share M1 to M7. The outline is
 320.76 x 80.19 um with its long edges north and south, fixed at RTL freeze. It
 holds the standard cells of one flat level, six fakeram_256x64 macros and two
 fakeregfile_64x64 macros, and runs clk_core at 950.6 MHz (releases 2.0 to
-2.2; 850 MHz in releases 1.0 to 1.1) and the configuration ring on clk_ring at up to
-100 MHz. Everything that is seen at the ports is specified in Hermon-CCP
-interface, and the design in Hermon-CCP specification.
+2.2; 850 MHz in releases 1.0 to 1.1) and the configuration ring on clk_ring,
+80 to 100 MHz, running without stops, asynchronous to clk_core. Everything
+that is seen at the ports is specified in Hermon-CCP interface, and the design
+in Hermon-CCP specification.
 
 This guide tells you how to place the block, connect its clocks, resets,
 supplies and scan, program its ring, and read its views. The current release
@@ -96,7 +97,7 @@ release 2.2 with at most 12.9 ps of difference (SS, rising). The port
 registers stand within 18.1 ps of the mean at SS (sign-off's port skew;
 16.2 ps at TT, 15.1 ps at FF). clk_ring's insertion is earlier than before:
 mean 150.0 ps rising at SS against 185.2 ps in release 1.1 and 187.4 ps in
-release 2.1 (122.6 and 107.0 ps at TT and FF); at 100 MHz or less, asynchronous
+release 2.1 (122.6 and 107.0 ps at TT and FF); at 80 to 100 MHz, asynchronous
 to clk_core, this moves no budget of Timing at the block edge.
 
 Port timing. Against release 2.1's views, at SS: input setup up to 164.8 ps
@@ -710,8 +711,9 @@ Clocks
 ===========  ===========  ============================================
 clock        port         frequency
 ===========  ===========  ============================================
-clk_core     clk_core     850 MHz (1176 ps)
-clk_ring     clk_ring     100 MHz or less, asynchronous to clk_core
+clk_core     clk_core     950.6 MHz (1052 ps)
+clk_ring     clk_ring     80 to 100 MHz, running without stops,
+                          asynchronous to clk_core
 ===========  ===========  ============================================
 
 clk_core must run at least six times faster than clk_ring, as Hermon-CCP
@@ -842,20 +844,20 @@ rst_ring_n     8 clk_ring cycles low           clk_ring running
 =============  ==============================  ================================
 
 Counting the first rising edge after the pin falls as edge 1, the internal
-reset takes effect at edge 2, and sample_ready, desc_ready and pred_valid fall
-there. Counting the first rising edge after the pin rises as edge 1, the logic
+reset rises at edge 2, where sample_ready, desc_ready and pred_valid fall, and
+the registers take their reset values at edge 3. Counting the first rising edge after the pin rises as edge 1, the logic
 runs from edge 3. At power-up, run both clocks, hold both pins low for their
 minimum lengths and release them in any order.
 
 After a core reset the core asks the ring for its configuration, and
-desc_ready stays low until the copy has arrived, within 12 clk_ring cycles
-after the later of the two pins rises. clk_ring must therefore run, and the
-ring must be out of reset, before descriptors can be accepted. A core reset
-discards every block in flight, so restart the descriptor link and the sample
-stream at a block boundary. A ring reset alone does not disturb the core's
-blocks. It returns lambda to 0x001000, and the core takes that value for the
-blocks that it loads after its copy. The effect of each reset alone is given
-in Hermon-CCP interface, Resets.
+desc_ready stays 0 until the copy has arrived and rises within 12 clk_ring
+cycles after the later of the two reset pins rises. clk_ring must therefore
+run, and the ring must be out of reset, before descriptors can be accepted. A
+core reset discards every block in flight, so restart the descriptor link and
+the sample stream at a block boundary. A ring reset alone does not disturb the
+core's blocks. It returns lambda to 0x001000, and the core takes that value
+for the blocks that it loads after its copy. The effect of each reset alone is
+given in Hermon-CCP interface, Resets.
 
 
 Programming the ring
@@ -901,8 +903,10 @@ cycles of the clk_ring edge at which the shadow took the value.
 
 The status word reflects the counters at a clk_core edge at most 16 clk_ring
 cycles before the update that loads it, once both domains have been out of
-reset for 32 clk_ring cycles. Its fields are given in Hermon-CCP interface,
-Configuration ring.
+reset for 32 clk_ring cycles. Before that the word can also be 0 after a ring
+reset, or carry the counters from before the end of either reset. Each word is
+the counters at one clk_core edge. Its fields are given in Hermon-CCP
+interface, Configuration ring.
 
 
 Scan

@@ -25,7 +25,8 @@ Scan chains 0 to 14 shift on clk_core and chain 15 on clk_ring.
 port             dir   width  clock               side    budget (func mode)
 ===============  ====  =====  ==================  ======  =====================================
 clk_core         in    1      none                west    950.6 MHz (release 2.0; 850 MHz before)
-clk_ring         in    1      none                west    100 MHz, asynchronous to clk_core
+clk_ring         in    1      none                west    80 to 100 MHz, running without stops,
+                                                          asynchronous to clk_core
 rst_core_n       in    1      none                west    asynchronous, active low
 rst_ring_n       in    1      none                west    asynchronous, active low
 sample_valid     in    1      clk_core            north   470 ps
@@ -72,6 +73,8 @@ sample beats and the n-th group of predictions.
 
 Descriptor
 ==========
+
+The block queues four descriptors besides the one of the block being loaded.
 
 =======  ===========  ===============================================================
 bits     field        meaning
@@ -270,6 +273,10 @@ bits     field               meaning
 47:42    desc_errors         descriptors with a width or height code of 3, saturating at 63
 =======  ==================  ==================================================================
 
+Each other counter counts its block at an edge from the transfer that shows
+the event (the descriptor, the mismatched beat or the block's last beat) up to
+the edge at which blocks_done counts the block.
+
 A block counted in coef_saturations predicts 512 for both components at every
 position from release 1.1 on, since it takes the default set (Hermon-CCP
 specification, Coefficients). Release 1.0.1 predicts it from the clamped
@@ -277,8 +284,9 @@ coefficients, which can put every prediction of the block at 0 or 1023.
 
 The status word reflects the counters at a clk_core edge at most 16 clk_ring
 cycles before the update that loads it, once both domains have been out of
-reset for 32 clk_ring cycles. Before that the word can be 0 after a ring reset
-or carry the counters from before a core reset.
+reset for 32 clk_ring cycles. Before that the word can also be 0 after a ring
+reset, or carry the counters from before the end of either reset. Each word is
+the counters at one clk_core edge.
 
 When a new lambda applies
 -------------------------
@@ -318,10 +326,11 @@ rst_ring_n     8 clk_ring cycles low           clk_ring running
 =============  ==============================  ===========================================
 
 Counting the first rising edge after the pin falls as edge 1, the internal
-reset takes effect at edge 2. Counting the first rising edge after the pin
-rises as edge 1, the internal reset ends at edge 2, and edge 3 is the first at
-which the logic runs. A pin that changes inside the setup window of an edge
-may be seen one edge later.
+reset rises at edge 2, where the handshake flags fall, and the registers take
+their reset values at edge 3 (ring_out is 0 from edge 3). Counting the first
+rising edge after the pin rises as edge 1, the internal reset ends at edge 2,
+and edge 3 is the first at which the logic runs. A pin that changes inside the
+setup window of an edge may be seen one edge later.
 
 Core reset alone
 ----------------
@@ -330,8 +339,8 @@ Core reset alone
   output FIFO, and the descriptor queue is emptied. A prediction that was
   offered but not transferred is withdrawn.
 * The core's copy of lambda returns to 0x001000, and the core requests the
-  ring's current shadow. desc_ready stays 0 until the copy has arrived, which
-  is within 12 clk_ring cycles after the later of the two reset pins rises.
+  ring's current shadow. desc_ready stays 0 until the copy has arrived and
+  rises within 12 clk_ring cycles after the later of the two reset pins rises.
 * The status counters return to 0. The ring keeps showing the earlier counters
   until the next status transfer, which starts once the core has been out of
   reset for 64 clk_core cycles.
@@ -346,7 +355,9 @@ Ring reset alone
   and the ring's status word to 0.
 * At the first edge after the reset ends, the ring announces the reset values
   to the core, unless an update is taken at that edge. The core then uses
-  0x001000 for the blocks loaded after its copy.
+  0x001000 for the blocks loaded after its copy. A block loaded from the ring
+  reset until that copy uses the old lambda or 0x001000, the same one in all
+  its stages.
 * The core's blocks in flight and desc_ready are not disturbed.
 
 Handshake flags
@@ -355,10 +366,12 @@ Handshake flags
 ========================  =========================================================
 flag                      low when
 ========================  =========================================================
-sample_ready              core reset, no block being loaded, or the block's last beat
-                          transferred
-desc_ready                core reset, the core waiting for its copy of lambda, or
-                          the descriptor queue full
+sample_ready              core reset, no block being loaded, the block's last beat
+                          transferred, or one beat left and sample_ready 1 in the
+                          previous cycle
+desc_ready                core reset, the core waiting for its copy of lambda, four
+                          descriptors waiting, or three waiting and desc_ready 1 in
+                          the previous cycle
 pred_valid                core reset, or no prediction waiting
 ========================  =========================================================
 

@@ -478,8 +478,8 @@ Clocks, resets and modes
 clock        frequency                         drives
 ===========  ================================  ====================================
 clk_core     950.6 MHz (1052 ps)               everything but the ring
-clk_ring     100 MHz, asynchronous to          the configuration ring
-             clk_core
+clk_ring     80 to 100 MHz, running without    the configuration ring
+             stops, asynchronous to clk_core
 ===========  ================================  ====================================
 
 Both clocks enter at the west edge. Setup uncertainty is 35 ps and hold
@@ -668,11 +668,22 @@ STG equals the synchronized ACK, so HOLD is static while the ring copies it.
 The core also waits until it has been out of reset for 64 core cycles before
 it loads HOLD. A core reset clears STG and the ACK synchronizer while a copy
 may be in flight on the ring side. Without the hold-off, the core could see a
-false match at once and rewrite HOLD while the ring was copying it. The
-transfer in flight needs up to three ring cycles to synchronize STG, two to
-copy and three core cycles to return ACK, which is about 55 ns. The hold-off is
-67 ns at 950.6 MHz, 75 ns at 850 MHz and 107 ns at 600 MHz, the slowest
-core clock that the crossing allows at a 100 MHz ring clock.
+false match at once and rewrite HOLD while the ring was copying it.
+Counting the first clk_ring edge after STG changes as edge 1, the ring copies
+HOLD at edge 5 (two synchronizer stages, two pipeline stages behind the edge
+detector, and the copy), or at edge 6 when the first stage resolves late. The
+transfer in flight therefore ends within six ring periods of the change, 60 ns
+at 100 MHz. STG changes at the third clk_core edge after rst_core_n falls at
+the latest, where it takes its reset value. With the pin low for the minimum of
+8 edges, the registers are held in reset at edges 3 to 10, the hold-off (67 ns
+at 950.6 MHz) counts edges 11 to 74, and HOLD is loaded again at edge 75. That
+is 72 core cycles after STG's last change, 75.7 ns at 1052 ps. Six ring
+periods fit in that time from 79.2 MHz up, so clk_ring runs at 80 MHz or more,
+where they take 75.0 ns. Six periods overstate the copy's time by nearly one
+period, since the first stage resolves late only when STG changes at its edge.
+A slower clk_core lengthens the hold-off. clk_ring must also run without stops,
+because a ring clock that restarts at an arbitrary moment after a core reset
+can put the pending copy on the load.
 
 
 RTL freeze

@@ -89,7 +89,7 @@ reason = "toggles and the request level, each into a two-flop synchronizer (the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow_q", "u_ring.hold_q"]
-reason = "words held static for at least 8 ring cycles (shadow) or until acknowledged (status), copied two cycles after the synchronized toggle changes"
+reason = "words held static for at least 8 ring cycles (shadow) or until acknowledged (status), copied two cycles after the synchronized toggle changes. After a core reset the 64-cycle hold-off keeps the status word static for a copy in flight with clk_ring at 80 to 100 MHz, running without stops (Hermon-CCP specification, Status from core to ring)"
 
 [[crossing]]
 scheme = "synchroniser"
