@@ -8,10 +8,6 @@ create_clock -name clk_ring -period $shift_period [get_ports clk_ring]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold scan shift on
-# scan_en is 1 for the whole shift: scan flip-flops take SI, clock gates are open and memory enables are off.
-set_case_analysis 1 [get_ports scan_en]
-
 # Bound the crossings between the clocks
 # clk_core and clk_ring stay asynchronous in shift, and each chain runs on one clock, so a crossing is
 # still a toggle into a two-flop synchronizer or a word held static while the other side copies it.
@@ -66,6 +62,27 @@ set_input_delay {*}$ring_outside -max $budget $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max $budget [get_ports ring_out]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out]
+
+# Scan enable, from each clock
+# scan_en is left free, so that its switch between shift and capture is timed to every scan
+# flip-flop, clock gate and memory enable that it reaches. It has every port's budget from both clocks.
+set_input_delay {*}$core_outside -max $budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+
+# Bound scan_en into the other clock's registers
+# A clk_core launch of scan_en into a clk_ring register, and the reverse, is a crossing. Its bound
+# counts from the launching edge, so it is one core period beyond the port's budget, and the hold
+# false paths above apply to it. The loads are scan_en's own: scan enables, memory enables and read flags.
+set ring_enables [get_pins -of_objects [all_registers -clock clk_ring] -filter "lib_pin_name == SE"]
+set core_enables [concat \
+  [get_pins -of_objects [all_registers -clock clk_core] -filter "lib_pin_name == SE"] \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"] \
+  [get_pins {*/ce_in */we_in */ren_in */wen_in}] \
+  [get_pins {luma_read_q*/D chroma_read_q*/D matrix_read_q*/D}]]
+set_max_delay [expr {$budget + $bound}] -ignore_clock_latency -from [get_clocks clk_core] -to $ring_enables
+set_max_delay [expr {$budget + $bound}] -ignore_clock_latency -from [get_clocks clk_ring] -to $core_enables
 
 # Scan chains: 15 on clk_core and the last on clk_ring
 for {set chain 0} {$chain < 16} {incr chain} {

@@ -826,7 +826,13 @@ sign-off derates, before the hold uncertainty.
      - 3.2
 
 In shift mode the external delay of every port may be up to 40% of the 10 ns
-period.
+period. scan_en has this budget from both clocks: it must settle within 4 ns
+after the clk_core edge at the clk_core registers, clock gates and memory
+enables, and within 4 ns after the clk_ring edge at the clk_ring registers,
+and must not change before either edge. Because the two clocks are
+asynchronous, switch scan_en where both budgets hold, for example with both
+clocks run in phase from one tester clock. hermon_ccp_shift.sdc sets this
+budget, and sign-off times it at SS, TT and FF.
 
 
 Resets
@@ -1018,7 +1024,8 @@ views. These parts of the block's timing are not in them.
   gave some ports less slack than the models did, most at the outputs on
   long wires and in hold (see the table below).
 * The shift mode. The models are of the func mode, with scan_en held at 0, so
-  scan_en has no arc. Time the shift mode flat, with hermon_ccp_shift.sdc.
+  scan_en has no arc. Time the shift mode flat, with hermon_ccp_shift.sdc,
+  and deliver scan_en within its budget (Timing at the block edge).
 * Power and noise. The models carry no power tables and no noise data. The
   SPEF files hold the coupling capacitances for your own crosstalk analysis.
 * The macros' corners. Both macros have only a typical timing view, which

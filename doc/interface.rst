@@ -42,7 +42,7 @@ ring_in          in    1      clk_ring            west    4 ns
 ring_out         out   1      clk_ring            west    4 ns
 ring_shift       in    1      clk_ring            west    4 ns
 ring_update      in    1      clk_ring            west    4 ns
-scan_en          in    1      none                west    0 in func mode, 1 in shift mode
+scan_en          in    1      clk_core, clk_ring  west    0 in func mode, 4 ns in shift mode
 scan_in          in    16     clk_core, clk_ring  west    4 ns in shift mode
 scan_out         out   16     clk_core, clk_ring  west    4 ns in shift mode
 ===============  ====  =====  ==================  ======  =====================================

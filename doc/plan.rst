@@ -592,7 +592,10 @@ Modes
 The modes are func and shift. In shift, scan_en is 1, both clocks run at
 100 MHz, the gates' test enables pass the clock and the memory enables are
 off. The flow's SDC leaves scan_en free so that shift paths are timed and
-repaired too. The sign-off modes fix it by case analysis.
+repaired too. Sign-off's func mode holds scan_en at 0. Its shift mode leaves
+scan_en free with every port's budget from each clock, so that the switch
+between shift and capture is timed to every scan flip-flop, clock gate and
+memory enable at the 10 ns period.
 
 
 Configuration ring
@@ -857,6 +860,8 @@ macro read                 218 ps + 10%      about 780 ps of wire, setup and der
                                              to the capture register
 ring ports                 4 ns of 10 ns     about 6 ns
 scan ports, shift mode     4 ns of 10 ns     about 6 ns
+scan_en, shift mode        4 ns of 10 ns     about 6 ns to every scan flip-flop,
+                           from each clock   clock gate and memory enable
 =========================  ================  =====================================
 
 The macro read is taken as 240 ps, 10% above its typical-only value. The
