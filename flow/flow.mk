@@ -34,7 +34,7 @@ PD_PLACE_INPUTS = $(addprefix $(PD_REPOSITORY)/flow/,config.mk spares.tcl port_b
 .PHONY: platform synth floorplan place cts route eco mend final check_floorplan pd_force
 
 # The release that this checkout builds, and the folders of its results
-RELEASE := 2.2
+RELEASE := 2.2.1
 PD_FINAL = $(PD_RESULTS)
 PD_FINAL_DONE = $(PD_STAMPS)/final.done
 PD_ORFS_FINAL = $(PD_ORFS)

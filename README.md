@@ -242,7 +242,7 @@ M7 under build/.
 | `make place` | synthesis, floorplan and placement under build/flow, with every signal port's buffer placed beside its pin and fixed before the global placement |
 | `make cts`, `make route` | the tree (trunk, group drivers, mids and leaves, balanced by sizing on global routes) with its repair (hold with the kit's delay cells), and routing |
 | `make final` | the routed database after the timing ECO and the hold mend, and the GDS |
-| `make views` | hand-off views under build/views/2.2, one tool session a corner, side by side: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs, the pin table, their comparison with the routed block, the comparison of the LEF and pin table with release 1.1's (scripts/compare_abstract.py), and the top-level session at FF and SS, which fails when a model is more than 2 ps optimistic against the flat block at any port |
+| `make views` | hand-off views under build/views/2.2.1, one tool session a corner, side by side: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs, the pin table, their comparison with the routed block, the comparison of the LEF and pin table with release 1.1's (scripts/compare_abstract.py), and the top-level session at FF and SS, which fails when a model is more than 2 ps optimistic against the flat block at any port |
 | `make own-checks` | the project's checks on the routed design, among them the flags' direct reset and the floorplan check, which on the routed layout also holds each clock port's first tree cell within 10 um of its pin |
 | `scripts/tree_stages.tcl`, `scripts/hold_classes.tcl`, `scripts/power_classes.py` | the clock tree's stages and figures at one corner, the hold buffers by path class, and the workload's power by cell class (commands in the run record "Release 2.0's clock, hold and power breakdown (full20c)") |
 | `make signoff` | everything above, the feed-point check, the views, the full `signoff run` with `--record`, the clock-path slew check at every corner and mode, and the own checks |
