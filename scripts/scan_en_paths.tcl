@@ -1,6 +1,7 @@
 # scan_en paths at one corner
 
-# SCAN_CORNER: SS, TT or FF; SCAN_ODB: the routed database; SCAN_SPEF: its extracted wires (sign-off's);
+# SCAN_CORNER: SS, TT or FF; SCAN_ODB: the database; SCAN_SPEF: its extracted wires (sign-off's), or
+# empty for the placement estimate;
 # SCAN_SDC: the shift constraints; SCAN_OUT: the folder for scan_en_CORNER.tsv (every endpoint, its
 # class and its setup and hold slack) and scan_en_CORNER.txt (the worst of each class).
 set corner $::env(SCAN_CORNER)
@@ -25,7 +26,13 @@ puts "scan_en_paths $corner: database read"
 set ::clock_tree_built 1
 source $::env(SCAN_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SCAN_SPEF)
+set spef [expr {[info exists ::env(SCAN_SPEF)] ? $::env(SCAN_SPEF) : ""}]
+if {$spef eq ""} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 puts "scan_en_paths $corner: constraints and wires read"
 
 # Sort an endpoint by the pin that scan_en reaches
@@ -45,53 +52,72 @@ proc class_of {pin} {
   return register
 }
 
-# Collect each endpoint's worst path, for setup and for hold
+# Collect each endpoint's worst path, for setup and hold from its own clock, and for the bound
+# from the other clock
+set checks {setup hold bound}
 set endpoints [dict create]
-foreach {check delay} {setup max hold min} {
-  set count 0
+foreach delay {max min} {
+  set count [dict create setup 0 hold 0 bound 0]
   foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
-      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      -group_path_count 1000000 -endpoint_path_count 2 -unique_paths_to_endpoint] {
     set pin [get_property $path_end endpoint]
     set name [get_full_name $pin]
-    set slack [get_property $path_end slack]
-    if {![dict exists $endpoints $name]} {
-      dict set endpoints $name [dict create class [class_of $pin] setup "" hold "" clock ""]
+    set capture [get_name [get_property $path_end endpoint_clock]]
+    set launch [get_name [get_property $path_end startpoint_clock]]
+    if {$launch ne $capture} {
+      set check [expr {$delay eq "max" ? "bound" : "cross_hold"}]
+    } else {
+      set check [expr {$delay eq "max" ? "setup" : "hold"}]
     }
-    dict set endpoints $name $check $slack
-    dict set endpoints $name clock [get_name [get_property $path_end endpoint_clock]]
-    incr count
+    if {$check eq "cross_hold"} {
+      fail "hold path from $launch into $name, which the shift constraints leave to the crossing bound"
+    }
+    if {![dict exists $endpoints $name]} {
+      dict set endpoints $name [dict create class [class_of $pin] clock $capture setup "" hold "" bound ""]
+    }
+    set held [dict get $endpoints $name $check]
+    set slack [get_property $path_end slack]
+    if {$held eq "" || $slack < $held} {
+      dict set endpoints $name $check $slack
+    }
+    dict incr count $check
   }
-  puts "scan_en_paths $corner: $count $check endpoints"
-  if {$count == 0} {
-    fail "no $check path from scan_en"
+  dict for {check number} $count {
+    if {($delay eq "max") == ($check ne "hold")} {
+      puts "scan_en_paths $corner: $number $check paths"
+    }
   }
+}
+if {[dict size $endpoints] == 0} {
+  fail "no path from scan_en"
 }
 
 # Write every endpoint
 file mkdir $out
 set table [open $out/scan_en_$corner.tsv w]
-puts $table "endpoint\tclass\tclock\tsetup_ps\thold_ps"
+puts $table "endpoint\tclass\tclock\tsetup_ps\thold_ps\tbound_ps"
 dict for {name fields} $endpoints {
   puts $table [join [list $name [dict get $fields class] [dict get $fields clock] \
-    [dict get $fields setup] [dict get $fields hold]] "\t"]
+    [dict get $fields setup] [dict get $fields hold] [dict get $fields bound]] "\t"]
 }
 close $table
 
 # Write the worst of each class
 set summary [open $out/scan_en_$corner.txt w]
-puts $summary "scan_en at $corner, shift constraints ([file tail $::env(SCAN_SDC)]), wires [file tail $::env(SCAN_SPEF)]"
-puts $summary [format "%-16s %-9s %9s %12s %-40s %12s %-40s" class clock endpoints "setup (ps)" "at" "hold (ps)" "at"]
+puts $summary "scan_en at $corner, shift constraints ([file tail $::env(SCAN_SDC)]), wires [expr {$spef eq "" ? "placement estimate" : [file tail $spef]}]"
+puts $summary "slack in ps: setup and hold from the register's own clock, bound from the other clock"
+puts $summary [format "%-15s %-9s %6s  %-46s  %-46s  %-46s" class clock count setup hold bound]
 set missing 0
 foreach class {scan_flip_flop clock_gate memory register} {
   foreach clock {clk_core clk_ring} {
     set count 0
-    set worst [dict create setup {} hold {}]
+    set worst [dict create setup {} hold {} bound {}]
     dict for {name fields} $endpoints {
       if {[dict get $fields class] ne $class || [dict get $fields clock] ne $clock} {
         continue
       }
       incr count
-      foreach check {setup hold} {
+      foreach check $checks {
         set slack [dict get $fields $check]
         if {$slack eq ""} {
           incr missing
@@ -108,11 +134,11 @@ foreach class {scan_flip_flop clock_gate memory register} {
       continue
     }
     set row [list $class $clock $count]
-    foreach check {setup hold} {
+    foreach check $checks {
       set held [dict get $worst $check]
-      lappend row [expr {$held eq "" ? "none" : [format %.1f [lindex $held 0]]}] [lindex $held 1]
+      lappend row [expr {$held eq "" ? "none" : [format "%+8.1f %s" [lindex $held 0] [lindex $held 1]]}]
     }
-    puts $summary [format "%-16s %-9s %9d %12s %-40s %12s %-40s" {*}$row]
+    puts $summary [format "%-15s %-9s %6d  %-46s  %-46s  %-46s" {*}$row]
   }
 }
 close $summary
