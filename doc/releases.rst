@@ -5,9 +5,9 @@ Release history
 Hermon-CCP is the convolutional cross-component chroma predictor of one video
 decoder pipe, closed as one flat block on ASAP7 with the metal stack cut at
 M7. Releases 1.0 to 1.1 run clk_core at 850 MHz (1.176 ns). Releases 2.0 to
-2.2 run it at the 950 MHz grade (1.052 ns) in the same slot, with the same
+2.2.1 run it at the 950 MHz grade (1.052 ns) in the same slot, with the same
 outline, pins, pin order and abstract as release 1.1. The README describes the
-current release, 2.2 (run full22a). Each earlier release keeps here the commit that it signs
+current release, 2.2.1 (run full22b). Each earlier release keeps here the commit that it signs
 from, the run that made it, what changed in it, its figures and the commands
 that sign it.
 
@@ -44,6 +44,11 @@ that sign it.
      - full21e
      - 53e8b80 and 5300d11
      - 7084612
+   * - 2.2
+     - 950.6 MHz
+     - full22a
+     - af82c61, 089b546 and 9a54ca3
+     - cf8d4e4
 
 To sign a release, clone the repository, check out the commit that the
 release signs from and run that commit's commands in an empty build folder.
@@ -601,3 +606,132 @@ electrical check, at its own 5 fF port load, passes at 246.9 ps. The falling
 edge's insertion at SS sits 0.3 ps inside the 25 ps window, and the IR
 what-if with scaled macro estimates was not run on this layout. The
 weaknesses of the design in general stand in the README.
+
+
+Release 2.2
+===========
+
+Release 2.2 is a new layout of release 2.1 at the same grade, declared on run
+full22a (run record "Release 2.2: port drivers beside their pins, signed off
+(full22a)"). That run is ``make place THREADS=8`` in an empty build folder on
+commit af82c61, then ``make signoff THREADS=8`` in the same folder on commit
+089b546 and again on commit 9a54ca3, whose synthesis, floorplan and placement
+inputs are equal.
+
+The RTL, function, ports, pins, outline, abstract and spare cells are
+release 2.1's. Every signal port's buffer is placed on the sites nearest its
+pin and fixed before the global placement, clk_core's trunk has three feed
+stages with the first two in SLVT, aimed at the middle of release 1.1's
+insertion window on both edges, and the hand-off models carry each output's
+timing over its load (0 to 50 fF). The views' top-level session is a check of
+``make views``. Its shift constraints hold scan_en at 1, so no path from
+scan_en is timed in either mode.
+
+.. list-table:: Figures of release 2.2
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - clk_core period
+     - 1.052 ns (goal at most 1.0526 ns)
+     - full22a
+   * - block and solver cycles
+     - 745 and 358
+     - full22a
+   * - setup, func, SS / TT / FF
+     - +44.0 / +204.7 / +248.7 ps
+     - full22a
+   * - setup, shift, SS / TT / FF
+     - +759.3 / +857.4 / +910.7 ps
+     - full22a
+   * - hold, SS / TT / FF
+     - +26.0 / +16.4 / +9.5 ps
+     - full22a
+   * - port skew, SS / TT / FF
+     - 18.1 / 16.2 / 15.1 ps (limit 52.6 ps), 21.1 ps at the tree stage
+     - full22a
+   * - clk_core mean register arrival, SS / TT / FF
+     - 357.4 / 279.7 / 236.0 ps, clock skew 40.7 ps
+     - full22a
+   * - models' clk_core insertion against release 1.1's, SS / TT / FF
+     - -12.9 / -2.1 / +3.2 ps on the rising edge, -4.5 / +2.5 / +6.1 ps on
+       the falling edge (window 15 ps)
+     - full22a
+   * - clock-pin slew at TT (sign-off)
+     - 37.9 ps
+     - full22a
+   * - clock-network slew, SS / TT / FF (own check)
+     - 58.7 / 57.4 / 59.9 ps at clk_ring's tree, clk_core 51.0 / 48.9 /
+       49.0 ps; every clk_core pin at most 48.2 ps at SS at the tree stage
+     - full22a
+   * - clock nets edited after the tree stage
+     - none, all 598 kept as routed
+     - full22a
+   * - distance from each port's pin to its buffer
+     - at most 3.6 um as placed and as routed, clock ports' first cells
+       2.9 um
+     - full22a
+   * - data-pin slew at SS
+     - 224.0 ps
+     - full22a
+   * - models' output transition at SS
+     - at most 40.8 ps (pred_data[14]), mean 34.5 ps
+     - full22a
+   * - models' slack less the flat block's in the top-level session
+     - at most +0.22 ps at SS and +0.07 ps at FF
+     - full22a
+   * - static IR drop, VDD / VSS
+     - 2.14% (14.9 mV) / 2.19% (15.3 mV)
+     - full22a
+   * - router markers, DRC, LVS
+     - 0, 0 (21,550 stock markers), PASS
+     - full22a
+   * - placed cells and utilization
+     - 54,578, 52.0% at the floorplan and 53.0% routed
+     - full22a
+   * - power at TT, workload
+     - 63.72 mW (goal at most 65.5), 47.6 mW in the macros, 16.08 mW in
+       the logic (target at most 17.9)
+     - full22a
+   * - hold buffers
+     - 476 (417 from the tree's repair, 56 from the ECO, 3 from the mend)
+     - full22a
+   * - SLVT share
+     - 11.6% of 54,361 cells
+     - full22a
+   * - scan chains
+     - 15 on clk_core of at most 469 (7,021 flip-flops), 159 on clk_ring
+     - full22a
+   * - spare cells
+     - release 2.0's 554 at the same places, every placed cell within
+       37.6 um of an island
+     - full22a
+   * - hand-off views
+     - compare_views PASS, LEF equal line for line and 163 signal pins
+       equal to release 1.1's
+     - full22a
+   * - CI
+     - 13.8 minutes (826 s)
+     - commit 579abe8
+   * - sign-off
+     - SIGNOFF PASS, 29 checks, every own check PASS
+     - full22a
+   * - release check
+     - SIGNOFF PASS, 30 checks, record 17 of 17, 1,726 s
+     - full22a
+
+Release 2.2 signs from commit cf8d4e4 by that commit's commands. In an empty
+build folder::
+
+   make signoff
+   signoff run signoff/hermon_ccp.toml --release --out build/signoff/release
+
+Run full22a's placement took 13.7 minutes and the first ``make signoff``
+from the tree stage to the views 108.8 minutes, both at 8 threads.
+
+Release 2.2 left scan_en untimed: its shift constraints held scan_en at 1
+and its func constraints at 0, so no setup or hold from scan_en was checked
+at any corner, while the flow's constraints gave sign-off as the reason for
+leaving scan_en's setup out. Release 2.2.1 times it. The weaknesses of the
+design in general stand in the README.
