@@ -72,17 +72,18 @@ set_input_delay {*}$ring_outside -max $budget -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
 # Bound scan_en into the other clock's registers
-# A clk_core launch of scan_en into a clk_ring register, and the reverse, is a crossing. Its bound
-# counts from the launching edge, so it is one core period beyond the port's budget, and the hold
-# false paths above apply to it. The loads are scan_en's own: scan enables, memory enables and read flags.
+# A clk_core launch of scan_en into a clk_ring register, and the reverse, is a crossing. Both clocks
+# shift at the same period, so the launch is held to one shift period from its edge, as the budget
+# holds it at its own clock's registers, and the hold false paths above apply to it. The loads are
+# scan_en's own: scan enables, memory enables and read flags.
 set ring_enables [get_pins -of_objects [all_registers -clock clk_ring] -filter "lib_pin_name == SE"]
 set core_enables [concat \
   [get_pins -of_objects [all_registers -clock clk_core] -filter "lib_pin_name == SE"] \
   [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"] \
   [get_pins {*/ce_in */we_in */ren_in */wen_in}] \
   [get_pins {luma_read_q*/D chroma_read_q*/D matrix_read_q*/D}]]
-set_max_delay [expr {$budget + $bound}] -ignore_clock_latency -from [get_clocks clk_core] -to $ring_enables
-set_max_delay [expr {$budget + $bound}] -ignore_clock_latency -from [get_clocks clk_ring] -to $core_enables
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -to $ring_enables
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_ring] -to $core_enables
 
 # Scan chains: 15 on clk_core and the last on clk_ring
 for {set chain 0} {$chain < 16} {incr chain} {
