@@ -4,8 +4,7 @@
 # usage: scripts/scan_en_budget.sh MAX_PS MIN_PS OUT
 # Writes a copy of the shift constraints in which scan_en's input delay from each clock is MAX_PS
 # (-max) and MIN_PS (-min), and a copy of the sign-off configuration that reads it, under OUT, then
-# runs sign-off's timing group on the routed layout with them. The layout's sign-off must have run,
-# since the port budgets count from its clock arrivals.
+# runs sign-off's timing group with them on the routed layout that the configuration names.
 set -euo pipefail
 if [ $# -ne 3 ]; then
   echo "usage: $0 MAX_PS MIN_PS OUT" >&2
