@@ -11,10 +11,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Bound the crossings between the clocks
 # clk_core and clk_ring stay asynchronous in shift, and each chain runs on one clock, so a crossing is
 # still a toggle into a two-flop synchronizer or a word held static while the other side copies it.
-# Each path keeps the functional bound of one core period.
-set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Each path keeps the functional bound of one core period. The bounds name the D pins of the other
+# clock's registers, where every crossing ends, so that scan_en's launch from one clock into the other
+# clock's scan enables, memory enables and read flags is timed at the shift period like any path.
+set ring_data [get_pins -of_objects [all_registers -clock clk_ring] -filter "lib_pin_name == D"]
+set read_flags [get_pins {luma_read_q*/D chroma_read_q*/D matrix_read_q*/D}]
+set core_data [lmap pin [get_pins -of_objects [all_registers -clock clk_core] -filter "lib_pin_name == D"] {
+  if {$pin in $read_flags} continue
+  set pin
+}]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_core] -to $ring_data
 # Ring to core: the same bound, for the toggles and the shadow word that the core copies
-set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_ring] -to $core_data
 # Core to ring: asynchronous clocks have no hold relation; the synchronizers and the guard time cover it
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Ring to core: no hold relation either, for the same reason
@@ -70,20 +78,6 @@ set_input_delay {*}$core_outside -max $budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_outside -max $budget -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-
-# Bound scan_en into the other clock's registers
-# A clk_core launch of scan_en into a clk_ring register, and the reverse, is a crossing. Both clocks
-# shift at the same period, so the launch is held to one shift period from its edge, as the budget
-# holds it at its own clock's registers, and the hold false paths above apply to it. The loads are
-# scan_en's own: scan enables, memory enables and read flags.
-set ring_enables [get_pins -of_objects [all_registers -clock clk_ring] -filter "lib_pin_name == SE"]
-set core_enables [concat \
-  [get_pins -of_objects [all_registers -clock clk_core] -filter "lib_pin_name == SE"] \
-  [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"] \
-  [get_pins {*/ce_in */we_in */ren_in */wen_in}] \
-  [get_pins {luma_read_q*/D chroma_read_q*/D matrix_read_q*/D}]]
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -to $ring_enables
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_ring] -to $core_enables
 
 # Scan chains: 15 on clk_core and the last on clk_ring
 for {set chain 0} {$chain < 16} {incr chain} {

@@ -52,9 +52,9 @@ proc class_of {pin} {
   return register
 }
 
-# Collect each endpoint's worst path, for setup and hold from its own clock, and for the bound
-# from the other clock
-set checks {setup hold bound}
+# Collect each endpoint's worst path, for setup and hold from its own clock, and for setup from
+# the other clock
+set checks {setup hold other}
 set endpoints [dict create]
 foreach delay {max min} {
   set count [dict create setup 0 hold 0 bound 0]
@@ -65,15 +65,15 @@ foreach delay {max min} {
     set capture [get_name [get_property $path_end endpoint_clock]]
     set launch [get_name [get_property $path_end startpoint_clock]]
     if {$launch ne $capture} {
-      set check [expr {$delay eq "max" ? "bound" : "cross_hold"}]
+      set check [expr {$delay eq "max" ? "other" : "cross_hold"}]
     } else {
       set check [expr {$delay eq "max" ? "setup" : "hold"}]
     }
     if {$check eq "cross_hold"} {
-      fail "hold path from $launch into $name, which the shift constraints leave to the crossing bound"
+      fail "hold path from $launch into $name, which the shift constraints cut between the clocks"
     }
     if {![dict exists $endpoints $name]} {
-      dict set endpoints $name [dict create class [class_of $pin] clock $capture setup "" hold "" bound ""]
+      dict set endpoints $name [dict create class [class_of $pin] clock $capture setup "" hold "" other ""]
     }
     set held [dict get $endpoints $name $check]
     set slack [get_property $path_end slack]
@@ -95,23 +95,23 @@ if {[dict size $endpoints] == 0} {
 # Write every endpoint
 file mkdir $out
 set table [open $out/scan_en_$corner.tsv w]
-puts $table "endpoint\tclass\tclock\tsetup_ps\thold_ps\tbound_ps"
+puts $table "endpoint\tclass\tclock\tsetup_ps\thold_ps\tother_clock_setup_ps"
 dict for {name fields} $endpoints {
   puts $table [join [list $name [dict get $fields class] [dict get $fields clock] \
-    [dict get $fields setup] [dict get $fields hold] [dict get $fields bound]] "\t"]
+    [dict get $fields setup] [dict get $fields hold] [dict get $fields other]] "\t"]
 }
 close $table
 
 # Write the worst of each class
 set summary [open $out/scan_en_$corner.txt w]
 puts $summary "scan_en at $corner, shift constraints ([file tail $::env(SCAN_SDC)]), wires [expr {$spef eq "" ? "placement estimate" : [file tail $spef]}]"
-puts $summary "slack in ps: setup and hold from the register's own clock, bound from the other clock"
-puts $summary [format "%-15s %-9s %6s  %-46s  %-46s  %-46s" class clock count setup hold bound]
+puts $summary "slack in ps: setup and hold from the register's own clock, setup from the other clock"
+puts $summary [format "%-15s %-9s %6s  %-46s  %-46s  %-46s" class clock count setup hold "other clock"]
 set missing 0
 foreach class {scan_flip_flop clock_gate memory register} {
   foreach clock {clk_core clk_ring} {
     set count 0
-    set worst [dict create setup {} hold {} bound {}]
+    set worst [dict create setup {} hold {} other {}]
     dict for {name fields} $endpoints {
       if {[dict get $fields class] ne $class || [dict get $fields clock] ne $clock} {
         continue
