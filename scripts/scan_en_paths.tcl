@@ -57,7 +57,7 @@ proc class_of {pin} {
 set checks {setup hold other}
 set endpoints [dict create]
 foreach delay {max min} {
-  set count [dict create setup 0 hold 0 bound 0]
+  set count [dict create setup 0 hold 0 other 0]
   foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
       -group_path_count 1000000 -endpoint_path_count 2 -unique_paths_to_endpoint] {
     set pin [get_property $path_end endpoint]
