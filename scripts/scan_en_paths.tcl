@@ -56,10 +56,11 @@ proc class_of {pin} {
 # the other clock
 set checks {setup hold other}
 set endpoints [dict create]
+# Ask for several paths an endpoint, since both clocks' launches reach it through the same pins
 foreach delay {max min} {
   set count [dict create setup 0 hold 0 other 0]
   foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
-      -group_path_count 1000000 -endpoint_path_count 2 -unique_paths_to_endpoint] {
+      -group_path_count 1000000 -endpoint_path_count 64] {
     set pin [get_property $path_end endpoint]
     set name [get_full_name $pin]
     set capture [get_name [get_property $path_end endpoint_clock]]

@@ -7,17 +7,20 @@ fixed-point LDL solver, and applies it to the collocated luma. It is one flat
 block on ASAP7 with the metal stack cut at M7, with eight SRAM macros, and
 runs clk_core at the 950 MHz grade (1.052 ns).
 
-Release 2.2 is a new layout of release 2.1 in the same slot. The RTL,
-function, outline, pins, pin order, abstract and spare cells stay release
-2.1's. Every signal port's buffer is placed beside its pin and fixed before
-the global placement, clk_core's tree is aimed at the middle of release 1.1's
-insertion window on both edges, the hand-off models carry each output's
-timing over its load, and the views' top-level session is a check of
-`make views`.
+Release 2.2.1 is release 2.2's layout and views, signed off with shift
+constraints that time scan_en: it has every port's budget from each clock, so
+setup and hold from scan_en are checked at SS, TT and FF at every scan
+flip-flop, clock gate and memory enable. Release 2.2 is a new layout of
+release 2.1 in the same slot. The RTL, function, outline, pins, pin order,
+abstract and spare cells stay release 2.1's. Every signal port's buffer is
+placed beside its pin and fixed before the global placement, clk_core's tree
+is aimed at the middle of release 1.1's insertion window on both edges, the
+hand-off models carry each output's timing over its load, and the views'
+top-level session is a check of `make views`.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows run full22a's routed block: the six template SRAMs and the two matrix
+The picture shows run full22a's routed block, which run full22b rebuilt: the six template SRAMs and the two matrix
 register files along the north edge, the M7 supply straps running north to
 south every 5.4 um, and the cells below and beside the macros.
 
@@ -27,17 +30,18 @@ The specification's limits stay the bars of sign-off, and 1.176 ns is a
 ceiling on clk_core's period. The grade's and the release's own targets stand
 beside them.
 
-Release 2.2's figures come from run full22a: `make place THREADS=8` in an
-empty build folder on commit af82c61, then `make signoff THREADS=8` in the
-same folder on commit 089b546 and again on commit 9a54ca3, whose synthesis,
-floorplan and placement inputs are equal (the stamps compare content), so
-make rebuilt the flow from the tree stage once; the second `make signoff`
-ran the views' comparison, sign-off and the own checks again after the first
-failed at the views' comparison alone (run record "Release 2.2: port drivers
-beside their pins, signed off (full22a)", runs/full22a.rst). Every target
+Release 2.2.1's figures come from run full22b: `make final THREADS=8` in an
+empty build folder on commit cf8d4e4, the commit that release 2.2 signs from,
+then `make signoff THREADS=8` in the same folder on commits 227951c, 61f2075
+and 9ff7285, whose flow inputs are equal, so make rebuilt only the views,
+sign-off and the own checks. The first two read earlier forms of the shift
+constraints, whose sign-off failed and stayed open (run record "Release 2.2.1: scan_en timed in the shift mode (full22b)",
+runs/full22b.rst). The rebuilt layout gives run full22a's figures: the ECO's
+and the mend's slacks, the clock slews, the power and every figure that
+sign-off records but the shift mode's path counts are equal. Every target
 below is met; the open items are under Known weaknesses.
 
-| target | limit (grade or release target) | release 2.2 |
+| target | limit (grade or release target) | release 2.2.1 |
 |---|---|---|
 | clk_core period | at most 1.176 ns (grade: at most 1.0526 ns) | 1.052 ns |
 | block throughput, 16x16 | at most 800 cycles a block | 745 cycles |
