@@ -8,17 +8,19 @@ signal routing and the power grid share M1 to M7. The outline is
 320.76 x 80.19 um with its long edges north and south, fixed at RTL freeze. It
 holds the standard cells of one flat level, six fakeram_256x64 macros and two
 fakeregfile_64x64 macros, and runs clk_core at 950.6 MHz (releases 2.0 to
-2.2; 850 MHz in releases 1.0 to 1.1) and the configuration ring on clk_ring,
+2.2.1; 850 MHz in releases 1.0 to 1.1) and the configuration ring on clk_ring,
 80 to 100 MHz, running without stops, asynchronous to clk_core. Everything
 that is seen at the ports is specified in Hermon-CCP interface, and the design
 in Hermon-CCP specification.
 
 This guide tells you how to place the block, connect its clocks, resets,
 supplies and scan, program its ring, and read its views. The current release
-is 2.2, a new layout of the 950 MHz grade with every port's buffer beside its
-pin, built and signed off in run full22a; the section Changes in release 2.2
-says what changed for you against releases 2.1 and 1.1 and gives that run's
-figures. Releases 2.1 (run full21e) and 2.0 (run full20c) are described in
+is 2.2.1, release 2.2's layout with shift constraints that time scan_en,
+signed off in run full22b; the section Changes in release 2.2.1 says what
+changed for you. Release 2.2 is a new layout of the 950 MHz grade with every
+port's buffer beside its pin, built and signed off in run full22a; the
+section Changes in release 2.2 says what changed against releases 2.1 and 1.1
+and gives that run's figures. Releases 2.1 (run full21e) and 2.0 (run full20c) are described in
 their own sections; the figures of those three sections replace those of the
 tables below wherever they differ, the latest release's first.
 The tables headed "Figures of run full10" hold the figures of release
@@ -26,6 +28,44 @@ The tables headed "Figures of run full10" hold the figures of release
 sign-off derates, run full10"), which release 1.1 kept within 2 ps, as
 Changes in release 1.1 lists. Figures outside those
 tables are requirements and do not change from run to run.
+
+
+Changes in release 2.2.1
+========================
+
+Release 2.2.1 is release 2.2's layout. Run full22b rebuilt it from release
+2.2's sources with the same figures and the same routed picture
+(runs/full22b.rst), and the views are written from it as in release 2.2.
+Only hermon_ccp_shift.sdc changes. It no longer holds scan_en
+at 1 but gives it the budget of every port from each clock (Timing at the
+block edge), so sign-off times setup and hold from scan_en at SS, TT and FF
+to every scan flip-flop, clock gate and memory enable, and the shift mode
+also times capture at the 10 ns period. Its crossing bounds name the D pins
+of the other clock's registers, where every crossing ends.
+
+.. list-table:: Figures of run full22b, scan_en in the shift mode (worst slack, ps)
+   :header-rows: 1
+
+   * - corner
+     - setup from the register's clock
+     - hold from the register's clock
+     - setup from the other clock
+   * - SS
+     - +3,278.0
+     - +43.8
+     - +3,435.3
+   * - TT
+     - +4,032.2
+     - +37.6
+     - +4,112.0
+   * - FF
+     - +4,389.8
+     - +15.4
+     - +4,461.7
+
+scan_en reaches its last loads 2.6 ns after its port buffer at SS, through a
+chain of buffers. If your test clock or your scan_en budget is tighter than
+the shift mode's, time the shift mode flat with your own figures.
 
 
 Changes in release 2.2

@@ -48,3 +48,4 @@ t22c,af82c61 + trial,"as t22a",14,,320.76 x 80.19,,24.2,0.0,12.6,,,,"as t22b wit
 views21a,5300d11 views,"make views-build on run full21e's routed database",14,54385,320.76 x 80.19,52.9,,,,,,,"release 2.1's views rebuilt: the top-level session finds output hold +21.47 ps (SS) and +19.77 ps (FF) optimistic at scan_out[13]; the 2 ps check fails (17 and 25 port checks)"
 views21b,089b546 views,"as views21a with the outputs' tables written over their loads",14,54385,320.76 x 80.19,52.9,,,,,,,"the session's output hold optimism +0.07 ps (SS) and +0.03 ps (FF); the 2 ps check passes"
 full22a,af82c61..9a54ca3,"make place THREADS=8 from an empty build folder, then make signoff THREADS=8 in the same folder on 089b546 and on 9a54ca3 (placement inputs equal)",14,54578,320.76 x 80.19,53.0,44.0,0.0,9.5,0,0,7938,"SIGNOFF PASS 29 checks, goals period_ns and power_mw (63.72 mW) pass; every own check PASS; release 2.2: port buffers at most 3.6 um from their pins; models' output transition at most 40.8 ps at SS; top-level session within 0.22 ps; models' clk_core insertion -12.9/-4.5, -2.1/+2.5, +3.2/+6.1 ps against release 1.1; 476 hold buffers"
+full22b,cf8d4e4..9ff7285,"make final THREADS=8 on cf8d4e4 from an empty build folder, then make signoff THREADS=8 in the same folder on 227951c, 61f2075 and 9ff7285 (flow inputs equal)",14,54578,320.76 x 80.19,53.0,44.0,0.0,9.5,0,0,7938,"release 2.2.1: run full22a's layout rebuilt with equal figures and picture; the shift constraints time scan_en from each clock; sign-off FAIL with the bound of 5.052 ns (missed by 1761.1 ps at SS), OPEN with 10 ns (over the limits' 1.176 ns), PASS 28 checks with the crossing bounds on D pins; scan_en setup +3278.0/+4032.2/+4389.8 ps and hold +43.8/+37.6/+15.4 ps at SS/TT/FF; a budget of 9.9 ns and -0.2 ns fails sign-off's setup and hold"

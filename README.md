@@ -20,9 +20,10 @@ top-level session is a check of `make views`.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows run full22a's routed block, which run full22b rebuilt: the six template SRAMs and the two matrix
-register files along the north edge, the M7 supply straps running north to
-south every 5.4 um, and the cells below and beside the macros.
+The picture shows run full22a's routed block, which run full22b rebuilt: the
+six template SRAMs and the two matrix register files along the north edge, the
+M7 supply straps running north to south every 5.4 um, and the cells below and
+beside the macros.
 
 ## Targets and results
 
@@ -51,7 +52,8 @@ below is met; the open items are under Known weaknesses.
 | utilization | 52% at the start | 52.0% at the floorplan, 53.0% routed |
 | setup, 5% OCV, func and shift | slack at least 0 at SS, TT and FF | +44.0 ps at SS, +204.7 ps at TT, +248.7 ps at FF; shift +759.3 ps at SS |
 | hold, func and shift | slack at least 0 at SS, TT and FF | +9.5 ps at FF, +16.4 ps at TT, +26.0 ps at SS |
-| port skew | 5% of the period (grade: 52.6 ps, release: at most 30 ps at the tree stage) | 18.1 ps at SS, 16.2 ps at TT, 15.1 ps at FF; tree stage 21.1 ps at SS |
+| scan_en in the shift mode (release) | every port's budget from each clock, setup and hold at least 0 at SS, TT and FF at every load | setup +3,278.0 / +4,032.2 / +4,389.8 ps, hold +43.8 / +37.6 / +15.4 ps at SS / TT / FF, over 7,228 loads (scripts/scan_en_paths.tcl); a budget of 9.9 ns and -0.2 ns fails sign-off's setup and hold |
+| port skew | 5% of the period (grade: 52.6 ps, release: at most 30 ps at the tree stage) | 18.1 ps at SS, 16.2 ps at TT, 15.1 ps at FF; tree stage 21.1 ps at SS; shift mode 23.3 ps at SS over the 7,022 registers that scan_en reaches (limit 500 ps) |
 | clock-pin slew (sign-off) | 60 ps at TT | 37.9 ps |
 | clock-network slew (own check) | 60 ps at every corner and mode, every pin of the tree | 58.7 / 57.4 / 59.9 ps at SS / TT / FF, all at clkbuf_4_11_0_clk_ring/A (clk_ring's tree; see Known weaknesses); clk_core 51.0 / 48.9 / 49.0 ps |
 | clock-tree slew at the tree stage (release) | every pin of the tree at most 50 ps at SS | 48.2 ps at SS (clk_leaf_3_2/A) |
@@ -76,7 +78,7 @@ below is met; the open items are under Known weaknesses.
 | spare cells | about 1% of the cells, every cell within about 40 um of an island (release: release 2.1's spare list) | the same 554 cells at the same places (list equal to doc/spares_release20.csv); every placed cell within 37.6 um of an island |
 | hand-off views | models optimistic by at most 1 ps, LEF and pin table equal to release 1.1's | compare_views PASS; compare_abstract PASS: LEF equal line for line, 163 signal pins equal |
 | CI | at most 180 minutes, aim 20 | 13.8 minutes (826 s) on commit 579abe8, beside run full22a's views and sign-off (placement 453 s, function group 454 s, early check 85 s) |
-| sign-off | SIGNOFF PASS, and SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks, record 17 of 17 items equal (28.8 minutes) |
+| sign-off | SIGNOFF PASS, and SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks (lock not applicable in the run's clone); `--release` SIGNOFF PASS, 30 checks, record 17 of 17 items equal (20.6 minutes) |
 
 The RTL was frozen at commit fa887b8, with LANES = 14, a die of
 320.76 x 80.19 um, a core of 316.44 x 75.87 um and a starting utilization of
@@ -85,6 +87,17 @@ The RTL was frozen at commit fa887b8, with LANES = 14, a die of
 2.2 do not change the RTL.
 
 ## Known weaknesses
+
+* scan_en reaches its 7,228 loads through a chain of 24 buffers, each
+  driving 11 to 55 loads, 2.6 ns from its port buffer to the last loads at
+  SS. The flow leaves scan_en's setup out, so its net was buffered for slew
+  and fanout alone. It meets the shift budget with 3.3 ns to spare at SS.
+* scan_en's launch from one clock into the other clock's loads is timed as
+  an ordinary path at the 10 ns shift period (setup +3,435.3 ps at SS), with
+  hold cut between the clocks. The clocks are asynchronous, so one switch of
+  scan_en meets both budgets only where the clocks' edges allow it (the
+  integration notes, Timing at the block edge). The hand-off models carry
+  no scan_en arc.
 
 * clk_ring's tree, which the tree builder builds, came out on release 2.2's
   placement with one BUFx24 (clkbuf_1_1_0_clk_ring) driving eight BUFx24
@@ -288,10 +301,12 @@ not apply.
 
 ## Earlier releases
 
-Releases 1.0 to 2.1 are listed in the Release history in doc/, each with the
+Releases 1.0 to 2.2 are listed in the Release history in doc/, each with the
 commit that it signs from, the run that made it, what changed, its figures
-and the commands that sign it. Release 2.1 signs from commit 7084612 and
-release 2.0 from commit da0475f, each by that commit's own `make signoff`.
+and the commands that sign it. Release 2.2 signs from commit cf8d4e4,
+release 2.1 from commit 7084612 and release 2.0 from commit da0475f, each by
+that commit's own `make signoff`. Release 2.2's shift constraints hold
+scan_en at 1, so no path from scan_en is timed there.
 Releases 1.0.1 and 1.1 sign from commit 7803d00, and commits before it fail
 the lock's comparison of the top-level bench, which changed after they were
 made.
