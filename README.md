@@ -77,7 +77,7 @@ below is met; the open items are under Known weaknesses.
 | four-state reset (own check) | no unknown control output after reset | PASS on the routed netlist |
 | spare cells | about 1% of the cells, every cell within about 40 um of an island (release: release 2.1's spare list) | the same 554 cells at the same places (list equal to doc/spares_release20.csv); every placed cell within 37.6 um of an island |
 | hand-off views | models optimistic by at most 1 ps, LEF and pin table equal to release 1.1's | compare_views PASS; compare_abstract PASS: LEF equal line for line, 163 signal pins equal |
-| CI | at most 180 minutes, aim 20 | 13.8 minutes (826 s) on commit 579abe8, beside run full22a's views and sign-off (placement 453 s, function group 454 s, early check 85 s) |
+| CI | at most 180 minutes, aim 20 | 11.8 minutes (705 s) on commit 63f30e3 (placement 363 s, function group 420 s, early check 76 s) |
 | sign-off | SIGNOFF PASS, and SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks (lock not applicable in the run's clone); `--release` SIGNOFF PASS, 30 checks, record 17 of 17 items equal (20.6 minutes) |
 
 The RTL was frozen at commit fa887b8, with LANES = 14, a die of
@@ -172,7 +172,7 @@ The RTL was frozen at commit fa887b8, with LANES = 14, a die of
   the zero-delay netlist simulation is thought to be the cause and was not
   looked into.
 * Small procedures (a net's driver, a corner's Liberty, a stage's loading)
-  repeat across scripts. The duplicates tool lists 7 such pairs against
+  repeat across scripts. The duplicates tool lists 9 such pairs against
   release 2.0.
 * The locked top-level bench samples its inputs 20 ps before a clk_core
   edge. At one intermediate solver schedule (P = 344), +test=ring_update
