@@ -75,6 +75,8 @@ Descriptor
 ==========
 
 The block queues four descriptors besides the one of the block being loaded.
+A descriptor waits from the cycle after its transfer until its block starts
+loading; the block is then being loaded until its last beat is transferred.
 
 =======  ===========  ===============================================================
 bits     field        meaning
@@ -366,12 +368,11 @@ Handshake flags
 ========================  =========================================================
 flag                      low when
 ========================  =========================================================
-sample_ready              core reset, no block being loaded, the block's last beat
-                          transferred, or one beat left and sample_ready 1 in the
-                          previous cycle
-desc_ready                core reset, the core waiting for its copy of lambda, four
-                          descriptors waiting, or three waiting and desc_ready 1 in
-                          the previous cycle
+sample_ready              core reset, or, in the previous cycle, no block being
+                          loaded, or one beat left and sample_ready 1
+desc_ready                core reset, or, in the previous cycle, the core waiting
+                          for its copy of lambda, four descriptors waiting, or
+                          three waiting and desc_ready 1
 pred_valid                core reset, or no prediction waiting
 ========================  =========================================================
 
